@@ -112,3 +112,9 @@ min = 1000
 [[goal]]
 figure = "bench_dir_updates_per_kcycle"
 min = 4000
+
+# outline fixed at RTL freeze: die 157.248 x 233.820 um, 1.5:1 with the long
+# side west, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36768
