@@ -23,6 +23,34 @@ proc read_constraints {file} {
   }
 }
 
+# Reading one mode's SDC over another's leaves the first one's case analysis
+# in place, so the straps and resets are released before the next mode.
+proc read_mode {mode} {
+  unset_case_analysis [get_ports {scan_en test_mode core_rst_n emu_rst_n hrst_n}]
+  read_constraints constraints/whitecap_cce_$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Nets that share their name with an instance (the clock tree's buffers
+# drive nets of their own names) are renamed apart, since Verilog and SPEF
+# can't hold both in one name space.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new ${name}_net
+      if {[$block findNet $new] ne "NULL"} {
+        fail "cannot rename net $name: $new exists"
+      }
+      $net rename $new
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # The resets are the only inputs without an input delay: each is bounded by
 # set_max_delay alone.
 proc check_constrained {} {

@@ -199,7 +199,7 @@ lappend leaf_nets [$block findNet clock_port_strip] [$block findNet clock_free] 
 set leaf_names [lmap net $leaf_nets {$net getName}]
 puts "cts: trees below $leaf_names"
 clock_tree_synthesis -clk_nets $leaf_names -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -apply_ndr none
 detailed_placement
 
@@ -267,6 +267,78 @@ dict for {key iterms} $macro_pins {
   }
 }
 detailed_placement
+
+# clock slew
+# The tree builder sizes for the library's 320 ps transition limit, so every
+# tree net whose slowest load sees more than the target at the slow corner
+# gets a stronger driver, and a net already on the strongest buffer is
+# split in two. The target leaves room for the routed wires, which read
+# about a quarter slower than the placement estimate.
+set slew_target 45.0
+set buffer_ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set pending [lmap name {core_clk emu_clk hclk} {[$block findBTerm $name] getNet}]
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [load_pins $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [regexp {^(ICG|DLL)} [[$inst getMaster] getName]]} {
+        set out [[signal_pin $inst 1] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_slew {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  set split 0
+  set worst 0.0
+  foreach net [tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set loads [load_pins $net]
+    set slews [lmap iterm $loads {pin_slew $iterm}]
+    set slowest [tcl::mathfunc::max 0.0 {*}$slews]
+    set worst [expr {max($worst, $slowest)}]
+    if {$slowest <= $slew_target} continue
+    set inst [$driver getInst]
+    set step [lsearch $buffer_ladder [[$inst getMaster] getName]]
+    if {$step >= 0 && $step < [llength $buffer_ladder] - 1} {
+      $inst swapMaster [$db findMaster [lindex $buffer_ladder [expr {$step + 1}]]]
+      incr resized
+    } elseif {[llength $loads] > 1} {
+      set far {}
+      foreach iterm $loads slew $slews {
+        if {$slew > ($slowest + $slew_target) / 2.0} {
+          lappend far $iterm
+        }
+      }
+      if {![llength $far] || [llength $far] == [llength $loads]} {
+        set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+      }
+      lassign [centroid $far] x y
+      split_net $net $far "[$net getName]_slew$round" [lindex $buffer_ladder 1] $x $y
+      incr split
+    }
+  }
+  puts [format "cts: slew round %d, worst %.1f ps, %d buffers resized, %d nets split" $round $worst $resized $split]
+  if {!$resized && !$split} break
+  detailed_placement
+}
 
 # branch balance
 # Branch heads are padded with buffers until every branch's mean arrival

@@ -38,6 +38,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "droute: $violations violations left"
 
+puts "droute: [rename_nets_apart] nets renamed apart from their drivers"
 global_connect
 write_db $flow_dir/5_route.odb
 write_def $flow_dir/5_route.def

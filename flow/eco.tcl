@@ -14,6 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # parasitics of the routed wires
+rename_nets_apart
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/5_route.spef
@@ -58,12 +59,9 @@ foreach vt {R L SL} {
 # 40 ps of functional mode, so the west port paths get their hold repair on
 # the shift constraints too.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-set ::flow_straps_free 1
-read_constraints constraints/whitecap_cce_shift.sdc
-set_propagated_clock [all_clocks]
+read_mode shift
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-read_constraints constraints/whitecap_cce_func.sdc
-set_propagated_clock [all_clocks]
+read_mode func
 repair_timing -setup -setup_margin 5 -max_passes 3
 detailed_placement
 set fillers {}

@@ -26,8 +26,11 @@ global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -p
 # repair
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
-repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+# Synthesis uses tie cells of every threshold flavour, so each is split.
+foreach vt {R L SL} {
+  repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_$vt/L] 0]
+  repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_$vt/H] 0]
+}
 
 # west port strip
 # Each link port's buffer, any inverter and its port flop are pulled to the

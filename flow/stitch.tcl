@@ -138,8 +138,12 @@ foreach clock {emu_clk hclk} {
 # ports
 # scan_in goes through its input buffer if placement gave it one; the
 # scan_out buffer's input moves from the tie cell to the chain's last flop.
+# A scan input that placement left without a buffer (it had no load then)
+# gets one at its pin here, so that the port drives one short wire.
 proc input_net {port_name} {
-  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -150,7 +154,19 @@ proc input_net {port_name} {
       }
     }
   }
-  return $net
+  set name "scan_in_buffer_[regsub -all {[^A-Za-z0-9]+} $port_name _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  puts "stitch: buffer added at $port_name"
+  return $out
 }
 proc output_pin {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
