@@ -148,11 +148,11 @@ Second review
      - Responses had no guaranteed space, so they were lost or the link
        deadlocked.
      - serious
-     - The peer may keep at most 32 requests open; the response queue holds
-       48 entries (32 for the peer, 16 for host snoops); responses take TX
-       slots first.
-     - bench ``+test=credit_stall`` (tx_credit stopped for 60 cycles with 32 peer requests open)
-     - passes
+     - The peer may keep at most 48 requests open; the response queue holds
+       64 entries (48 for the peer, 16 for host snoops); responses take TX
+       slots and TX credit first; a tag opens only with its TX credit.
+     - bench ``+test=credit_stall`` (tx_credit stopped for 60 cycles with 48 peer requests open)
+     - not run
    * - S5
      - Regions 3 and 4 could sleep while they still had work: the reset sweep,
        and completions that wait for a table lookup.

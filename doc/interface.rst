@@ -147,8 +147,10 @@ tag of the request that it answers and a zero line field; its line is the
 one recorded when the request was sent.
 
 Requests from the peer that need an answer (D2H requests to a host, H2D snoops
-and M2S requests to a device) are limited to 32 open at once, and the peer
-keeps at most one such request open per line. The engine does not count the
+and M2S requests to a device) are limited to 48 open at once, and the peer
+keeps at most one such request open per line. A request counts as open from
+the flit that carries it until the peer has taken its answer from
+``tx_flit``. The engine does not count the
 peer's open requests. A peer that exceeds the limit while TX credit is held
 back can find the response queue full, and the answer is then lost.
 
@@ -161,20 +163,40 @@ of credits returned that cycle. One credit allows one message on that
 channel.
 
 ``rx_credit`` returns the engine's credits for received messages. The engine
-holds a 32-message receive buffer. When the reset clear sweep ends it grants
-16 credits to each of the two channels that its role receives, 15 in the
-first cycle and 1 in the second. After that it returns one credit on a
-channel for every message of that channel that leaves the buffer, at most
-four a cycle. A message received without a credit, or in a flit with
+holds a 48-message receive buffer. When the reset clear sweep ends it grants
+32 credits to the CXL.cache channel that its role receives (D2H as host, H2D
+as device) and 16 to the CXL.mem channel (S2M as host, M2S as device), in
+three cycles:
+
+=======  ==============  ===============
+cycle    cache channel   memory channel
+=======  ==============  ===============
+first    15              15
+second   15              1
+third    2               0
+=======  ==============  ===============
+
+After that it returns one credit on a channel for every message of that
+channel that leaves the buffer, at most four a cycle. A message received without a credit, or in a flit with
 ``rx_valid`` low, is ignored. A credit counts as granted from the edge that
 drives it onto ``rx_credit``, so a message that arrives at that same edge
 and uses it is accepted. The credit round trip for full rate is eight
 cycles: the engine returns a credit three cycles after the message arrives,
 so the link layer has five cycles from a returned credit to the next message.
+A channel therefore carries at most its credits over eight messages a cycle:
+four on the cache channel and two on the memory channel. As host, the cache
+channel carries the peer's requests and the answers to the engine's snoops,
+and the memory channel only the completions of the engine's own memory
+requests, at most one a cycle.
 
 ``tx_credit`` returns the link layer's credits for the engine's messages. The
 engine counts them per channel, up to 255, and sends a message only with a
-credit. Credit counts start at zero after a core reset.
+credit. Credit counts start at zero after a core reset. Answers take credit
+first. In each cycle the waiting answers are counted in queue order against
+the credit of their channels, and a new request, or the credit that a host
+snoop reserves when its tag opens, takes only a credit that is left after
+them. A credit reserved for a snoop is held for it until the snoop is sent
+and is not used by any other message.
 
 After ``core_rst_n`` the link layer must also clear its credit state, send
 no flit, and grant no TX credit until it sees the engine's first ``rx_credit``
@@ -207,13 +229,16 @@ signature when the request completes. Each source loads its seed when
 ``CTRL.gen_enable`` rises, so a seed written while the generator runs applies
 at its next start, and a zero seed loads as 1. ``GEN_MIX`` bits 8 and 9 apply
 in the host role only. A host snoop is recorded in the line's directory entry before it is sent
-(see Ordering). New requests wait while ``CTRL.gen_enable`` is 0, while the
-channel has no TX credit, while no tag is free, and while responses are
-waiting, so a flit carries answers or new requests, never both. A request whose tag
-was opened before ``CTRL.gen_enable`` fell is still sent, at most three cycles
-after the engine sees the change. A host snoop
-also needs an H2D credit when it is issued. The first flit after a core reset
-has sequence number 0.
+(see Ordering). A tag opens only when its request can leave: a request
+other than a host snoop opens its tag in the cycle in which it takes slot 0
+of the flit, and a host snoop reserves an H2D credit when its tag opens. New
+requests wait while ``CTRL.gen_enable`` is 0, while no tag is free, and while
+the channel has no TX credit left after the answers (see Credits). A flit
+carries a new request only in slot 0, together with up to three answers in
+slots 1 to 3. A flit with four answers ready carries no new request. A host
+snoop leaves from the response queue like an answer, in any slot. A request
+whose tag was opened before ``CTRL.gen_enable`` fell is still sent. The
+first flit after a core reset has sequence number 0.
 
 Responses
 ---------
@@ -235,7 +260,7 @@ MemWr, MemInv          Cmp
 =====================  ==========================================================
 
 Responses take TX slots ahead of new requests, up to four a flit. The response
-queue holds 48 entries: 32 for the peer's open requests and 16 for the host's
+queue holds 64 entries: 48 for the peer's open requests and 16 for the host's
 own snoops, so a received message never waits for queue space.
 
 Directory and checks
@@ -380,9 +405,11 @@ requests meet:
   four, and a group ends ahead of the second lookup in one half. A flit of
   completions with even, even, odd and odd tags therefore takes three cycles,
   two of them counted in ``BANK_HOLDS``. Order is kept.
-* Three or four slots of one flit on one bank: the bank queue takes two a
-  cycle in slot order; the rest wait a cycle.
-* An answer and a new request for the same TX cycle: the answer goes first.
+* Four slots of one flit on one bank: the bank queue takes three in slot
+  order; the fourth waits a cycle.
+* An answer and a new request for the same TX cycle: the answer takes its
+  slot and its credit first, and the request goes in slot 0 of the same flit
+  only if a slot and a credit are left.
 * Violations from several banks in one cycle: all are logged in bank order,
   or counted as dropped (see Verdict log).
 * An AHB log read and a log write in one cycle: the read goes first; the
@@ -523,7 +550,7 @@ Commands and events in the FIFOs are lost.
 Count core_clk edges from the first rising edge that samples ``core_rst_n``
 high as edge 1. The core leaves reset at edge 2. The sweep clears row *r* of
 every bank at edge 3 + *r*, and ends at edge 130. ``rx_credit`` is zero until
-edge 131, after which it carries the initial grant for two cycles. The first
+edge 131, after which it carries the initial grant for three cycles. The first
 flit that the engine accepts is one whose credit it has granted. The TX credit
 counters count ``tx_credit`` sampled from edge 3 on, and a credit can be used
 from the edge after the one that samples it. ``tx_valid`` is low until the

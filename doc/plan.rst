@@ -24,7 +24,7 @@ generator          ``cce_gen``          1        four LFSR sources, line marks, 
                                                  allocation, host snoop issue
 TX port            ``cce_tx_port``      1        flit output register at the west edge
 RX port            ``cce_rx_port``      ungated  flit input register, RX credit return
-RX slot buffer     ``cce_rx_buffer``    2        32 message slots, four writes and four
+RX slot buffer     ``cce_rx_buffer``    2        48 message slots, four writes and four
                                                  reads a cycle
 receive decoder    ``cce_rx_decode``    2        message decode, table-half conflict hold,
                                                  timeout message injection
@@ -82,9 +82,155 @@ event on a line is decided, and the order on the link follows it.
 
 Each table half serves one lookup a cycle. A flit whose completions need two
 lookups in one half holds at E2 for one more cycle for each extra lookup, and
-the hold is counted as a bank conflict. Each bank queue takes up to two
-messages a cycle in slot order, so a flit waits at the crossbar only when
-three or four of its slots need one bank or a queue lacks room.
+the hold is counted as a bank conflict. Each bank queue holds six messages
+and takes up to three a cycle in slot order, so a group waits at the
+crossbar only when all four of its slots need one bank or a queue lacks
+room.
+
+Sustained rate
+--------------
+
+The specification asks for four directory updates a cycle, sustained. In
+the host role, which the workload run uses, updates come from four sources:
+
+=========================  ======  ================================  =======================
+source                     rate    bound                             updates per message
+=========================  ======  ================================  =======================
+peer requests              *p*     open limit *L* over round trip    1
+                                   *R*
+engine snoops              *s*     one tag a cycle, *s* + *m* <= 1   2 (issue and answer)
+engine memory requests     *m*     one tag a cycle                   1 (completion)
+=========================  ======  ================================  =======================
+
+Each of these is one message on the link in each direction, so both
+directions carry *X* = *p* + *s* + *m* messages a cycle, at most four, and
+the update rate is *U* = *X* + *s*. Four a cycle needs a link that is nearly
+full in both directions, with the snoop issues as the margin. With one tag a
+cycle and the generator drawing cache and memory lines alike, *s* is about
+0.5, so the peer must supply *p* = 4 - *s* - *m*, about 3 a cycle. The first
+specification capped this in three places. The open limit of 32 over a
+round trip of 13 gave at most 2.5 peer requests a cycle, a flit carried
+answers or new requests but never both, and the crossbar took two slots a
+cycle per bank. The workload run of the first full pass gave 2,247 updates
+per 1,000 cycles.
+
+One tag a cycle is kept. A second tag would raise *s* and *m*, but *X* is
+already limited by the four slots, and two opens a cycle would put two
+lookups into one table half in many groups, each an E2 hold.
+
+The round trip of a peer request, counted from the RTL with no wait in the
+response queue and with the testbench's peer, which takes an answer at the
+first edge that sees it on ``tx_flit`` and sends its next request in the flit
+after that edge:
+
+=====  ================================================================
+edge   step
+=====  ================================================================
+E0     request captured in the RX port register
+E1     written to the RX slot buffer
+E2-E7  check pipeline; the bank registers the answer word at E7
+E8     bank answers compacted into the response queue input register
+E9     answer in the queue, or in the four-entry send window when the
+       queue is empty
+E10    slot packer output registered
+E11    TX port register drives ``tx_flit``
+E12    link layer samples the answer; the peer frees the request
+E13    the peer's next request captured, E0 again
+=====  ================================================================
+
+*R* is 13 cycles with this peer, of which 11 are the engine's. A link layer
+that takes five cycles from ``tx_flit`` to the next request's arrival, the
+same share that it has of the RX credit loop, gives *R* = 16. The open limit
+is set to 3 x 16 = 48, which keeps three peer requests a cycle at that round
+trip and gives 3.7 a cycle with the testbench's peer. Beyond three a cycle
+the link fills and answers wait in the queue, which lengthens *R* until
+*p* = *L* / *R* again.
+
+A flit now carries a new request in slot 0 together with up to three
+answers in slots 1 to 3. Answers take slots and TX credit first, and the
+request takes slot 0 only when at most three answers are ready and its
+channel has a credit left after them. A host snoop leaves from the response
+queue like an answer. A flit with four answers ready carries no new request,
+so with the link full the memory requests give way, which costs nothing in
+*U*, since *U* = *X* + *s* does not depend on *m*.
+
+The crossbar bound follows from the bank count. A group of four slots over
+six banks has three or four slots on one bank in 126 of 1,296 cases (9.7%).
+When a bank queue takes two a cycle each such group costs a cycle, and *X*
+is at most 4 / 1.097 = 3.65, which leaves no margin once table-half holds are
+added. A bank queue that takes three a cycle waits only when all four slots
+need one bank, 6 of 1,296 cases (0.5%), and *X* is then at most 3.98. Six
+entries let a queue take three in a cycle while it still holds three.
+Table-half holds are rare, because completions come back mostly in issue
+order and the generator opens even and odd tags in turn. With *X* near 3.9
+and *s* near 0.45, *U* is expected near 4.3 a cycle. This is an estimate
+from these rules, not yet a run.
+
+The receive channels must carry the same mix. As host, D2H carries the
+peer's requests and the snoop answers (*p* + *s*, about 3.5 a cycle) and S2M
+only the memory completions (*m*, at most 1). With the eight-cycle RX credit
+loop a channel carries its credits over eight messages a cycle, so 16
+credits would cap D2H at two. The RX slot buffer grows to 48 messages, with
+32 credits on the cache channel (4 a cycle) and 16 on the memory channel (2
+a cycle). In the device role the cache channel carries the peer's snoops and
+the grants for the engine's requests, and the memory channel the peer's
+memory requests. The device role issues no snoops, so its *U* equals *X*,
+at most four.
+
+The response queue must hold every answer that the engine can owe while TX
+credit is withheld, so that received messages never wait for it:
+
+==================================  =======
+held in the queue                   entries
+==================================  =======
+answers to open peer requests       48
+host snoops issued and not sent     16
+total                               64
+==================================  =======
+
+A memory request needs no entry, because it opens its tag only as it takes
+slot 0. The 16 snoops cover 0.5 issues a cycle for 32 cycles between issue
+and send.
+
+A tag opens only when its request can leave. A request in slot 0 opens its
+tag in the cycle in which it is sent, and a host snoop reserves an H2D
+credit when its tag opens, which is held for it until the snoop is sent.
+The first specification let a tag open without TX credit, so with credit
+held back a request could be declared lost at its timeout and then still be
+sent.
+
+Neither end can hang on the other's credits. The engine returns RX credit
+as messages leave the RX slot buffer, and a received message never waits
+for the response queue, so RX credit never depends on TX credit. When the
+link layer holds back TX credit, answers collect in the queue (at most 64),
+new requests and snoop issues stop because no credit can be reserved, and
+the check pipeline goes on. When credit returns, answers go first, so a new
+request never takes a credit that an answer of its flit needs. When the
+peer sends nothing, the engine's requests stay open until their timeout, and
+answers still leave. A peer that keeps more than 48 requests open while TX
+credit is held back can find the queue full, and the answer is then lost.
+
+The sizes and their cost:
+
+========================  ======  ======  ===========  ==============
+item                      before  after   entry bits   flops added
+========================  ======  ======  ===========  ==============
+peer open limit           32      48
+response queue            48      64      47           752
+RX slot buffer            32      48      63           1,008
+RX buffer pointers, full                                 80
+bank queue (6 banks)      4       6       73           876
+counters and reservation                                 about 40
+total                                                  about 2,760
+========================  ======  ======  ===========  ==============
+
+At about 0.3 um2 for an ASAP7 flop the new flops take about 830 um2. The
+write enables and read selects of the queue, buffer and bank queue entries
+are taken as half a flop's area for each stored bit, about 410 um2, so the
+change adds about 1,250 um2 and 6,000 cells. That is 3.6% of the core
+(152.928 x 229.500 um), which raises utilization from 54.2% to about 58% in
+the frozen outline. The figures are estimates from the entry counts above,
+not from a synthesis.
 
 Memories
 --------
@@ -251,9 +397,9 @@ NUM_BANKS   cells       flops  cell area (um2)     SRAMs
 Both are well above the planned 50,000 cells: the line marks, the response
 queue and the transaction table's per-tag state are flops, and together they
 hold about 40% of the cells. The value nearest the plan is 6, which is built.
-Throughput does not depend on the bank count, because each bank queue takes
-two messages a cycle and a flit waits only for three or four slots on one
-bank. The synthesis figures are from the first count after the area work on
+Throughput depends little on the bank count, because each bank queue takes
+three messages a cycle and a group waits only for four slots on one bank
+(see Sustained rate). The synthesis figures are from the first count after the area work on
 the receive path and the generator (runs/synth_count.rst).
 
 Budgets
