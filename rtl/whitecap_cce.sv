@@ -65,6 +65,7 @@ module whitecap_cce
 
   cce_clock_gate u_gate_r1 (
     .clk     (core_clk),
+    .rst_n   (rst_n),
     .enable  (gate_enable[0]),
     .scan_en (scan_en),
     .gclk    (clk_r1)
@@ -72,6 +73,7 @@ module whitecap_cce
 
   cce_clock_gate u_gate_r2 (
     .clk     (core_clk),
+    .rst_n   (rst_n),
     .enable  (gate_enable[1]),
     .scan_en (scan_en),
     .gclk    (clk_r2)
@@ -79,6 +81,7 @@ module whitecap_cce
 
   cce_clock_gate u_gate_r3 (
     .clk     (core_clk),
+    .rst_n   (rst_n),
     .enable  (gate_enable[2]),
     .scan_en (scan_en),
     .gclk    (clk_r3)
@@ -86,6 +89,7 @@ module whitecap_cce
 
   cce_clock_gate u_gate_r4 (
     .clk     (core_clk),
+    .rst_n   (rst_n),
     .enable  (gate_enable[3]),
     .scan_en (scan_en),
     .gclk    (clk_r4)
