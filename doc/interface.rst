@@ -516,9 +516,23 @@ reset            minimum length    what it clears
 ===============  ================  =========================================
 
 A reset of either side of a crossing resets both sides of it. While either
-side is in reset, ``emu_cmd_ready`` and ``emu_evt_valid`` are low, the core
-takes no command, and the AHB slave answers a core-side access with ERROR.
-Commands and events in the FIFOs are lost.
+side is in reset, the core takes no command, and the AHB slave answers a
+core-side access with ERROR. Commands and events in the FIFOs are lost.
+
+Each control output is at its idle value from the first rising edge of its
+own clock that samples a reset which holds it, whatever state the flops and
+clock gate latches powered up in. It stays idle while that reset is asserted.
+
+=================  ==========  ==============================
+output             idle value  held idle by
+=================  ==========  ==============================
+``tx_valid``       0           ``core_rst_n``
+``rx_credit``      0           ``core_rst_n``
+``emu_cmd_ready``  0           ``emu_rst_n`` or ``core_rst_n``
+``emu_evt_valid``  0           ``emu_rst_n`` or ``core_rst_n``
+``ahb_hreadyout``  1           ``hrst_n``
+``ahb_hresp``      0           ``hrst_n``
+=================  ==========  ==============================
 
 Count core_clk edges from the first rising edge that samples ``core_rst_n``
 high as edge 1. The core leaves reset at edge 2. The sweep clears row *r* of
@@ -532,8 +546,7 @@ generator is enabled or a response is due.
 After ``emu_rst_n`` or ``core_rst_n``, ``emu_cmd_ready`` rises within 8
 emu_clk edges of the later release, and never while either side is in
 reset. After ``hrst_n``, the slave takes its first address phase at the fifth
-hclk rising edge that samples ``hrst_n`` high; ``ahb_hreadyout`` is high
-during reset.
+hclk rising edge that samples ``hrst_n`` high.
 
 With ``test_mode`` high each reset bypasses its synchronizer and acts from
 the pin, so every domain leaves reset two edges sooner than the counts above
