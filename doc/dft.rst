@@ -127,7 +127,16 @@ output             clock     judged from
 =================  ========  ==================================================
 
 Any ``x`` or ``z`` on one of these bits fails the run, and so does a run in
-which the initial ``rx_credit`` grant never appears. The data outputs
+which the initial ``rx_credit`` grant never appears.
+
+The same compile also runs from known start states, loaded into every flop
+and latch before the first clock edge: two with every clock gate's latch
+closed and its enable flop holding the enable low (the other flops random in
+one and complemented in the other) and eight random seeds (``--seeds``).
+In those runs each control output must also be at its idle value at the
+falling edge after every rising edge that samples a reset holding it, from
+the first edge of reset, and each reset is asserted a second time, between
+edges, once the block is running. The data outputs
 (``tx_flit``, ``emu_evt_data``, ``ahb_hrdata``) and ``scan_out`` may be
 unknown while their valid or ready is low and are not judged; their unknown
 bits at the end of the run are printed for information. The script exits

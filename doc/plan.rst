@@ -310,7 +310,10 @@ region  contents                             awake while
 ======  ===================================  ==================================================
 
 Each gate's enable comes from one flop of ``cce_clk_ctrl`` placed beside the
-gate, on the ungated clock. A region whose first input edge is Ek wakes from
+gate, on the ungated clock, and is forced on inside the gate wrapper while the
+synchronized core reset is asserted, so that the first edge of reset reaches
+every gated flop whatever state the enable flop and the gate's latch power up
+in. A region whose first input edge is Ek wakes from
 a condition registered at Ek-2 by a flop that runs while it sleeps, so its
 enable flop is set at Ek-1. Region 2 cannot see its input coming, so its
 enable flop samples the ``rx_valid`` input itself at E0, and the flit captured
