@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad signoff model bench early clean FORCE
+.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -217,6 +217,103 @@ xprop-bad:
 	! python3 tests/xprop/xprop_sim.py --netlist $(XPROP_NETLIST) --workdir $(BUILD)/xprop_bad --cut-reset
 
 own-checks: clock-report vt-share ir-feed scan-shift xprop
+
+# hand-off views of the routed block, each read back
+# Like the own checks, these read the final database as it stands and never
+# rebuild it. The kit's RC rules give one extraction corner, so one SPEF
+# serves the slow, typical and fast timing views.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CASES = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/whitecap_cce,.lef .v _pg.v .spef .gds) \
+  $(HANDOFF_CASES:%=$(HANDOFF_DIR)/whitecap_cce_%.sdc) $(HANDOFF_CASES:%=$(HANDOFF_DIR)/whitecap_cce_%.lib)
+HANDOFF_CHECKS = handoff-lef-check handoff-netlist-check handoff-gds-check \
+  $(HANDOFF_CASES:%=handoff-sdc-check-%) $(HANDOFF_CASES:%=handoff-lib-check-%)
+HANDOFF_COUNTS = $(HANDOFF_DIR)/timing/whitecap_cce.counts
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+case_mode = $(word 1,$(subst _, ,$*))
+case_corner = $(word 2,$(subst _, ,$*))
+
+handoff: $(HANDOFF_VIEWS) pin-orders
+	$(MAKE) handoff-check
+
+handoff-check: $(HANDOFF_CHECKS)
+
+$(HANDOFF_DIR)/whitecap_cce.lef $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_DIR)/whitecap_cce_pg.v &: $(FLOW_DIR)/6_final.odb flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(HANDOFF_LOGS)/views.log flow/handoff_views.tcl
+
+$(HANDOFF_DIR)/whitecap_cce.spef: $(FLOW_DIR)/6_final.odb flow/extract.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	SPEF=$@ $(OPENROAD) -log $(HANDOFF_LOGS)/extract.log flow/extract.tcl
+
+# The GDS is the final stage's own; naming it as a prerequisite would rebuild
+# the flow, so it is taken as it stands beside the database.
+$(HANDOFF_DIR)/whitecap_cce.gds: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(HANDOFF_DIR)/whitecap_cce_%.sdc: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/whitecap_cce.spef flow/handoff_sdc.tcl flow/handoff_timing.tcl flow/corner_libraries.tcl $(CONSTRAINTS)
+	MODE=$(case_mode) CORNER=$(case_corner) SPEF=$(HANDOFF_DIR)/whitecap_cce.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl
+
+$(HANDOFF_DIR)/whitecap_cce_%.lib: $(HANDOFF_DIR)/whitecap_cce_%.sdc flow/handoff_lib.tcl
+	MODE=$(case_mode) CORNER=$(case_corner) SPEF=$(HANDOFF_DIR)/whitecap_cce.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/lib_$*.log flow/handoff_lib.tcl
+
+pin-orders:
+	@mkdir -p $(HANDOFF_LOGS)
+	PIN_ORDER=$(HANDOFF_DIR)/whitecap_cce.pin_order $(OPENROAD) -log $(HANDOFF_LOGS)/pin_order.log flow/pin_order.tcl
+
+# read-back checks
+handoff-lef-check: $(HANDOFF_DIR)/whitecap_cce.lef
+	LEF=$< $(OPENROAD) -log $(HANDOFF_LOGS)/check_lef.log flow/check_lef.tcl
+
+handoff-netlist-check: $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_DIR)/whitecap_cce_pg.v $(HANDOFF_DIR)/whitecap_cce.spef
+	NETLIST=$(HANDOFF_DIR)/whitecap_cce.v SPEF=$(HANDOFF_DIR)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_netlist.log flow/check_netlist.tcl
+	NETLIST=$(HANDOFF_DIR)/whitecap_cce_pg.v COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_netlist_pg.log flow/check_netlist.tcl
+
+handoff-gds-check: $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_DIR)/whitecap_cce.lef
+	GDS=$< COUNTS=$(HANDOFF_COUNTS) klayout -b -r flow/check_gds.py
+
+handoff-sdc-check-%: $(HANDOFF_DIR)/whitecap_cce_%.sdc
+	SDC=$< REFERENCE=$(HANDOFF_DIR)/timing/whitecap_cce_$*.source.slacks CORNER=$(case_corner) SPEF=$(HANDOFF_DIR)/whitecap_cce.spef \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_sdc_$*.log flow/check_sdc.tcl
+
+handoff-lib-check-%: $(HANDOFF_DIR)/whitecap_cce_%.lib
+	LIBERTY=$< SDC=$(HANDOFF_DIR)/timing/whitecap_cce_$*.model.sdc REFERENCE=$(HANDOFF_DIR)/timing/whitecap_cce_$*.flat.slacks \
+	  sta -no_init -exit flow/check_lib.tcl > $(HANDOFF_LOGS)/check_lib_$*.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/check_lib_$*.log; exit 1; }
+	@grep '^check lib' $(HANDOFF_LOGS)/check_lib_$*.log
+
+# Each read-back check on a spoiled copy of its view must fail: a LEF with
+# one pin gone, a Liberty with one setup arc 50 ps longer, an SDC with a port
+# name misspelt, netlists with one instance and one supply pin gone, a SPEF
+# with one net gone and a GDS with one macro gone.
+HANDOFF_BAD = $(HANDOFF_DIR)/bad
+
+handoff-bad:
+	mkdir -p $(HANDOFF_BAD)/logs
+	python3 tests/handoff/spoil.py lef-pin $(HANDOFF_DIR)/whitecap_cce.lef $(HANDOFF_BAD)/whitecap_cce.lef
+	! LEF=$(HANDOFF_BAD)/whitecap_cce.lef $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_lef.log flow/check_lef.tcl
+	python3 tests/handoff/spoil.py lib-arc $(HANDOFF_DIR)/whitecap_cce_func_slow.lib $(HANDOFF_BAD)/whitecap_cce_func_slow.lib
+	! LIBERTY=$(HANDOFF_BAD)/whitecap_cce_func_slow.lib SDC=$(HANDOFF_DIR)/timing/whitecap_cce_func_slow.model.sdc \
+	  REFERENCE=$(HANDOFF_DIR)/timing/whitecap_cce_func_slow.flat.slacks sta -no_init -exit flow/check_lib.tcl > $(HANDOFF_BAD)/logs/check_lib.log 2>&1
+	grep 'check lib\|FAILED' $(HANDOFF_BAD)/logs/check_lib.log
+	python3 tests/handoff/spoil.py sdc-port $(HANDOFF_DIR)/whitecap_cce_func_slow.sdc $(HANDOFF_BAD)/whitecap_cce_func_slow.sdc
+	! SDC=$(HANDOFF_BAD)/whitecap_cce_func_slow.sdc REFERENCE=$(HANDOFF_DIR)/timing/whitecap_cce_func_slow.source.slacks CORNER=slow \
+	  SPEF=$(HANDOFF_DIR)/whitecap_cce.spef $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_sdc.log flow/check_sdc.tcl
+	python3 tests/handoff/spoil.py netlist-instance $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_BAD)/whitecap_cce.v
+	! NETLIST=$(HANDOFF_BAD)/whitecap_cce.v SPEF=$(HANDOFF_DIR)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_netlist.log flow/check_netlist.tcl
+	python3 tests/handoff/spoil.py netlist-supply $(HANDOFF_DIR)/whitecap_cce_pg.v $(HANDOFF_BAD)/whitecap_cce_pg.v
+	! NETLIST=$(HANDOFF_BAD)/whitecap_cce_pg.v COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_netlist_pg.log flow/check_netlist.tcl
+	python3 tests/handoff/spoil.py spef-net $(HANDOFF_DIR)/whitecap_cce.spef $(HANDOFF_BAD)/whitecap_cce.spef
+	! NETLIST=$(HANDOFF_DIR)/whitecap_cce.v SPEF=$(HANDOFF_BAD)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_spef.log flow/check_netlist.tcl
+	python3 tests/handoff/spoil.py gds-macro $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_BAD)/whitecap_cce.gds
+	! GDS=$(HANDOFF_BAD)/whitecap_cce.gds COUNTS=$(HANDOFF_COUNTS) klayout -b -r flow/check_gds.py
 
 # everything from a clean checkout to GDS, then the whole sign-off run
 signoff: $(FLOW_DIR)/6_final.gds

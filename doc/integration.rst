@@ -73,9 +73,110 @@ The block has one supply, VDD and VSS. Its grid ends in straps on M7 to M9,
 and the chip's grid feeds the top straps at a 40 um pitch; the IR analysis
 uses feed points at that pitch. Signals use M1 to M7 only.
 
+Pins
+----
+
+Every signal pin sits on the die edge of its interface, on two layers that
+alternate from one pin to the next. The pin order file gives, for each edge,
+the ports in order with the layer and offset of each pin. West and east run
+from south to north, north and south from west to east, and the offset is the
+distance of the pin's centre from the die's south-west corner along the edge,
+in micrometres.
+
+=====  =====  ======  ===========================================================
+edge   pins   layers  order
+=====  =====  ======  ===========================================================
+west   1,090  M4, M6  ``rx_credit``, ``rx_valid``, ``rx_flit`` in the south half,
+                      then ``tx_flit``, ``tx_valid``, ``tx_credit``, each bus from
+                      bit 0
+east   134    M4, M6  event stream, then ``emu_clk`` and ``emu_rst_n``, then the
+                      command stream
+north  88     M5, M7  AHB-Lite control, ``hclk``, ``hrst_n``, write data, read
+                      data and response
+south  36     M5, M7  ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``, then
+                      ``core_rst_n`` and ``core_clk``
+=====  =====  ======  ===========================================================
+
+``make pin-orders`` writes the file (``build/handoff/whitecap_cce.pin_order``)
+from the final database.
+
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and SDC of the block from the routed database, and the pin
-order file of every edge.
+``make handoff`` writes the views below from the final database into
+``build/handoff`` and reads each one back. ``make handoff-check`` repeats the
+read-back alone, and ``make handoff-bad`` feeds each check a spoiled copy of
+its view and passes only when every check fails.
+
+==========================  ============================  =========================================
+view                        file                          read-back check
+==========================  ============================  =========================================
+layout                      ``whitecap_cce.gds``          one top cell, every instance and macro of
+                                                          the database, layout in every cell but the
+                                                          SRAM macros, nothing beyond the die
+abstract                    ``whitecap_cce.lef``          outline equals the die, one pin for each
+                                                          port on its layer and shape, M1 to M7
+                                                          covered, M8 straps, supply pins on M9
+netlist                     ``whitecap_cce.v``,           instance and port counts of the database,
+                            ``whitecap_cce_pg.v``         every supply pin on its rail
+parasitics                  ``whitecap_cce.spef``         every net of the netlist annotated
+constraints                 ``whitecap_cce_MODE_CORNER``  every object matched, no unconstrained
+                            ``.sdc``                      endpoint, every port's slack within
+                                                          0.5 ps of the source constraints'
+timing model                ``whitecap_cce_MODE_CORNER``  input setup and hold and clock-to-output
+                            ``.lib``                      slack within 10 ps of the flat block's
+==========================  ============================  =========================================
+
+MODE is ``func`` or ``shift`` and CORNER is ``slow``, ``typical`` or
+``fast`` (the kit's SS, TT and FF libraries). The kit's extraction rules give
+one RC corner, so one SPEF serves all three.
+
+SRAM macros
+~~~~~~~~~~~
+
+The kit ships layout for its standard cells only. ``fakeram_256x128``,
+``fakeregfile_128x64`` and ``fakeregfile_64x64`` have LEF, Liberty and a
+Verilog model but no GDS, so the block's GDS holds each macro as an empty cell
+of its own name at the macro's place. The GDS stream
+allows exactly these cells to be empty and stops on any other. The chip's
+layout must bring the macros' layout under the same cell names, and DRC and
+LVS of the block were run on the GDS with the cells empty.
+
+Abstract
+~~~~~~~~
+
+M1 to M7 are covered whole, so the chip routes nothing across the block on
+the signal layers. The grid's M8 straps are given as obstructions and its M9
+straps as the ``VDD`` and ``VSS`` pins, so that the chip's grid lands on M9
+and can route between the straps above the block.
+
+Constraints
+~~~~~~~~~~~
+
+The block's own constraints count every port budget from the mean clock
+arrival at the block's registers, through a helper of the sign-off tool that
+names a register near that mean as the reference pin. The hand-off SDC has
+that arrival resolved into plain numbers, so it holds one file for each mode
+and corner. A ``-max`` budget takes the reference register's late arrival, a
+``-min`` budget its early one, and every clock is propagated. Each file
+states, above its port budgets, the mean arrival of each clock at that
+corner. The link layer must clock its flit registers at that same arrival
+(the core_clk figures are in the table below), or the west budgets no longer
+hold.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA from the routed block with its parasitics,
+one corner to a session, from the hand-off SDC without driving cells and
+derates. A driving cell on the clock port would be counted into every arc,
+and the model sets derates aside. Scan shift has its own models, because
+shift holds ``scan_en`` at 1 and so puts the scan paths in place of the
+functional ones.
+
+The model keeps only the late clock-to-output, so hold at the block's
+outputs reads optimistic from it (by up to the figure in the table). The
+resets are bounded by a maximum delay without clock latency, which the model
+cannot honour because its recovery arcs already hold the clock latency. Both
+are printed by the read-back and not judged; the chip should time them on the
+netlist with its SPEF.

@@ -4,7 +4,8 @@ source flow/handoff_timing.tcl
 
 set sdc $::env(SDC)
 set reference $::env(REFERENCE)
-set found [file rootname $sdc].readback.slacks
+file mkdir [file dirname $sdc]/timing
+set found [file dirname $sdc]/timing/[file tail [file rootname $sdc]].readback.slacks
 set tolerance 0.5
 
 read_db $::env(FLOW_DIR)/6_final.odb

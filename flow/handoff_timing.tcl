@@ -2,15 +2,20 @@ proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
 
-# worst setup and hold slack of the block and of every port but the clocks
+# worst setup and hold slack of the block and of every port but the clocks;
+# an input that drives nothing has none
 proc write_slacks {file} {
   set out [open $file w]
   puts $out "worst [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
   foreach port [get_ports *] {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
     set slacks {}
     foreach side {max min} {
       set slack [get_property $port slack_$side]
+      if {[get_property $port direction] eq "input" && ![llength $loads]} {
+        set slack ""
+      }
       lappend slacks [expr {$slack eq "" || abs($slack) > 1e6 ? "none" : [format %.1f $slack]}]
     }
     puts $out "[get_full_name $port] [join $slacks { }]"
@@ -30,8 +35,9 @@ proc read_slacks {file} {
 
 # Compares two slack files port by port and returns the largest difference
 # of each kind; a port that is timed in one and not in the other counts as a
-# fault, as does a difference over the tolerance where judged is set.
-proc compare_slacks {reference_file found_file tolerance judged} {
+# fault, as does a difference over the tolerance in a judged kind on a port
+# that is not exempt.
+proc compare_slacks {reference_file found_file tolerance judged {exempt {}}} {
   set reference [read_slacks $reference_file]
   set found [read_slacks $found_file]
   set worst {}
@@ -50,6 +56,9 @@ proc compare_slacks {reference_file found_file tolerance judged} {
       }
       if {$expected eq "none"} continue
       set difference [expr {$actual - $expected}]
+      if {$port in $exempt} {
+        set kind exempt/$side
+      }
       if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
         dict set worst $kind [list [format %.1f $difference] $port]
       }

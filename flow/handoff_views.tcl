@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir/timing
 read_db $::env(FLOW_DIR)/6_final.odb
 set block [ord::get_db_block]
 
@@ -56,3 +57,23 @@ file delete $lef.full
 # netlists
 write_verilog $handoff_dir/whitecap_cce.v
 write_verilog -include_pwr_gnd $handoff_dir/whitecap_cce_pg.v
+
+# counts for the netlist read-back
+set out [open $handoff_dir/timing/whitecap_cce.counts w]
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      incr supply_pins
+    }
+  }
+}
+puts $out "instances [llength [$block getInsts]]"
+puts $out "ports [llength [$block getBTerms]]"
+puts $out "supply_pins $supply_pins"
+foreach macro $macros {
+  puts $out "$macro [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $macro]]"
+}
+set die [$block getDieArea]
+puts $out "die [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}] ,]"
+close $out

@@ -46,6 +46,15 @@ extracted parasitics, splits the tie cells and buffers the scan inputs on the
 routed database; `make final FINAL_SOURCE=5_eco.odb` takes the final database
 from it. `make model` runs the Murphi models (needs the `rumur` package).
 
+`make handoff` writes the views that chip integration reads into
+`build/handoff` from the final database as it stands: GDS, LEF abstract,
+netlists with and without supplies, SPEF, plain SDC and Liberty timing
+models for each mode at the slow, typical and fast corners, and the pin
+order of every edge (`make pin-orders` alone). Each view is read back and
+checked (`make handoff-check`), and `make handoff-bad` passes only when every
+check fails on a spoiled copy of its view. `doc/integration.rst` describes
+the views and the limits of the timing models.
+
 The block is one flat level, so flat timing is the sign-off's own timing.
 
 ## RTL freeze
