@@ -24,7 +24,8 @@ layout = pya.Layout()
 layout.read(os.path.join(flow_dir, "6_final.def"), options)
 top = layout.cell("whitecap_cce")
 if top is None:
-    sys.exit("stream: no whitecap_cce cell in the DEF")
+    print("stream: no whitecap_cce cell in the DEF")
+    sys.exit(1)
 
 # cell views from the kit's GDS
 for cell in layout.each_cell():
@@ -46,8 +47,10 @@ for cell in merged.each_cell():
     if cell.name != "whitecap_cce" and cell.parent_cells() == 0:
         print(f"stream: orphan cell {cell.name}")
         errors += 1
+# KLayout exits with 0 on sys.exit with a message, so the code is given alone.
 if errors:
-    sys.exit(f"stream: {errors} errors")
+    print(f"stream: {errors} errors")
+    sys.exit(1)
 
 merged.write(os.path.join(flow_dir, "6_final.gds"))
 print(f"stream: {merged.cells()} cells written to 6_final.gds")
