@@ -275,7 +275,7 @@ handoff-netlist-check: $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_DIR)/whitecap_cce
 	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_netlist_pg.log flow/check_netlist.tcl
 
 handoff-gds-check: $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_DIR)/whitecap_cce.lef
-	GDS=$< COUNTS=$(HANDOFF_COUNTS) klayout -b -r flow/check_gds.py
+	GDS=$< COUNTS=$(HANDOFF_COUNTS) python3 flow/check_gds.py
 
 handoff-sdc-check-%: $(HANDOFF_DIR)/whitecap_cce_%.sdc
 	SDC=$< REFERENCE=$(HANDOFF_DIR)/timing/whitecap_cce_$*.source.slacks CORNER=$(case_corner) SPEF=$(HANDOFF_DIR)/whitecap_cce.spef \
@@ -313,7 +313,7 @@ handoff-bad:
 	! NETLIST=$(HANDOFF_DIR)/whitecap_cce.v SPEF=$(HANDOFF_BAD)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
 	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_spef.log flow/check_netlist.tcl
 	python3 tests/handoff/spoil.py gds-macro $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_BAD)/whitecap_cce.gds
-	! GDS=$(HANDOFF_BAD)/whitecap_cce.gds COUNTS=$(HANDOFF_COUNTS) klayout -b -r flow/check_gds.py
+	! GDS=$(HANDOFF_BAD)/whitecap_cce.gds COUNTS=$(HANDOFF_COUNTS) python3 flow/check_gds.py
 
 # everything from a clean checkout to GDS, then the whole sign-off run
 signoff: $(FLOW_DIR)/6_final.gds

@@ -1,13 +1,13 @@
 import os
 import sys
 
-import pya
+import klayout.db as db
 
 gds = os.environ["GDS"]
 counts = dict(line.split() for line in open(os.environ["COUNTS"]))
 macros = ["fakeregfile_128x64", "fakeram_256x128", "fakeregfile_64x64"]
 
-layout = pya.Layout()
+layout = db.Layout()
 layout.read(gds)
 tops = [cell.name for cell in layout.top_cells()]
 if tops != ["whitecap_cce"]:

@@ -9,11 +9,13 @@ proc write_slacks {file} {
   puts $out "worst [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
   foreach port [get_ports *] {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+    set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+    set drives [$edges has_next]
+    $edges finish
     set slacks {}
     foreach side {max min} {
       set slack [get_property $port slack_$side]
-      if {[get_property $port direction] eq "input" && ![llength $loads]} {
+      if {[get_property $port direction] eq "input" && !$drives} {
         set slack ""
       }
       lappend slacks [expr {$slack eq "" || abs($slack) > 1e6 ? "none" : [format %.1f $slack]}]
