@@ -271,7 +271,7 @@ handoff-lef-check: $(HANDOFF_DIR)/whitecap_cce.lef
 handoff-netlist-check: $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_DIR)/whitecap_cce_pg.v $(HANDOFF_DIR)/whitecap_cce.spef
 	NETLIST=$(HANDOFF_DIR)/whitecap_cce.v SPEF=$(HANDOFF_DIR)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
 	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_netlist.log flow/check_netlist.tcl
-	NETLIST=$(HANDOFF_DIR)/whitecap_cce_pg.v COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	NETLIST=$(HANDOFF_DIR)/whitecap_cce_pg.v SUPPLIES=1 COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
 	  $(OPENROAD) -log $(HANDOFF_LOGS)/check_netlist_pg.log flow/check_netlist.tcl
 
 handoff-gds-check: $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_DIR)/whitecap_cce.lef
@@ -307,7 +307,7 @@ handoff-bad:
 	! NETLIST=$(HANDOFF_BAD)/whitecap_cce.v SPEF=$(HANDOFF_DIR)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
 	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_netlist.log flow/check_netlist.tcl
 	python3 tests/handoff/spoil.py netlist-supply $(HANDOFF_DIR)/whitecap_cce_pg.v $(HANDOFF_BAD)/whitecap_cce_pg.v
-	! NETLIST=$(HANDOFF_BAD)/whitecap_cce_pg.v COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
+	! NETLIST=$(HANDOFF_BAD)/whitecap_cce_pg.v SUPPLIES=1 COUNTS=$(HANDOFF_COUNTS) CORNER=typical \
 	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_netlist_pg.log flow/check_netlist.tcl
 	python3 tests/handoff/spoil.py spef-net $(HANDOFF_DIR)/whitecap_cce.spef $(HANDOFF_BAD)/whitecap_cce.spef
 	! NETLIST=$(HANDOFF_DIR)/whitecap_cce.v SPEF=$(HANDOFF_BAD)/whitecap_cce.spef COUNTS=$(HANDOFF_COUNTS) CORNER=typical \

@@ -2,14 +2,16 @@ proc ps {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
 
-# worst setup and hold slack of the block and of every port but the clocks;
-# an input that drives nothing has none
+# worst setup and hold slack of the block and of every port but the clocks
+# and supplies; an input that drives nothing has none
 proc write_slacks {file} {
   set out [open $file w]
   puts $out "worst [ps [sta::worst_slack_cmd max]] [ps [sta::worst_slack_cmd min]]"
   foreach port [get_ports *] {
     if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
-    set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    if {$vertex eq ""} continue
+    set edges [$vertex out_edge_iterator]
     set drives [$edges has_next]
     $edges finish
     set slacks {}

@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 }
 puts $out "instances [llength [$block getInsts]]"
 puts $out "ports [llength [$block getBTerms]]"
+puts $out "signal_ports [llength [lsearch -all -not [lmap bterm [$block getBTerms] {$bterm getSigType}] {[PG]*}]]"
 puts $out "supply_pins $supply_pins"
 foreach macro $macros {
   puts $out "$macro [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $macro]]"
