@@ -180,3 +180,37 @@ resets are bounded by a maximum delay without clock latency, which the model
 cannot honour because its recovery arcs already hold the clock latency. Both
 are printed by the read-back and not judged; the chip should time them on the
 netlist with its SPEF.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so the registers behind the regional gates have no
+clock there. The shift SDC leaves 27,274 endpoints unconstrained, exactly as
+the source constraints do, and its read-back fails on them. The shift models
+carry arcs only for the scan chains outside the gates, and the chains behind
+the gates must be judged by the scan shift simulation (see the DFT document).
+
+Read-back figures
+~~~~~~~~~~~~~~~~~
+
+From ``make handoff`` on the final database of route r1. Slack differences
+are the largest over all ports, in ps; the SDC is compared with the source
+constraints and the model with the flat block under the model's constraints.
+
+=====  =======  ========  ==========  ==========  ===============  ===========  ======
+mode   corner   core_clk  SDC slack   model       model            model        model
+                mean      difference  input       clock-to-output  output hold  reset
+                arrival                                            (not         (not
+                                                                   judged)      judged)
+=====  =======  ========  ==========  ==========  ===============  ===========  ======
+func   slow     290.9     0.1         0.0         -6.7             29.2         272.9
+func   typical  232.2     0.1         0.1         -4.4             21.5         228.0
+func   fast     201.3     0.1         0.1         -2.9             17.8         201.4
+shift  slow     273.7     fails       0.1         -6.7             22.5         none
+shift  typical  224.1     fails       0.1         -4.4             17.7         none
+shift  fast     199.2     fails       0.1         -2.9             14.7         none
+=====  =======  ========  ==========  ==========  ===============  ===========  ======
+
+The abstract read back with 1,348 signal pins for 1,348 ports on a 157.248 x
+233.820 um outline, and the netlists and GDS with the database's 244,956
+instances (11 SRAM macros). In func mode the hand-off SDC gives the source's
+worst slacks at every corner (setup -12.7, 147.3 and 181.3 ps, hold -4.4,
+-1.5 and -10.6 ps at slow, typical and fast).

@@ -52,8 +52,10 @@ netlists with and without supplies, SPEF, plain SDC and Liberty timing
 models for each mode at the slow, typical and fast corners, and the pin
 order of every edge (`make pin-orders` alone). Each view is read back and
 checked (`make handoff-check`), and `make handoff-bad` passes only when every
-check fails on a spoiled copy of its view. `doc/integration.rst` describes
-the views and the limits of the timing models.
+check fails on a spoiled copy of its view. The shift SDC's check fails on
+endpoints that OpenSTA leaves unclocked behind the regional gates, as listed
+in `signoff/pending`. `doc/integration.rst` describes the views, the limits
+of the timing models and the read-back figures.
 
 The block is one flat level, so flat timing is the sign-off's own timing.
 
