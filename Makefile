@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
+.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -117,8 +117,8 @@ $(STAMP_DIR)/cts: $(FLOW_DIR)/3_stitch.odb FORCE
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/cts
 	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
 	$(call check_stage,$@,cts)
-	-CORNER=slow $(OPENROAD) -log $(LOG_DIR)/clock_report_slow.log flow/clock_report.tcl
-	-CORNER=fast $(OPENROAD) -log $(LOG_DIR)/clock_report_fast.log flow/clock_report.tcl
+	-CORNER=slow MODE=func $(OPENROAD) -log $(LOG_DIR)/clock_report_slow.log flow/clock_report.tcl
+	-CORNER=fast MODE=func $(OPENROAD) -log $(LOG_DIR)/clock_report_fast.log flow/clock_report.tcl
 
 # global route with repair, then fill
 route: $(FLOW_DIR)/5_grt.odb
@@ -165,13 +165,36 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final
 # own checks on the routed block
 # These read the final database as it stands and never rebuild it, so that
 # a change to a check's script restarts no stage.
-clock-report:
+$(STAMP_DIR)/extract: FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb flow/extract.tcl,)
+
+$(FLOW_DIR)/6_final.spef: $(STAMP_DIR)/extract
+	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) -log $(LOG_DIR)/extract.log flow/extract.tcl
+
+# Every corner and mode runs before the target fails, so that each report
+# is written.
+CLOCK_REPORT = DATABASE=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef $(OPENROAD)
+clock-report: $(FLOW_DIR)/6_final.spef
+	@status=0; \
 	for corner in slow typical fast; do \
-	  CORNER=$$corner DATABASE=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef \
-	    REPORT=$(FLOW_DIR)/reports/clock_final_$$corner.rpt \
-	    $(OPENROAD) -log $(LOG_DIR)/clock_final_$$corner.log flow/clock_report.tcl || exit 1; \
-	done
+	  for mode in func shift; do \
+	    report=$(FLOW_DIR)/reports/clock_final_$${corner}_$$mode.rpt; \
+	    rm -f $$report; \
+	    echo "clock report: $$corner $$mode"; \
+	    CORNER=$$corner MODE=$$mode REPORT=$$report $(CLOCK_REPORT) \
+	      -log $(LOG_DIR)/clock_final_$${corner}_$$mode.log flow/clock_report.tcl > /dev/null || status=1; \
+	    if [ -s $$report ]; then tail -n 1 $$report; else echo "no report written"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# a clock path slew limit below every pin of the tree must fail on slew
+clock-report-bad: $(FLOW_DIR)/6_final.spef
+	rm -f $(FLOW_DIR)/reports/clock_bad.rpt
+	! CORNER=fast MODE=func CLOCK_PATH_SLEW_LIMIT_PS=10 REPORT=$(FLOW_DIR)/reports/clock_bad.rpt $(CLOCK_REPORT) \
+	  -log $(LOG_DIR)/clock_bad.log flow/clock_report.tcl > /dev/null
+	grep -q '^FAILED: .*clock path slew over the limit at [0-9]* pins, worst [0-9.]* ps > 10 at' $(FLOW_DIR)/reports/clock_bad.rpt
 
 vt-share:
 	DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(LOG_DIR)/vt_share.log flow/vt_share.tcl

@@ -8,6 +8,10 @@ set_clock_uncertainty -setup 150 [get_clocks emu_clk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk emu_clk hclk}]
 
+# One slew limit holds at every pin of each tree and at every corner, so
+# that the sinks meet the typical corner's 60 ps at the slow corner too.
+set_max_transition 60 -clock_path [get_clocks {core_clk emu_clk hclk}]
+
 # test straps
 # Functional mode holds scan_en and test_mode low. The flow sets flow_straps_free
 # to leave them free, so that placement and repair also see the shift paths.
