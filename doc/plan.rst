@@ -415,12 +415,14 @@ flit input             650 ps outside, 350 ps inside: port buffer, a few um of
                        wire, flop setup, 30 ps uncertainty, 5% derate
 flit output            650 ps outside: flop clock-to-output and port buffer
                        inside 350 ps
-core_clk insertion     at most 350 ps at every flop and SRAM clock pin, slow corner
+core_clk insertion     at most 350 ps at every flop and SRAM clock pin, slow corner,
+                       aimed at 335 ps
 core_clk skew          at most 80 ps across all core_clk sinks, ungated ones
                        included
 port registers         within 50 ps of the mean arrival over all core_clk flops at
                        every corner, aimed at 35 ps; the ungated RX strip gets a
                        delay matched to the ICG stage
+clock slew             60 ps at every pin of the three clock trees, every corner
 gate enable            launched at a leaf about 300 ps late, captured at a gate
                        about 100 ps early, so the enable path has about 600 ps
                        after setup and uncertainty: a flop and a wire
@@ -429,3 +431,20 @@ AHB ports              1.6 ns of 4.0 ns outside
 SLVT                   at most 28% of cells
 cells                  about 50,000 placed, set by ``NUM_BANKS``
 =====================  ==========================================================
+
+Clock slew
+----------
+
+Sign-off holds the registers' clock pins to 60 ps of slew at the typical
+corner. Both SDCs turn this into one limit at every pin of the three clock
+trees and at every corner (``set_max_transition 60 -clock_path`` on
+``core_clk``, ``emu_clk`` and ``hclk``, in ps). The sinks see their highest
+slew at the slow corner. On route r1 the worst clock pin had 64.5 ps there
+against 59.4 ps at typical, about 9% more. A tree that meets 60 ps at the
+slow corner therefore gives the sinks about 55 ps at typical, which leaves
+the sign-off limit a margin instead of a tie. The same limit also holds at
+the root, trunk and leaf buffers and the regional gates, because a slow edge
+at a buffer input adds delay and spread to every sink below it without
+showing at any one clock pin. The tree is built to meet the limit at the
+slow corner. The clock report (``make clock-report``) measures every pin of
+the routed trees at the slow, typical and fast corners in both modes.

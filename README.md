@@ -34,14 +34,15 @@ targets of their own:
 
 | target | checks | fails on |
 |---|---|---|
-| `clock-report` | per-region core_clk report from the routed database at the slow, typical and fast corners | insertion over 350 ps, skew over 80 ps, gate depth over 2, gated share under 85%, port registers over 50 ps from the mean, a gate enable failing setup, clock-pin slew over 60 ps |
+| `clock-report` | per-region core_clk report and the slew at every pin of the three clock trees, from the routed database at the slow, typical and fast corners in func and shift (`reports/clock_final_CORNER_MODE.rpt`) | insertion over 350 ps, skew over 80 ps, gate depth over 2, gated share under 85%, port registers over 50 ps from the mean, a gate enable failing setup (func), clock-pin slew over 60 ps, a clock tree pin over the SDC's clock path slew limit |
 | `vt-share` | SLVT share of the placed cells | over 28% |
 | `ir-feed` | the IR feed points lie on their M9 straps and cover the core at a 40 um pitch | a point off its strap, a gap |
 | `scan-shift` | flushes a pattern through all 16 chains of the routed netlist at 100 MHz | a broken chain, a wrong length or polarity |
 | `xprop` | four-state simulation of the routed netlist through reset | an unknown control output after reset |
 
-`make vt-share-bad ir-feed-bad scan-shift-bad xprop-bad` run the same checks on
-bad inputs and pass only when the check fails. `make eco` repairs timing on
+`make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad` run
+the same checks on bad inputs (for the clock report, a clock path slew limit
+of 10 ps) and pass only when the check fails. `make eco` repairs timing on
 extracted parasitics, splits the tie cells and buffers the scan inputs on the
 routed database; `make final FINAL_SOURCE=5_eco.odb` takes the final database
 from it. `make model` runs the Murphi models (needs the `rumur` package).
@@ -84,6 +85,7 @@ commit. The block is not signed off: the run ends SIGNOFF OPEN, and
 | regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 96.8% | route r1 clock report | met |
 | gate enables meet setup at the gate | 0 ps | 356.8 ps worst (SS) | route r1 clock report | met |
 | clock-pin slew, typical | 60 ps | 59.4 ps (64.5 ps at SS, where the report also applies the limit) | route r1 sign-off and clock report | met at typical |
+| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 136.2 ps SS, 133.2 TT, 138.7 FF at a leaf buffer input (`clkbuf_leaf_109_clk_r4/A`); 268 pins over at SS | `clock-report` on route r1 | missed |
 | port registers near the mean clock arrival | 30 ps (ASAP7) | 26.9 ps | route r1 sign-off | met |
 | starting utilization | 52% | 51.95% (54.17% routed) | route r1 | met |
 | outline 1.5:1, long side west | | die 157.248 x 233.820 um | route r1 | met, stated for the limits |
