@@ -236,8 +236,9 @@ proc is_flop {iterm} {
 # Every pin of each tree that carries its clock in this mode is held to the
 # SDC's clock path limit for that clock, and the sinks' clock pins also to
 # the clock-pin limit. Pins that the mode's case analysis takes off the
-# clock path are counted apart, and so are those that the rising edge does
-# not reach in this mode.
+# clock path are left out and counted. Pins that the rising edge does not
+# reach in this mode are counted but still judged, because in shift the
+# gates pass the clock that OpenSTA stops.
 proc has_rise_arrival {pin} {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   set found [$paths has_next]
@@ -300,9 +301,9 @@ foreach entry $tree_pins {
 }
 set over_limit [lsort -real -decreasing -index 0 $over_limit]
 
-# OpenSTA passes no clock edge through a gate whose SE is held at 1, so in
-# shift the latencies are taken with scan_en free, as the flow times shift.
-# The clock arcs are the same either way.
+# OpenSTA passes no rising clock edge through a gate whose SE is held at 1,
+# so in shift the latencies are taken with scan_en free, as the flow times
+# shift. The clock arcs are the same either way.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   sta::worst_slack_cmd max
