@@ -170,7 +170,7 @@ $(STAMP_DIR)/extract: FORCE
 
 $(FLOW_DIR)/6_final.spef: $(STAMP_DIR)/extract
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) -log $(LOG_DIR)/extract.log flow/extract.tcl
+	SPEF=$@ $(OPENROAD) -log $(LOG_DIR)/extract.log flow/extract.tcl
 
 # Every corner and mode runs before the target fails, so that each report
 # is written.
