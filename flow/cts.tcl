@@ -14,7 +14,7 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {microns} { ord::microns_to_dbu [expr {double($microns)}] }
 
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set branch_buffer BUFx16f_ASAP7_75t_SL
+set branch_buffer BUFx24_ASAP7_75t_SL
 set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set pad_buffer BUFx12f_ASAP7_75t_SL
 set macro_buffer BUFx16f_ASAP7_75t_SL
@@ -142,8 +142,11 @@ puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 
 # core_clk trunk
 # A root buffer at the pin feeds one branch buffer per region and one for
-# the ungated sinks, each halfway to the head of its branch, so that every
-# regional gate is two buffer levels from the pin.
+# the ungated sinks, so that every regional gate is two buffer levels from
+# the pin. The branch buffers stand a third of the way to their gates: the
+# root net then stays short for its five loads, and each branch buffer
+# drives one long wire to one gate.
+set branch_share 0.33
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
@@ -162,7 +165,7 @@ set trunk_net [[signal_pin $root 1] getNet]
 foreach region $regions {
   lassign $gate_location($region) x y
   split_net $trunk_net [list $gate_pin($region)] clock_trunk_$region $branch_buffer \
-    [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
+    [expr {$root_x + $branch_share * ($x - $root_x)}] [expr {$root_y + $branch_share * ($y - $root_y)}]
 }
 
 # Ungated sinks get a buffer in place of the gate's stage, so that their
@@ -171,7 +174,7 @@ foreach region $regions {
 # synchronizers spread over the core.
 lassign [centroid $free_loads] free_x free_y
 set trunk_free [split_net $trunk_net $free_loads clock_trunk_free $branch_buffer \
-  [expr {($root_x + $free_x) / 2}] [expr {($root_y + $free_y) / 2}]]
+  [expr {$root_x + $branch_share * ($free_x - $root_x)}] [expr {$root_y + $branch_share * ($free_y - $root_y)}]]
 set strip_edge [expr {[um [[$block getCoreArea] xMin]] + 10.0}]
 set strip_loads {}
 set logic_loads {}
@@ -277,6 +280,8 @@ detailed_placement
 set slew_target 45.0
 set buffer_ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# Nets above the regional gates are only resized, never split, so that
+# each gate stays two buffer levels from the pin.
 proc tree_nets {} {
   set block [ord::get_db_block]
   set pending [lmap name {core_clk emu_clk hclk} {[$block findBTerm $name] getNet}]
@@ -296,6 +301,16 @@ proc tree_nets {} {
     }
   }
   return $nets
+}
+
+proc above_gates {net} {
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_trunk_* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc pin_slew {iterm} {
@@ -320,7 +335,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {$step >= 0 && $step < [llength $buffer_ladder] - 1} {
       $inst swapMaster [$db findMaster [lindex $buffer_ladder [expr {$step + 1}]]]
       incr resized
-    } elseif {[llength $loads] > 1} {
+    } elseif {[llength $loads] > 1 && ![above_gates $net]} {
       set far {}
       foreach iterm $loads slew $slews {
         if {$slew > ($slowest + $slew_target) / 2.0} {
