@@ -25,4 +25,5 @@ its hold figure is the worst over both modes and all corners (shift mode,
 FF).
 
 Records: ``synth_count.rst`` (first synthesis and the bank count),
-``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``.
+``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
+``rtl_row.rst`` (the RTL check on the stitched database).
