@@ -22,7 +22,7 @@ if {[string match *shift* [file tail $sdc]]} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock core_clk [get_ports scan_en]
   check_constrained
-  remove_input_delay [get_ports scan_en]
+  unset_input_delay -clock core_clk [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_en]
 } else {
   check_constrained
