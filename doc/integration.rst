@@ -4,74 +4,328 @@ Integration notes
 ``whitecap_cce`` is placed twice on the speed-bridge chip, once per x16 port.
 Each copy connects on its west edge to one port's link layer, on its east
 edge to the emulator cable transceiver, and on its north edge to the fabric's
-AHB-Lite interconnect.
+AHB-Lite interconnect. It is one flat ASAP7 block with a die of 157.248 x
+233.820 um, eleven SRAM macros, one supply pair and three asynchronous
+clocks. Signals use M1 to M7, and the block's supply pins are its M9 straps.
 
-Clocks
-------
+Clocks and modes
+----------------
 
-core_clk comes from the chip PLL and enters at the middle of the south edge.
-The block's own tree balances every core_clk sink, flops and SRAM clock pins,
-to the insertion delay stated in the plan, so the link layer's registers
-should be balanced to the same insertion delay. emu_clk and hclk are
-asynchronous to core_clk and to each other; the block synchronizes every
-crossing itself, and the chip needs no timing between them.
+Each clock enters on the edge of the logic that it serves. The three clocks
+are asynchronous to each other. The block synchronizes every crossing between
+them itself (see Crossings), so the chip needs no timing relation between
+them.
+
+==========  =========  ==========================  ===========  =====================================  ===========
+clock       frequency  source                      pin          domain                                 setup
+                                                                                                       uncertainty
+==========  =========  ==========================  ===========  =====================================  ===========
+core_clk    1.0 GHz    chip PLL                    middle of    engine, flit ports, SRAMs, core sides  30 ps
+                                                   south edge   of the FIFOs and registers
+emu_clk     200 MHz    emulator cable transceiver  east edge    emulator ports, emulator sides of the  150 ps
+                                                                FIFOs
+hclk        250 MHz    fabric                      north edge   AHB-Lite slave, hclk side of the       120 ps
+                                                                registers
+==========  =========  ==========================  ===========  =====================================  ===========
+
+Hold uncertainty is 10 ps on every clock. The block has two modes.
+
+=======  =====================  ===========  =============  ==========================
+mode     clocks                 ``scan_en``  ``test_mode``  resets
+=======  =====================  ===========  =============  ==========================
+func     as above               0            0              in use
+shift    all three at 100 MHz   1            1              held inactive (1)
+=======  =====================  ===========  =============  ==========================
+
+In shift the setup uncertainty is 30 ps on core_clk and 300 ps on emu_clk and
+hclk. There is no capture mode (see Scan).
+
+core_clk arrival
+----------------
+
+The block's core_clk tree runs from the pin through a root buffer, at most
+one more buffer level and four regional clock gates to the leaves, and the
+ungated flops are balanced with the gated ones. At the slow corner the late
+arrival is at most 350 ps at every flop and SRAM clock pin. The registers
+behind the flit ports sit at the west edge and are held within 50 ps of the
+mean arrival over all core_clk flops at every corner.
+
+The west budgets count from that mean (see Port budgets), so the link layer
+must clock its flit and credit registers at the mean arrival of the table
+below, at each corner. Any offset of its registers from the mean comes out of
+the 650 ps that the link layer has. The mean is taken midway between the early
+and the late arrival, so it carries no derate. The east and north budgets
+count from the means of emu_clk and hclk in the same way.
+
+Clock arrival on the final database of route r1, in ps:
+
+======  ========  ===========  ==============  ===============  =====  ========  ========
+corner  core_clk  port         port register   all core_clk     skew   emu_clk   hclk
+        mean      registers,   offsets from    sinks, late               mean      mean
+                  largest      the mean        arrival
+                  offset
+======  ========  ===========  ==============  ===============  =====  ========  ========
+SS      290.9     26.9         -26.9 to 15.7   268.8 to 348.8   70.8   90.2      67.5
+TT      232.2     18.6         -18.6 to 14.8   213.4 to 285.4   63.9   68.8      50.1
+FF      201.3     14.7         -13.4 to 14.7   183.9 to 254.0   62.5   58.0      41.2
+======  ========  ===========  ==============  ===============  =====  ========  ========
+
+The means and the largest port register offset are from the route r1
+sign-off (its clocks check, over 742 registers on port paths). The offset
+range, the late arrivals over all 17,173 sinks (SRAM clock pins included) and
+the skew are from the route r1 clock report on the same database, which takes
+as port registers the 715 flops within six gates of a west port. In shift the
+sign-off gives the same means as in func. The hand-off shift SDC gives lower
+core_clk means (see Read-back figures), because OpenSTA clocks no register
+behind the regional gates there.
+
+Port budgets
+------------
+
+Every budget is the part of the period outside the block, counted from the
+mean arrival of the port's clock at the block's registers (see core_clk
+arrival). Each budget assumes a ``BUFx2_ASAP7_75t_R`` driving every input,
+clocks and resets included, and a load of 5 fF on every output.
+
+=========  ==================================  ========  =========  =========  =========  =========
+interface  ports                               clock     input      input      output     output
+                                                         max        min        max        min
+=========  ==================================  ========  =========  =========  =========  =========
+west       ``rx_flit``, ``rx_valid``,          core_clk  650 ps     40 ps      650 ps     0
+           ``tx_credit`` in, ``tx_flit``,
+           ``tx_valid``, ``rx_credit`` out
+east       ``emu_cmd_*``, ``emu_evt_*``        emu_clk   2.25 ns    0          2.25 ns    0
+north      ``ahb_*``                           hclk      1.6 ns     0          1.6 ns     0
+scan,      ``scan_in``, ``scan_out``           chain's   40% of     0          40% of     0
+func                                           clock     period                period
+shift      every timed port                    100 MHz   4 ns       0          4 ns       0
+=========  ==================================  ========  =========  =========  =========  =========
+
+The west budgets leave the block 350 ps of the core_clk period for the port
+buffer, a few um of wire and the port flop, with 30 ps of uncertainty and a
+5% derate. The 650 ps outside are the link layer's share, for its CRC and
+retry buffer. The east budget is 45% of the emu_clk period and the north
+budget 40% of the hclk period. In func the scan ports are timed on their
+chain's clock (400 ps on core_clk, 2.0 ns on emu_clk, 1.6 ns on hclk),
+although they carry no functional data.
+
+The reset inputs and every crossing between clocks are bounded by a maximum
+delay of 1.0 ns without clock latency, and have no hold check.
 
 Resets
 ------
 
-Each reset must be held for its minimum length with its clock running (see
-the interface document, Resets). ``core_rst_n`` must also clear the link
-layer's credit state: after it, the link layer sends no flit and grants no
-TX credit until it sees the engine's first ``rx_credit`` grant.
+Each domain has its own active-low reset, which the chip may assert and
+release asynchronously. Inside, each reset is released through a two-flop
+reset synchronizer (``cce_reset_sync``) in every domain that it clears. Every
+domain's clock must run while its reset is asserted, for at least the
+minimum length below (*Whitecap-CCE interface*, Resets).
+
+===============  ======  =================  ================================================
+reset            pin     minimum length     clears
+===============  ======  =================  ================================================
+``core_rst_n``   south   16 core_clk        the engine, the credit counters and the core
+                         cycles             sides of both FIFOs and of the register
+                                            crossing, then the directory sweep of 128 cycles
+``emu_rst_n``    east    4 emu_clk cycles   the emulator sides of both FIFOs, and their core
+                                            sides through a synchronized copy
+``hrst_n``       north   4 hclk cycles      the AHB slave and the hclk side of the register
+                                            crossing, and its core side through a copy
+===============  ======  =================  ================================================
+
+A reset of either side of a crossing resets both sides of it, and the
+commands and events in the FIFOs are lost. Each control output is at its
+idle value from the first rising edge of its own clock that samples a reset
+which holds it, and no port accepts a transfer while the logic behind it is
+in reset.
+
+After the release, the core_clk edges are counted from the first rising
+edge that samples ``core_rst_n`` high as edge 1. Each port accepts its first
+transfer as follows.
+
+=================================  ============================================================
+port                               first transfer
+=================================  ============================================================
+``rx_flit``, ``rx_valid``          a flit whose messages use credits that the engine has
+                                   granted. ``rx_credit`` is zero until edge 131, after the
+                                   sweep, and then carries the initial grant. A flit that
+                                   arrives at the edge that drives a credit may use it.
+``tx_credit``                      sampled from edge 3, but the link layer grants nothing
+                                   before the first ``rx_credit`` grant (see below)
+``tx_flit``, ``tx_valid``          ``tx_valid`` stays low until the generator is enabled or a
+                                   response is due
+``emu_cmd_*``                      when ``emu_cmd_ready`` is high, which it is within 8
+                                   emu_clk edges of the later release of ``emu_rst_n`` and
+                                   ``core_rst_n``, and never while either is asserted
+``emu_evt_*``                      ``emu_evt_valid`` stays low while either reset is asserted
+``ahb_*``                          the first address phase at the fifth hclk rising edge that
+                                   samples ``hrst_n`` high. A core-side register access gets
+                                   an ERROR response until the core is out of reset and its
+                                   sweep has ended.
+=================================  ============================================================
+
+With ``test_mode`` at 1 each reset bypasses its synchronizer and acts from
+the pin, so every domain leaves reset two edges sooner. Test mode is meant
+for scan and for reset control by a tester, never for functional operation.
+
+Link layer credits after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the engine's credit counters in both directions, and
+the link layer must clear its own credit state with it. After
+``core_rst_n`` the link layer sends no flit and grants no TX credit until it
+sees the engine's first grant on ``rx_credit``. Credits granted to the engine
+before then are lost. The size of the initial grant on each channel and the
+cycles over which it is spread are given in *Whitecap-CCE interface*,
+Credits. The link layer should count the initial grant from ``rx_credit`` as
+it counts every later return, and not assume fixed numbers.
+
+Two figures of that section bind the link layer's design. The engine counts
+at most 255 TX credits on a channel, so the link layer must never have more
+outstanding. For the full rate the link layer has five cycles from a credit
+returned on ``rx_credit`` to the next message that uses it.
+
+``emu_rst_n`` and ``hrst_n`` leave the link credits alone.
 
 Crossings
 ---------
 
-The three clocks meet only in the emulator bridge and the register block.
-Every signal that passes between them is listed below, with the structure
-that carries it. Each crossing path is bounded by a maximum delay of 1.0 ns
-without clock latency, in both modes, and has no hold check.
+The three clocks meet only in the emulator bridge and the register block,
+and emu_clk never meets hclk. Every signal that passes between clocks is
+listed below. The sign-off configuration (``signoff/whitecap_cce.toml``)
+names the same crossings, each with its scheme and the reason for it.
 
-==============================  ========  ========  ===========================================
-signal                          from      to        structure
-==============================  ========  ========  ===========================================
-command FIFO write pointer      emu_clk   core_clk  Gray code, two-flop ``u_cmd_wptr_sync``
-command FIFO read pointer       core_clk  emu_clk   Gray code, two-flop ``u_cmd_rptr_sync``
-event FIFO write pointer        core_clk  emu_clk   Gray code, two-flop ``u_evt_wptr_sync``
-event FIFO read pointer         emu_clk   core_clk  Gray code, two-flop ``u_evt_rptr_sync``
-FIFO words                      either    either    SRAM with one clock a port, read only once
-                                                    the synchronized write pointer passes them
-core side out of reset          core_clk  emu_clk   two-flop ``u_alive_sync``
-register access request         hclk      core_clk  toggle, two-flop ``u_core_sync``
-register access acknowledge     core_clk  hclk      toggle, two-flop ``u_ack_sync``
-core side ready                 core_clk  hclk      level, two-flop ``u_ready_sync``
-access address and write data   hclk      core_clk  held from request to acknowledge
-read data and error             core_clk  hclk      held from acknowledge to the next request
-``core_rst_n``, ``emu_rst_n``,  pin       each      ``cce_reset_sync`` in every domain that it
-``hrst_n``                                          clears
-core reset copies               core_clk  emu_clk,  ``cce_reset_sync`` (``u_core_reset_copy``)
-                                          hclk
-==============================  ========  ========  ===========================================
+==============================  ========  ==========  ================  ==========================
+crossing                        from      to          scheme            synchronizer
+==============================  ========  ==========  ================  ==========================
+command FIFO write pointer      emu_clk   core_clk    Gray code         ``u_cmd_wptr_sync``
+command FIFO read pointer       core_clk  emu_clk     Gray code         ``u_cmd_rptr_sync``
+event FIFO write pointer        core_clk  emu_clk     Gray code         ``u_evt_wptr_sync``
+event FIFO read pointer         emu_clk   core_clk    Gray code         ``u_evt_rptr_sync``
+FIFO words                      either    either      two-clock SRAM,   none
+                                                      read behind the
+                                                      write pointer
+core side out of reset          core_clk  emu_clk     level             ``u_alive_sync``
+register access request         hclk      core_clk    toggle            ``u_core_sync``
+register access acknowledge     core_clk  hclk        toggle            ``u_ack_sync``
+core side ready                 core_clk  hclk        level             ``u_ready_sync``
+access address and write data   hclk      core_clk    held from         none
+                                                      request to
+                                                      acknowledge
+read data and error             core_clk  hclk        held from         none
+                                                      acknowledge to
+                                                      next request
+``core_rst_n``, ``emu_rst_n``,  pin       each        reset             ``cce_reset_sync`` in every
+``hrst_n``                                                              domain that it clears
+core reset copies               core_clk  emu_clk,    reset             ``cce_reset_sync``
+                                          hclk                          (``u_core_reset_copy``)
+==============================  ========  ==========  ================  ==========================
+
+Every synchronizer has two flops. Each crossing path is bounded by a maximum
+delay of 1.0 ns without clock latency, in both modes, and has no hold check.
 
 The sign-off crossing check finds every crossing in the final netlist and
-verifies that it has the listed structure. It does not judge Gray coding,
-pulse width or the stability of held data, which are left to the testbench.
-In shift mode the resets are held inactive and no crossing is searched.
+verifies that it has the listed structure. The route r1 sign-off found 2,469
+crossing paths, each of a listed structure. The check does not judge Gray
+coding, pulse width or the stability of held data, which are left to the
+testbench. In shift mode the resets are held inactive and no crossing is
+searched.
 
 Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1 on every clock.
-Chains 0 to 13 are on core_clk, chain 14 on emu_clk and chain 15 on hclk.
+whose pins are on the south edge. Each chain lies within one clock domain.
+The chains, their order and their simulation are described in *Design for
+test*.
+
+A tester shifts as follows:
+
+* ``scan_en`` and ``test_mode`` are held at 1, and ``core_rst_n``,
+  ``emu_rst_n`` and ``hrst_n`` at 1, for the whole shift. Test mode takes
+  the resets past their synchronizers, so a reset asserted during shift would
+  clear the chains.
+* Every clock runs at 100 MHz. ``scan_en`` also opens the four regional clock
+  gates through their test enables.
+* ``scan_in[i]`` is sampled at the rising edge of the chain's clock, and
+  ``scan_out[i]`` changes after the rising edge. Both have 4 ns of the 10 ns
+  period outside the block.
+* A bit reaches ``scan_out[i]`` after as many rising edges as the chain has
+  flops, so a full load takes as many cycles as the longest chain.
+
 ``scan_en`` and ``test_mode`` must be held at 0 in functional operation.
 
-Power
------
+The scan flop (``SDFH``) has only an inverted output, so the data is
+inverted at every flop. A chain with an odd number of flops delivers its
+bits inverted at ``scan_out``. Where a chain passes from one clock net to
+another (from one regional gate to the next, or to the ungated flops), a
+lockup latch clocked like the launching flop sits between the two flops. It
+does not invert and adds no shift cycle.
 
-The block has one supply, VDD and VSS. Its grid ends in straps on M7 to M9,
-and the chip's grid feeds the top straps at a 40 um pitch; the IR analysis
-uses feed points at that pitch. Signals use M1 to M7 only.
+Chains of route r1, from the chain file of its stitching:
+
+=====================  ========  =====  =======  ==============
+chains                 clock     flops  lockup   ``scan_out``
+                                        latches
+=====================  ========  =====  =======  ==============
+0, 1, 3, 5, 8, 12      core_clk  1,222  0        as shifted in
+2, 6, 9, 11            core_clk  1,223  0        inverted
+4, 13                  core_clk  1,223  1        inverted
+7, 10                  core_clk  1,222  1        as shifted in
+14                     emu_clk   93     0        inverted
+15                     hclk      83     0        inverted
+=====================  ========  =====  =======  ==============
+
+The chain file (``build/flow/scan_chains.txt``, written by the stitch stage)
+lists every chain's flops and latches in shift order, and is the reference
+for pattern generation.
+
+The constraints have two modes, func and shift, and no capture mode. Capture
+(a clock edge with ``scan_en`` at 0 and ``test_mode`` at 1) is neither timed
+nor simulated for this block. Shift timing is signed off in shift mode, and
+the scan shift simulation checks the connectivity, order and polarity of
+every chain at zero delay.
+
+Power and IR drop
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its grid runs M1 and M2
+rails, M5 and M6 straps, and M7 to M9 straps. The M9 straps are the supply
+pins of the abstract, and the chip's grid lands on them.
+
+The chip's grid must feed the block at the points that
+``signoff/whitecap_cce.power.toml`` lists, 24 for ``VDD`` and 20 for
+``VSS``, on the M9 straps at a pitch of about 40 um. The power grid stage
+writes this list with the grid, and sign-off checks that the committed copy
+equals the one just built. The block's IR analysis takes the supply as ideal
+at exactly these points and nowhere else.
+
+The specification limits static IR drop to 3% per rail. The block is a flat
+level and takes the whole 3% itself. The drops of the levels add, so any drop
+of the chip's grid up to the feed points comes on top of the block's figures
+below.
+
+IR drop and power from the route r1 sign-off:
+
+================  ===============  ================================================
+figure            route r1         where or on what
+================  ===============  ================================================
+IR drop, ``VSS``  2.90% (20.3 mV)  worst point, at the clock buffer of directory
+                                   bank 5's SRAM (108, 229.5 um)
+IR drop, ``VDD``  2.06% (14.4 mV)  worst point, at the event FIFO SRAM
+power, total      88.9 mW          bench workload run's activity, func mode,
+                                   typical corner
+macros            51.8 mW
+clock network     15.9 mW
+sequential        15.4 mW
+combinational     5.9 mW
+leakage           1.6 mW           part of the groups above
+================  ===============  ================================================
+
+The drop is static, at the workload run's power. The power figures and the
+drop that rests on them are estimates, because the SRAM macros have a
+typical Liberty view only, and the activity comes from a simulation without
+cell delays, which leaves glitch power out.
 
 Pins
 ----
@@ -161,7 +415,7 @@ and corner. A ``-max`` budget takes the reference register's late arrival, a
 ``-min`` budget its early one, and every clock is propagated. Each file
 states, above its port budgets, the mean arrival of each clock at that
 corner. The link layer must clock its flit registers at that same arrival
-(the core_clk figures are in the table below), or the west budgets no longer
+(see core_clk arrival), or the west budgets no longer
 hold.
 
 Timing models
@@ -186,7 +440,8 @@ enable is held at 1, so the registers behind the regional gates have no
 clock there. The shift SDC leaves 27,274 endpoints unconstrained, exactly as
 the source constraints do, and its read-back fails on them. The shift models
 carry arcs only for the scan chains outside the gates, and the chains behind
-the gates must be judged by the scan shift simulation (see the DFT document).
+the gates must be judged by the scan shift simulation (*Design for test*, Shift
+simulation).
 
 Read-back figures
 ~~~~~~~~~~~~~~~~~
