@@ -2,23 +2,42 @@ Design for test
 ===============
 
 Every functional flop of ``whitecap_cce`` is an ASAP7 mux-D scan flop
-(``SDFH``), with ``scan_en`` on its SE pin. The flops are stitched by location
-after placement into 16 chains, each within one clock domain. The SDFH cell
-has only an inverted output, so the data is inverted at every flop of a chain.
-Where a chain passes from one regional clock gate to another, a lockup latch
-(``DLLx1``, transparent while its clock is low) clocked like the launching flop
-sits between the two flops.
+(``SDFH``), with ``scan_en`` on its SE pin. Scan insertion after synthesis
+swaps each flop for its scan twin and joins SI to D, so that no pin floats
+and no path is added before the chains exist. The flops are stitched by
+location after placement into 16 chains, each within one clock domain. The
+SDFH cell has only an inverted output, so the data is inverted at every flop
+of a chain.
 
-=======  ========  ===========================================
-chain    clock     contents
-=======  ========  ===========================================
-0 to 13  core_clk  the four gated regions and the ungated flops
-14       emu_clk   emulator side of the bridge
-15       hclk      AHB slave and the hclk side of the registers
-=======  ========  ===========================================
+The core_clk flops are ordered region by region (regions 1 to 4, then the
+ungated flops) and, inside a region, in bands of two rows that alternate in
+direction. That order is cut into 14 chains of equal length. Where a chain
+passes from one clock net to another (from one regional gate to the next, or
+from region 4 to the ungated flops), a lockup latch (``DLLx1``, transparent
+while its clock is low) clocked like the launching flop sits between the two
+flops. The emu_clk and hclk flops each form one chain in the same band order.
 
-Synchronizer stages are left out of the chains, and so are the 14
-reset-synchronizer flops (``DFFASRHQN``), which have no scan twin.
+Chains of route r1:
+
+=======  ========  =======================  =========================
+chain    clock     flops                    lockup latches
+=======  ========  =======================  =========================
+0 to 13  core_clk  1,222 or 1,223 each,     one each in chains 4, 7,
+                   17,114 in all            10 and 13
+14       emu_clk   93                       none
+15       hclk      83                       none
+=======  ========  =======================  =========================
+
+Synchronizer stages are left out of the chains (64 flops in route r1), with
+SI still joined to D, so that a first stage feeds only its second stage in
+every mode. So are the 14 reset-synchronizer flops (``DFFASRHQN``), which
+have no scan twin.
+
+``scan_in[i]`` reaches its chain's first flop through a port buffer. A scan
+input can reach placement with no load, since SI is still joined to D then,
+and placement leaves such a port unbuffered. The stitch stage therefore adds
+a ``BUFx2_ASAP7_75t_R`` at the pin of every scan input that has no buffer. ``scan_out[i]`` keeps the buffer that placement gave it, whose
+input moves from the tie cell that held it low to the chain's last flop.
 
 Shift procedure
 ---------------
@@ -93,7 +112,9 @@ shorter path and a loop. Both must fail.
 The simulation has zero delay, so it shows connectivity, order and polarity,
 not shift timing, which the shift-mode timing analysis covers. It does not
 exercise capture, the functional paths into D, or flops left out of the
-chains; the count of scan flops outside the chains is printed.
+chains, and it prints the count of scan flops outside the chains. The
+constraints have no capture mode either, so capture is neither timed nor
+simulated.
 
 Reset simulation
 ----------------
