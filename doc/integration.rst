@@ -74,7 +74,9 @@ The means and the largest port register offset are from the route r1
 sign-off (its clocks check, over 742 registers on port paths). The offset
 range, the late arrivals over all 17,173 sinks (SRAM clock pins included) and
 the skew are from the route r1 clock report on the same database, which takes
-as port registers the 715 flops within six gates of a west port. In shift the
+as port registers the 715 flops within six gates of a west port. The skew is
+the spread of the midway arrivals over all sinks, while the late arrivals
+carry the 5% derate. In shift the
 sign-off gives the same means as in func. The hand-off shift SDC gives lower
 core_clk means (see Read-back figures), because OpenSTA clocks no register
 behind the regional gates there.
@@ -282,9 +284,10 @@ for pattern generation.
 
 The constraints have two modes, func and shift, and no capture mode. Capture
 (a clock edge with ``scan_en`` at 0 and ``test_mode`` at 1) is neither timed
-nor simulated for this block. Shift timing is signed off in shift mode, and
-the scan shift simulation checks the connectivity, order and polarity of
-every chain at zero delay.
+nor simulated for this block. Shift timing is analysed by the sign-off in
+shift mode, where route r1 still misses hold (README, Targets), and the scan
+shift simulation checks the connectivity, order and polarity of every chain
+at zero delay.
 
 Power and IR drop
 -----------------
@@ -310,9 +313,10 @@ IR drop and power from the route r1 sign-off:
 ================  ===============  ================================================
 figure            route r1         where or on what
 ================  ===============  ================================================
-IR drop, ``VSS``  2.90% (20.3 mV)  worst point, at the clock buffer of directory
-                                   bank 5's SRAM (108, 229.5 um)
-IR drop, ``VDD``  2.06% (14.4 mV)  worst point, at the event FIFO SRAM
+IR drop, ``VSS``  2.90% (20.3 mV)  worst point at (108.0, 229.5) um, on the north
+                                   core edge above the directory banks
+IR drop, ``VDD``  2.06% (14.4 mV)  worst point at the event FIFO SRAM (150.9,
+                                   129.9) um
 power, total      88.9 mW          bench workload run's activity, func mode,
                                    typical corner
 macros            51.8 mW
