@@ -26,9 +26,8 @@ report_tns -min
 
 # repair
 # Fillers come out so that new buffers find room, and go back before the
-# router runs. Only nets whose pins changed are routed again.
+# router runs.
 remove_fillers
-global_route -start_incremental
 
 # scan_in buffers
 # The scan inputs had no load when placement buffered the ports, so each
@@ -73,9 +72,19 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# reroute
+# An incremental detailed route of the repaired block left pins unvisited and
+# stopped on broken nets, so every signal wire is removed and the block is
+# routed again from a new global route.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_eco.rpt -verbose
 detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 write_db $flow_dir/5_eco.odb
