@@ -141,40 +141,39 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 
 # core_clk trunk
-# A root buffer at the pin feeds one branch buffer per region and one for
-# the ungated sinks, so that every regional gate is two buffer levels from
-# the pin. The branch buffers stand a third of the way to their gates: the
-# root net then stays short for its five loads, and each branch buffer
-# drives one long wire to one gate.
-set branch_share 0.33
+# Each branch gets its own root buffer at the pin and one branch buffer
+# halfway to the head of the branch, so that every regional gate is two
+# buffer levels from the pin and every trunk net is one wire to one load.
+# One root net shared by five branch buffers 75 um out read 90 ps of slew
+# at their inputs.
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
 set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_y [um [[$block getCoreArea] yMin]]
-set free_loads [load_pins $clock_net]
 set gate_pins {}
 foreach region $regions {
   set gate_pin($region) [[$block findInst u_gate_$region.u_cell] findITerm CLK]
   lappend gate_pins $gate_pin($region)
 }
-set free_loads [lmap iterm $free_loads {expr {$iterm in $gate_pins ? [continue] : $iterm}}]
-set root [split_net $clock_net [load_pins $clock_net] clock_root $trunk_buffer $root_x $root_y]
-set trunk_net [[signal_pin $root 1] getNet]
+set free_loads [lmap iterm [load_pins $clock_net] {expr {$iterm in $gate_pins ? [continue] : $iterm}}]
+
+proc trunk {branch loads x y} {
+  global clock_net root_x root_y trunk_buffer branch_buffer
+  set root [split_net $clock_net $loads clock_root_$branch $trunk_buffer $root_x $root_y]
+  split_net [[signal_pin $root 1] getNet] $loads clock_trunk_$branch $branch_buffer \
+    [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
+}
 
 foreach region $regions {
   lassign $gate_location($region) x y
-  split_net $trunk_net [list $gate_pin($region)] clock_trunk_$region $branch_buffer \
-    [expr {$root_x + $branch_share * ($x - $root_x)}] [expr {$root_y + $branch_share * ($y - $root_y)}]
+  trunk $region [list $gate_pin($region)] $x $y
 }
 
 # Ungated sinks get a buffer in place of the gate's stage, so that their
 # trees start as late as the regional ones. The RX port strip on the west
-# edge has a tree of its own, apart from the clock control flops and
-# synchronizers spread over the core.
-lassign [centroid $free_loads] free_x free_y
-set trunk_free [split_net $trunk_net $free_loads clock_trunk_free $branch_buffer \
-  [expr {$root_x + $branch_share * ($free_x - $root_x)}] [expr {$root_y + $branch_share * ($free_y - $root_y)}]]
+# edge has a trunk and a tree of its own, apart from the clock control flops
+# and synchronizers spread over the core.
 set strip_edge [expr {[um [[$block getCoreArea] xMin]] + 10.0}]
 set strip_loads {}
 set logic_loads {}
@@ -185,12 +184,25 @@ foreach iterm $free_loads {
     lappend logic_loads $iterm
   }
 }
-set free_net [[signal_pin $trunk_free 1] getNet]
-lassign [centroid $strip_loads] x y
-split_net $free_net $strip_loads clock_port_strip $branch_buffer $x $y
-lassign [centroid $logic_loads] x y
-split_net $free_net $logic_loads clock_free $branch_buffer $x $y
+foreach {branch loads head} [list strip $strip_loads clock_port_strip free $logic_loads clock_free] {
+  lassign [centroid $loads] x y
+  set trunk_buffer_inst [trunk $branch $loads $x $y]
+  split_net [[signal_pin $trunk_buffer_inst 1] getNet] $loads $head $branch_buffer $x $y
+}
 puts "cts: [llength $strip_loads] ungated sinks in the west strip, [llength $logic_loads] elsewhere"
+
+# emu_clk and hclk
+# Their pins get a root buffer in place, so that the port's driver sees one
+# short wire and the tree starts at the pin.
+foreach clock {emu_clk hclk} {
+  set port [$block findBTerm $clock]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [um [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]]
+  set y [um [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]]
+  set net [$port getNet]
+  split_net $net [load_pins $net] ${clock}_root $pad_buffer $x $y
+}
 detailed_placement
 
 # trees
@@ -198,11 +210,12 @@ set leaf_nets {}
 foreach region $regions {
   lappend leaf_nets [[signal_pin [$block findInst u_gate_$region.u_cell] 1] getNet]
 }
-lappend leaf_nets [$block findNet clock_port_strip] [$block findNet clock_free] [[$block findBTerm emu_clk] getNet] [[$block findBTerm hclk] getNet]
+lappend leaf_nets [$block findNet clock_port_strip] [$block findNet clock_free] [$block findNet emu_clk_root] [$block findNet hclk_root]
 set leaf_names [lmap net $leaf_nets {$net getName}]
 puts "cts: trees below $leaf_names"
 clock_tree_synthesis -clk_nets $leaf_names -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+  -distance_between_buffers 60 \
   -apply_ndr none
 detailed_placement
 
@@ -274,14 +287,13 @@ detailed_placement
 # clock slew
 # The tree builder sizes for the library's 320 ps transition limit, so every
 # tree net whose slowest load sees more than the target at the slow corner
-# gets a stronger driver, and a net already on the strongest buffer is
-# split in two. The target leaves room for the routed wires, which read
-# about a quarter slower than the placement estimate.
+# gets a stronger driver. Splitting nets here added a level under part of a
+# branch and spread its arrivals by 40 ps, so long wires are left to the
+# tree builder's buffer distance instead. The target leaves room for the
+# routed wires, which read about a quarter slower than the estimate.
 set slew_target 45.0
 set buffer_ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Nets above the regional gates are only resized, never split, so that
-# each gate stays two buffer levels from the pin.
 proc tree_nets {} {
   set block [ord::get_db_block]
   set pending [lmap name {core_clk emu_clk hclk} {[$block findBTerm $name] getNet}]
@@ -292,7 +304,7 @@ proc tree_nets {} {
     lappend nets $net
     foreach iterm [load_pins $net] {
       set inst [$iterm getInst]
-      if {[is_buffer $inst] || [regexp {^(ICG|DLL)} [[$inst getMaster] getName]]} {
+      if {[is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
         set out [[signal_pin $inst 1] getNet]
         if {$out ne "NULL"} {
           lappend pending $out
@@ -303,16 +315,6 @@ proc tree_nets {} {
   return $nets
 }
 
-proc above_gates {net} {
-  foreach iterm [load_pins $net] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match clock_trunk_* [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc pin_slew {iterm} {
   get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
 }
@@ -320,7 +322,6 @@ proc pin_slew {iterm} {
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set resized 0
-  set split 0
   set worst 0.0
   foreach net [tree_nets] {
     set driver [$net getFirstOutput]
@@ -335,23 +336,10 @@ for {set round 0} {$round < 6} {incr round} {
     if {$step >= 0 && $step < [llength $buffer_ladder] - 1} {
       $inst swapMaster [$db findMaster [lindex $buffer_ladder [expr {$step + 1}]]]
       incr resized
-    } elseif {[llength $loads] > 1 && ![above_gates $net]} {
-      set far {}
-      foreach iterm $loads slew $slews {
-        if {$slew > ($slowest + $slew_target) / 2.0} {
-          lappend far $iterm
-        }
-      }
-      if {![llength $far] || [llength $far] == [llength $loads]} {
-        set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-      }
-      lassign [centroid $far] x y
-      split_net $net $far "[$net getName]_slew$round" [lindex $buffer_ladder 1] $x $y
-      incr split
     }
   }
-  puts [format "cts: slew round %d, worst %.1f ps, %d buffers resized, %d nets split" $round $worst $resized $split]
-  if {!$resized && !$split} break
+  puts [format "cts: slew round %d, worst %.1f ps, %d buffers resized" $round $worst $resized]
+  if {!$resized} break
   detailed_placement
 }
 
