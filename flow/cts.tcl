@@ -256,6 +256,9 @@ foreach entry $macro_clocks {
 }
 dict for {key iterms} $macro_pins {
   lassign [split $key /] inst_name net_name
+  if {![dict exists $leaf_buffers $net_name]} {
+    set net_name ${net_name}_root
+  }
   lassign [[lindex $iterms 0] getAvgXY] ok pin_x pin_y
   set nearest NULL
   set best 1e12
