@@ -214,8 +214,7 @@ lappend leaf_nets [$block findNet clock_port_strip] [$block findNet clock_free] 
 set leaf_names [lmap net $leaf_nets {$net getName}]
 puts "cts: trees below $leaf_names"
 clock_tree_synthesis -clk_nets $leaf_names -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
-  -distance_between_buffers 60 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -apply_ndr none
 detailed_placement
 
