@@ -290,9 +290,10 @@ detailed_placement
 # The tree builder sizes for the library's 320 ps transition limit, so every
 # tree net whose slowest load sees more than the target at the slow corner
 # gets a stronger driver. Splitting nets here added a level under part of a
-# branch and spread its arrivals by 40 ps, so long wires are left to the
-# tree builder's buffer distance instead. The target leaves room for the
-# routed wires, which read about a quarter slower than the estimate.
+# branch and spread its arrivals by 40 ps, and a buffer every 60 um in the
+# tree builder added 30 ps to every branch, so neither is done. The target
+# leaves room for the routed wires, which read about a quarter slower than
+# the estimate.
 set slew_target 45.0
 set buffer_ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
