@@ -56,6 +56,11 @@ class cce_tb_peer;
     return {1'b1, chan, op, tag, line, 32'h0, data};
   endfunction
 
+  // link and peer limits
+  localparam int SLOTS = 4;
+  localparam int OPEN_LIMIT = 32;
+  localparam int QUEUE_LIMIT = 12;
+
   localparam int LINES = 2048;
   localparam int HISTORY = 3;
   localparam int RECENT = 48;
@@ -85,6 +90,7 @@ class cce_tb_peer;
   int crossing_rate = 0;
   int answer_delay_max = 0;
   int flit_rate = 1000;
+  int credit_reserve = 0;
   int tx_credit_mode = 0;
   longint tx_plenty_since = 0;
   bit withhold_all = 1'b0;
@@ -814,7 +820,7 @@ class cce_tb_peer;
     logic [15:0] line;
     int l;
     for (int i = 0; i < request_attempts; i++) begin
-      if (peer_total >= peer_max || send_queue.size() >= 12)
+      if (peer_total >= peer_max || send_queue.size() >= QUEUE_LIMIT)
         return;
       if (sweep_stream != 0) begin
         if (!sweep_request())
@@ -1237,23 +1243,25 @@ class cce_tb_peer;
       used[c] = 0;
     if ((send_queue.size() == 0 && !(traffic_on && chance(uncredited_rate))) || !chance(flit_rate))
       return;
-    // how many of the queued messages fit, in order; a glued message shares its predecessor's flit
+    // how many of the queued messages fit, in order; a glued message shares its predecessor's flit.
+    // Messages after a flit's first keep credit_reserve credits back on their channel, so that
+    // the next flit has credit while these make their round trip.
     take = 0;
     ok = 1'b1;
     while (ok && take < send_queue.size()) begin
       n = (take + 1 < send_queue.size() && send_queue[take + 1].glue) ? 2 : 1;
-      if (take + n > 4)
+      if (take + n > SLOTS)
         break;
       for (int j = 0; j < n; j++) begin
         chan = send_queue[take + j].slot[126:125];
-        if (rx_credits[chan] <= used[chan])
+        if (rx_credits[chan] <= used[chan] + (take + j > 0 ? credit_reserve : 0))
           ok = 1'b0;
         used[chan]++;
       end
       if (ok)
         take += n;
     end
-    uncredited_extra = traffic_on && take < 4 && chance(uncredited_rate);
+    uncredited_extra = traffic_on && take < SLOTS && chance(uncredited_rate);
     if (uncredited_extra) begin
       // a channel that the role does not receive
       spare = 2'(random_range(0, 3));
@@ -1264,7 +1272,7 @@ class cce_tb_peer;
     if (take == 0 && !uncredited_extra)
       return;
     // positions in slot order, with random gaps
-    room = (uncredited_extra ? 3 : 4) - take;
+    room = (uncredited_extra ? SLOTS - 1 : SLOTS) - take;
     k = 0;
     n = 0;
     while (n < take) begin
@@ -1282,9 +1290,9 @@ class cce_tb_peer;
 
     // the message without credit, which the engine must ignore
     if (uncredited_extra) begin
-      next_flit[128 * 3 +: 128] = make_slot(spare, spare[0] ? OP_SNP_INV : OP_RD_SHARED, 8'(random_word()),
-                                           pool_line(random_range(0, num_banks - 1), 2 * random_range(0, 63) + int'(spare[1])),
-                                           64'h0);
+      next_flit[128 * (SLOTS - 1) +: 128] = make_slot(spare, spare[0] ? OP_SNP_INV : OP_RD_SHARED, 8'(random_word()),
+                                                     pool_line(random_range(0, num_banks - 1), 2 * random_range(0, 63) + int'(spare[1])),
+                                                     64'h0);
       uncredited++;
     end
   endfunction

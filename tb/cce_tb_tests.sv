@@ -357,6 +357,7 @@
     peer.uncredited_rate = 20;
     peer.answer_delay_max = 4;
     peer.flit_rate = 1000;
+    peer.credit_reserve = 0;
     peer.tx_credit_mode = 0;
     peer.tx_plenty_since = peer.cycle;
   endtask
@@ -381,10 +382,11 @@
     power_on();
     configure(1'b0, 256, 32'h30F);
     random_traffic_settings();
-    // the peer's own limit of 32 open requests sets the peak load
-    peer.peer_max = 32;
+    // the peer's own limit of open requests sets the peak load, and every cycle carries a flit
+    peer.peer_max = cce_tb_peer::OPEN_LIMIT;
     peer.request_attempts = 4;
     peer.answer_delay_max = 0;
+    peer.credit_reserve = 2;
     if ($value$plusargs("peer_max=%d", peer.peer_max))
       ;
     if ($value$plusargs("attempts=%d", peer.request_attempts))
@@ -664,11 +666,11 @@
     peer.traffic_on = 1'b1;
     write_ctrl(1'b1);
     wait_cycles(200);
-    // 32 requests of the peer open, then no TX credit for 60 cycles
-    peer.peer_max = 32;
+    // every request the peer may open, then no TX credit for 60 cycles
+    peer.peer_max = cce_tb_peer::OPEN_LIMIT;
     peer.request_attempts = 4;
     for (int k = 0; k < 3; k++) begin
-      while (peer.peer_total < 32)
+      while (peer.peer_total < cce_tb_peer::OPEN_LIMIT)
         wait_cycles(1);
       peer.tx_credit_mode = 2;
       wait_cycles(60);
