@@ -76,6 +76,7 @@
       "+test=conflicts",
       "+test=log_full",
       "+test=credit_stall",
+      "+test=credit_timeout",
       "+test=reset_core",
       "+test=reset_emu",
       "+test=reset_hclk",

@@ -140,6 +140,7 @@ class cce_tb_peer;
   int eng_mode [256];
   longint eng_due [256];
   int eng_ref [256];
+  bit lost_unsent [256];
 
   // peer requests, by peer tag
   bit peer_open [256];
@@ -290,6 +291,7 @@ class cce_tb_peer;
       eng_known[t] = 1'b0;
       eng_mode[t] = MODE_DONE;
       eng_ref[t] = -1;
+      lost_unsent[t] = 1'b0;
       peer_open[t] = 1'b0;
       peer_held[t] = 1'b0;
     end
@@ -923,6 +925,9 @@ class cce_tb_peer;
       return;
     end
     l = int'(line[10:0]);
+    if (lost_unsent[t])
+      fail($sformatf("engine request tag %0d op %h line %h sent after the engine declared it lost", t, op, line));
+    lost_unsent[t] = 1'b0;
     if (line[4] != (chan == CH_M2S))
       fail($sformatf("engine request chan %0d op %h on a line of the other kind %h", chan, op, line));
     if (eng_alloc[t]) begin
@@ -1502,6 +1507,10 @@ class cce_tb_peer;
     violation_events++;
     if (i < 0) begin
       fail($sformatf("violation event %h not expected", word));
+      // a request that the engine declared lost before the peer saw it
+      if (word[30:29] == VIOL_LOST && !eng_alloc[word[21:14]] && uncredited_allowed(word[28:27])
+          && !is_answer(word[28:27], word[26:22]))
+        lost_unsent[word[21:14]] = 1'b1;
       return;
     end
     expected[i].event_seen = 1'b1;

@@ -10,6 +10,7 @@
   localparam logic [11:0] A_RX_FLITS = 12'h044;
   localparam logic [11:0] A_DIR_UPDATES = 12'h048;
   localparam logic [11:0] A_VIOL_ILLEGAL = 12'h04C;
+  localparam logic [11:0] A_VIOL_LOST = 12'h054;
   localparam logic [11:0] A_LOG_DROPS = 12'h05C;
   localparam logic [11:0] A_EVT_DROPS = 12'h060;
   localparam logic [11:0] A_BANK_HOLDS = 12'h064;

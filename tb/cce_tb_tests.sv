@@ -700,6 +700,45 @@
     final_checks();
   endtask
 
+  // TX credit held back for longer than the request timeout, in both roles.
+  // Requests wait for their credit, so none is declared lost or sent without
+  // credit, and the answers that take the credit first do not age a request.
+  task automatic test_credit_timeout();
+    logic [31:0] lost;
+    watchdog_ns = 60000.0;
+    power_on();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        core_reset(16);
+        wait_link_up();
+      end
+      configure(1'(pass), 24, 32'h30F);
+      random_traffic_settings();
+      peer.viol_rate = 5;
+      peer.traffic_on = 1'b1;
+
+      // no TX credit from the start
+      peer.tx_credit_mode = 2;
+      write_ctrl(1'b1);
+      wait_cycles(300);
+
+      // credit stops in mid-traffic, with answers and requests queued for it
+      for (int k = 0; k < 12; k++) begin
+        peer.tx_credit_mode = 1;
+        wait_cycles(peer.random_range(60, 200));
+        peer.tx_credit_mode = 2;
+        wait_cycles(4 * 24 + peer.random_range(150, 300));
+      end
+      peer.tx_credit_mode = 0;
+      peer.tx_plenty_since = peer.cycle;
+      wait_cycles(300);
+      final_checks();
+      reg_read(A_VIOL_LOST, lost);
+      if (lost != 32'h0)
+        peer.fail($sformatf("%0d requests declared lost while TX credit was held back, role %0d", lost, pass));
+    end
+  endtask
+
   task automatic test_reset_core();
     longint seen;
     int refused;
@@ -1144,6 +1183,7 @@
       "conflicts": test_conflicts();
       "log_full": test_log_full();
       "credit_stall": test_credit_stall();
+      "credit_timeout": test_credit_timeout();
       "reset_core": test_reset_core();
       "reset_emu": test_reset_emu();
       "reset_hclk": test_reset_hclk();
