@@ -77,9 +77,9 @@
       "+test=log_full",
       "+test=credit_stall",
       "+test=credit_timeout",
+      "+test=credit_edges",
       "+test=reset_core",
       "+test=reset_emu",
-      "+test=reset_hclk",
       "+test=reset_all",
       "+test=test_mode"
     ]

@@ -183,12 +183,6 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "scan lockup latches where a chain passes from one regional clock gate to another"
 
-# timeout window, tag reuse, credit edges
-[[extra_bench]]
-top = "whitecap_cce_edge_tb"
-files = ["tests/mutants/whitecap_cce_edge_tb.sv"]
-plusargs = ["+test=timeout", "+test=traffic", "+test=device_traffic", "+test=rx_credit", "+test=resets"]
-
 # unreachable code
 [[coverage.exclude]]
 module = "cce_gen"

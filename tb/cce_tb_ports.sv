@@ -21,7 +21,7 @@
   localparam logic [31:0] ID_VALUE = 32'h57C0_0100;
 
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (!edge_link) begin
     peer.core_edge(core_rst_n, tx_valid, tx_flit, rx_credit);
     tx_credit <= peer.tx_credit_value;
     if (peer.next_valid) begin
@@ -156,7 +156,7 @@
   logic prev_hresp = 1'b0;
   logic prev_hreadyout = 1'b1;
 
-  always @(posedge hclk) begin
+  always @(posedge hclk) if (!edge_link) begin
     if (!hrst_n) begin
       hrst_low_edges++;
       hrst_high_edges = 0;
@@ -175,7 +175,7 @@
   end
 
 
-  always @(posedge emu_clk) begin
+  always @(posedge emu_clk) if (!edge_link) begin
     bit accepted;
     accepted = 1'b0;
     if (emu_cmd_valid && emu_cmd_ready) begin

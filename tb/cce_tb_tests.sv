@@ -233,6 +233,19 @@
     peer.final_tally(log_drops, evt_drops, event_enable);
   endtask
 
+  // a test of the edge link, from its own power-on; the peer stays idle from here on
+  task automatic edge_test(string name, real budget_ns);
+    int errors_before;
+    errors_before = edges.errors;
+    peer.traffic_on = 1'b0;
+    peer.note($sformatf("edge test %s", name));
+    watchdog_ns = $realtime + budget_ns;
+    edge_link = 1'b1;
+    edges.run(name);
+    if (edges.errors != errors_before)
+      peer.fail($sformatf("edge test %s: %0d errors", name, edges.errors - errors_before));
+  endtask
+
   // directed cases from tests/cases
 
   logic [159:0] case_rows [0:4095];
@@ -499,6 +512,7 @@
     final_checks();
     run_case("violations_device", 1'b0);
     final_checks();
+    edge_test("device_traffic", 40000.0);
   endtask
 
   task automatic test_violations();
@@ -530,6 +544,7 @@
     // log reads back to back while records arrive in pairs
     run_case("log_buffer", 1'b0, 1'b1);
     final_checks();
+    edge_test("timeout", 200000.0);
   endtask
 
   task automatic test_conflicts();
@@ -698,6 +713,7 @@
     peer.tx_credit_mode = 0;
     peer.tx_plenty_since = peer.cycle;
     final_checks();
+    edge_test("rx_credit", 30000.0);
   endtask
 
   // TX credit held back for longer than the request timeout, in both roles.
@@ -913,7 +929,8 @@
     logic [31:0] seed_before;
     logic [31:0] seed_now;
     logic [31:0] wanted;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
+    new_epoch();
     power_on();
     configure(1'b0, 256, 32'h30F);
     random_traffic_settings();
@@ -1017,6 +1034,7 @@
     write_ctrl(1'b1);
     wait_cycles(500);
     final_checks();
+    edge_test("resets", 30000.0);
   endtask
 
   // hclk edges from the release of hrst_n to the first address phase that the
@@ -1158,6 +1176,11 @@
     final_checks();
   endtask
 
+  // TX credit at the edges with the edge link, from power-on
+  task automatic test_credit_edges();
+    edge_test("traffic", 40000.0);
+  endtask
+
   initial begin
     longint unsigned seed;
     real period;
@@ -1184,9 +1207,12 @@
       "log_full": test_log_full();
       "credit_stall": test_credit_stall();
       "credit_timeout": test_credit_timeout();
+      "credit_edges": test_credit_edges();
       "reset_core": test_reset_core();
-      "reset_emu": test_reset_emu();
-      "reset_hclk": test_reset_hclk();
+      "reset_emu": begin
+        test_reset_emu();
+        test_reset_hclk();
+      end
       "reset_all": test_reset_all();
       "test_mode": test_test_mode();
       default: peer.fail($sformatf("unknown test %s", peer.test_name));

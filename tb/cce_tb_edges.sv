@@ -1,128 +1,80 @@
-`timescale 1ns/1ps
+// The edge link: a second model of the link and its peer, which the main
+// bench switches to for the timeout window, tag reuse and credit edge tests.
+// It sends at zero credit margin, gives every engine request a chosen fate and
+// drives the ports itself from its own power-on.
 
-module whitecap_cce_edge_tb;
+module cce_tb_edges
   import cce_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         emu_clk,
+  input  logic         hclk,
+  output logic         core_rst_n,
+  output logic         emu_rst_n,
+  output logic         hrst_n,
+  output logic [527:0] rx_flit,
+  output logic         rx_valid,
+  input  logic [15:0]  rx_credit,
+  input  logic [527:0] tx_flit,
+  input  logic         tx_valid,
+  output logic [15:0]  tx_credit,
+  output logic [63:0]  emu_cmd_data,
+  output logic         emu_cmd_valid,
+  input  logic         emu_cmd_ready,
+  input  logic [63:0]  emu_evt_data,
+  input  logic         emu_evt_valid,
+  output logic         emu_evt_ready,
+  output logic         ahb_hsel,
+  output logic [11:0]  ahb_haddr,
+  output logic [1:0]   ahb_htrans,
+  output logic         ahb_hwrite,
+  output logic [2:0]   ahb_hsize,
+  output logic [31:0]  ahb_hwdata,
+  input  logic [31:0]  ahb_hrdata,
+  input  logic         ahb_hreadyout,
+  input  logic         ahb_hresp
+);
 
-  real core_period = 1.0;
-  real emu_period = 5.0;
-  real hclk_period = 4.0;
-
-  logic core_clk = 1'b0;
-  logic emu_clk = 1'b0;
-  logic hclk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic emu_rst_n = 1'b0;
-  logic hrst_n = 1'b0;
-
-  logic [527:0] rx_flit = '0;
-  logic rx_valid = 1'b0;
-  logic [15:0] rx_credit;
-  logic [527:0] tx_flit;
-  logic tx_valid;
-  logic [15:0] tx_credit = '0;
-  logic [63:0] emu_cmd_data = '0;
-  logic emu_cmd_valid = 1'b0;
-  logic emu_cmd_ready;
-  logic [63:0] emu_evt_data;
-  logic emu_evt_valid;
-  logic emu_evt_ready = 1'b1;
-  logic ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = '0;
-  logic ahb_hwrite = 1'b0;
-  logic [2:0] ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
-  logic [31:0] ahb_hrdata;
-  logic ahb_hreadyout;
-  logic ahb_hresp;
-  logic [15:0] scan_out;
-
-  initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_period = period;
-    #0.137;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    #1.31;
-    forever #(emu_period / 2.0) emu_clk = ~emu_clk;
-  end
-
-  initial begin
-    #0.77;
-    forever #(hclk_period / 2.0) hclk = ~hclk;
-  end
-
-  whitecap_cce dut (
-    .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
-    .rx_flit(rx_flit),
-    .rx_valid(rx_valid),
-    .rx_credit(rx_credit),
-    .tx_flit(tx_flit),
-    .tx_valid(tx_valid),
-    .tx_credit(tx_credit),
-    .emu_clk(emu_clk),
-    .emu_rst_n(emu_rst_n),
-    .emu_cmd_data(emu_cmd_data),
-    .emu_cmd_valid(emu_cmd_valid),
-    .emu_cmd_ready(emu_cmd_ready),
-    .emu_evt_data(emu_evt_data),
-    .emu_evt_valid(emu_evt_valid),
-    .emu_evt_ready(emu_evt_ready),
-    .hclk(hclk),
-    .hrst_n(hrst_n),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
-    .ahb_hrdata(ahb_hrdata),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(16'h0),
-    .scan_out(scan_out)
-  );
+  // the peer's limits
+  localparam int SLOTS = cce_tb_peer::SLOTS;
+  localparam int OPEN_LIMIT = cce_tb_peer::OPEN_LIMIT;
 
   // run control
 
-  string test = "timeout";
+  bit active = 1'b0;
   bit device = 1'b0;
   bit trace = 1'b0;
   int errors = 0;
   longint cycle = 0;
 
-  function automatic void fail(string text);
-    errors++;
-    $display("BENCH FAIL at cycle %0d: %s", cycle, text);
-  endfunction
-
-  task automatic finish_run();
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish(0);
-  endtask
-
-  real watchdog_ns = 60000.0;
-
   initial begin
-    while ($realtime < watchdog_ns)
-      #500.0;
-    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
-    finish_run();
+    core_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    hrst_n = 1'b0;
+    rx_flit = '0;
+    rx_valid = 1'b0;
+    tx_credit = '0;
+    emu_cmd_data = '0;
+    emu_cmd_valid = 1'b0;
+    emu_evt_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
   end
 
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0.3f ns, edge cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
   always @(posedge core_clk)
-    if (errors > 20)
-      finish_run();
+    if (errors > 20) begin
+      $display("BENCH FAIL: %0d errors in the edge tests", errors);
+      $finish(0);
+    end
 
   task automatic wait_cycles(int n);
     repeat (n) @(posedge core_clk);
@@ -223,9 +175,9 @@ module whitecap_cce_edge_tb;
   logic [31:0] line_signature [65536];
 
   // peer requests, by peer tag
-  bit peer_open [32];
-  logic [15:0] peer_line [32];
-  logic [4:0] peer_op [32];
+  bit peer_open [OPEN_LIMIT];
+  logic [15:0] peer_line [OPEN_LIMIT];
+  logic [4:0] peer_op [OPEN_LIMIT];
   bit line_shared [65536];
   bit line_pending [65536];
   int peer_answers = 0;
@@ -398,7 +350,7 @@ module whitecap_cce_edge_tb;
       flit = '0;
       placed = 0;
       i = 0;
-      while (i < pending.size() && placed < 4) begin
+      while (i < pending.size() && placed < SLOTS) begin
         message_t m;
         m = pending[i];
         if (rx_count[m.chan] > 0 || m.over) begin
@@ -416,9 +368,9 @@ module whitecap_cce_edge_tb;
       end
       if (placed > 0) begin
         // spread the used slots over the flit, keeping their order
-        if (placed < 4 && $urandom_range(0, 1) == 1) begin
+        if (placed < SLOTS && $urandom_range(0, 1) == 1) begin
           int gap;
-          gap = $urandom_range(1, 4 - placed);
+          gap = $urandom_range(1, SLOTS - placed);
           flit[511:0] = flit[511:0] << (128 * gap);
         end
         rx_flit <= flit;
@@ -512,7 +464,7 @@ module whitecap_cce_edge_tb;
         if (device && chan == CH_D2H && op < 5'h08) begin
           engine_request(t, chan, op, line, slot[63:0]);
         end else if (device && chan == CH_S2M) begin
-          if (t >= 32 || !peer_open[t]) begin
+          if (t >= OPEN_LIMIT || !peer_open[t]) begin
             fail($sformatf("completion %h for peer tag %0d that is not open", op, t));
             continue;
           end
@@ -526,7 +478,7 @@ module whitecap_cce_edge_tb;
           fail($sformatf("message %h on channel %0d that the test does not ask for", op, chan));
         end else if (chan == CH_H2D && op >= OP_GO_S) begin
           // an answer to a peer request
-          if (t >= 32 || !peer_open[t]) begin
+          if (t >= OPEN_LIMIT || !peer_open[t]) begin
             fail($sformatf("grant %h for peer tag %0d that is not open", op, t));
             continue;
           end
@@ -621,7 +573,7 @@ module whitecap_cce_edge_tb;
 
   // events
   always @(posedge emu_clk)
-    if (emu_evt_valid && emu_evt_ready) begin : event_check
+    if (active && emu_evt_valid && emu_evt_ready) begin : event_check
       logic [31:0] word;
       bit found;
       word = emu_evt_data[31:0];
@@ -654,14 +606,54 @@ module whitecap_cce_edge_tb;
 
   // bring-up
 
+  // every reset asserted and the model cleared, as at power-on
   task automatic power_on();
-    for (int t = 0; t < 256; t++) begin
-      tag_busy[t] = 1'b0;
-      answer_at[t] = NEVER;
-      line_free_at[t] = NEVER;
-    end
-    for (int c = 0; c < 4; c++)
+    core_rst_n = 1'b0;
+    emu_rst_n = 1'b0;
+    hrst_n = 1'b0;
+    link_up = 1'b0;
+    emu_low = 0;
+    core_low = 0;
+    hrst_low = 0;
+    emu_cmd_valid = 1'b0;
+    emu_evt_ready = 1'b1;
+    device = 1'b0;
+    probe_mode = 1'b0;
+    expect_ready = 1'b0;
+    pending.delete();
+    expected.delete();
+    beyond.delete();
+    beyond_age.delete();
+    tag_busy = '{default: 1'b0};
+    line_busy = '{default: 1'b0};
+    req_lost = '{default: 1'b0};
+    answer_at = '{default: NEVER};
+    line_free_at = '{default: NEVER};
+    answered_at = '{default: 0};
+    allocated = '{default: 1'b0};
+    line_signature = '{default: 32'h0};
+    peer_open = '{default: 1'b0};
+    line_shared = '{default: 1'b0};
+    line_pending = '{default: 1'b0};
+    for (int c = 0; c < 4; c++) begin
+      sent_credited[c] = 0;
+      sent_uncredited[c] = 0;
+      requests_chan[c] = 0;
+      fate_count[c] = 0;
+      tx_extra[c] = 0;
       tx_limit[c] = -1;
+    end
+    requests_seen = 0;
+    top_tag = 0;
+    peer_answers = 0;
+    peer_next = 0;
+    events_seen = 0;
+    tick = 32;
+    early_margin = 14;
+    fate_mode = 0;
+    answer_min = 20;
+    answer_max = 60;
+    tx_mode = TX_NONE;
     #20.3;
     hrst_n = 1'b1;
     emu_rst_n = 1'b1;
@@ -689,7 +681,7 @@ module whitecap_cce_edge_tb;
     for (int t = 0; t < 256; t++)
       if (tag_busy[t] && answer_at[t] >= 0)
         n++;
-    for (int t = 0; t < 32; t++)
+    for (int t = 0; t < OPEN_LIMIT; t++)
       if (peer_open[t])
         n++;
     return n;
@@ -749,7 +741,6 @@ module whitecap_cce_edge_tb;
     int answered;
     int bursts;
     logic [31:0] value;
-    watchdog_ns = 200000.0;
     power_on();
     reg_write(A_TIMEOUT_TICK, 32'(tick));
     tx_mode = TX_PLENTY;
@@ -852,7 +843,6 @@ module whitecap_cce_edge_tb;
   // slow answers and scarce tx credits, then the whole 255-credit count
   task automatic test_traffic();
     int n;
-    watchdog_ns = 40000.0;
     power_on();
     reg_write(A_TIMEOUT_TICK, 32'h0);
     fate_mode = 0;
@@ -897,7 +887,6 @@ module whitecap_cce_edge_tb;
   // the device role with slow answers and scarce credits on its request channel
   task automatic test_device_traffic();
     int n;
-    watchdog_ns = 40000.0;
     power_on();
     reg_write(A_TIMEOUT_TICK, 32'h0);
     link_up = 1'b0;
@@ -956,9 +945,9 @@ module whitecap_cce_edge_tb;
     int t;
     int tries;
     t = -1;
-    for (int i = 0; i < 32; i++)
-      if (!peer_open[(peer_next + i) % 32]) begin
-        t = (peer_next + i) % 32;
+    for (int i = 0; i < OPEN_LIMIT; i++)
+      if (!peer_open[(peer_next + i) % OPEN_LIMIT]) begin
+        t = (peer_next + i) % OPEN_LIMIT;
         break;
       end
     if (t < 0)
@@ -1026,9 +1015,8 @@ module whitecap_cce_edge_tb;
 
   task automatic test_rx_credit();
     logic [31:0] illegal;
-    watchdog_ns = 30000.0;
-    probe_mode = 1'b1;
     power_on();
+    probe_mode = 1'b1;
     tx_mode = TX_PLENTY;
     reg_write(A_CTRL, 32'h0);
 
@@ -1065,7 +1053,7 @@ module whitecap_cce_edge_tb;
   always @(posedge emu_clk) begin
     emu_low = emu_rst_n ? 0 : emu_low + 1;
     core_low = core_rst_n ? 0 : core_low + 1;
-    if ((emu_low >= 2 || core_low >= 2) && (emu_cmd_ready || emu_evt_valid))
+    if (active && (emu_low >= 2 || core_low >= 2) && (emu_cmd_ready || emu_evt_valid))
       fail($sformatf("emu_cmd_ready %0d, emu_evt_valid %0d with a reset asserted", emu_cmd_ready, emu_evt_valid));
     if (emu_low > 0 || core_low > 0) begin
       emu_high = 0;
@@ -1082,7 +1070,7 @@ module whitecap_cce_edge_tb;
 
   always @(posedge hclk) begin
     hrst_low = hrst_n ? 0 : hrst_low + 1;
-    if (hrst_low >= 2 && !ahb_hreadyout)
+    if (active && hrst_low >= 2 && !ahb_hreadyout)
       fail("ahb_hreadyout low during hrst_n");
   end
 
@@ -1121,9 +1109,8 @@ module whitecap_cce_edge_tb;
 
   task automatic test_resets();
     logic [31:0] value;
-    watchdog_ns = 30000.0;
-    probe_mode = 1'b1;
     power_on();
+    probe_mode = 1'b1;
     expect_ready = 1'b1;
     tx_mode = TX_PLENTY;
     reg_write(A_CTRL, 32'h0);
@@ -1205,18 +1192,18 @@ module whitecap_cce_edge_tb;
       fail($sformatf("%0d answers for %0d requests", peer_answers, sent_credited[CH_D2H]));
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    trace = $test$plusargs("trace");
+
+  task automatic run(string test);
+    active = 1'b1;
+    trace = $test$plusargs("edge_trace");
     case (test)
       "timeout": test_timeout();
       "traffic": test_traffic();
       "device_traffic": test_device_traffic();
       "rx_credit": test_rx_credit();
       "resets": test_resets();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown edge test %s", test));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
