@@ -58,7 +58,7 @@ Plan review
      - serious
      - A reset of either side resets both sides; ready and valid low while
        either side is in reset; core-side AHB accesses get ERROR.
-     - bench ``+test=reset_emu``, ``+test=reset_hclk``, ``+test=reset_all``
+     - bench ``+test=reset_emu`` (each of emu_rst_n and hrst_n alone), ``+test=reset_all``
      - passes; no formal FIFO check
    * - R6
      - Three or four slots on one bank, and whole-flit holds that throttled
