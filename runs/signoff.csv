@@ -1,7 +1,7 @@
 name,figure,value
-whitecap_cce,bench_cycles,12583
-whitecap_cce,bench_dir_updates_per_kcycle,2247
-whitecap_cce,bench_rx_flits_per_kcycle,999
+whitecap_cce,bench_cycles,12935
+whitecap_cce,bench_dir_updates_per_kcycle,2245
+whitecap_cce,bench_rx_flits_per_kcycle,1000
 whitecap_cce,bench_tx_flits_per_kcycle,1000
 whitecap_cce,cell_area_um2,14726.1
 whitecap_cce,core_area_um2,35097
