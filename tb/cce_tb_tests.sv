@@ -751,7 +751,7 @@
       final_checks();
       reg_read(A_VIOL_LOST, lost);
       if (lost != 32'h0)
-        peer.fail($sformatf("%0d requests declared lost while TX credit was held back, role %0d", lost, pass));
+        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout, role %0d", lost, pass));
     end
   endtask
 
