@@ -56,6 +56,11 @@ class cce_tb_peer;
     return {1'b1, chan, op, tag, line, 32'h0, data};
   endfunction
 
+  // link and peer limits
+  localparam int SLOTS = 4;
+  localparam int OPEN_LIMIT = 32;
+  localparam int QUEUE_LIMIT = 12;
+
   localparam int LINES = 2048;
   localparam int HISTORY = 3;
   localparam int RECENT = 48;
@@ -85,6 +90,7 @@ class cce_tb_peer;
   int crossing_rate = 0;
   int answer_delay_max = 0;
   int flit_rate = 1000;
+  int credit_reserve = 0;
   int tx_credit_mode = 0;
   longint tx_plenty_since = 0;
   bit withhold_all = 1'b0;
@@ -134,6 +140,7 @@ class cce_tb_peer;
   int eng_mode [256];
   longint eng_due [256];
   int eng_ref [256];
+  bit lost_unsent [256];
 
   // peer requests, by peer tag
   bit peer_open [256];
@@ -284,6 +291,7 @@ class cce_tb_peer;
       eng_known[t] = 1'b0;
       eng_mode[t] = MODE_DONE;
       eng_ref[t] = -1;
+      lost_unsent[t] = 1'b0;
       peer_open[t] = 1'b0;
       peer_held[t] = 1'b0;
     end
@@ -814,7 +822,7 @@ class cce_tb_peer;
     logic [15:0] line;
     int l;
     for (int i = 0; i < request_attempts; i++) begin
-      if (peer_total >= peer_max || send_queue.size() >= 12)
+      if (peer_total >= peer_max || send_queue.size() >= QUEUE_LIMIT)
         return;
       if (sweep_stream != 0) begin
         if (!sweep_request())
@@ -917,6 +925,9 @@ class cce_tb_peer;
       return;
     end
     l = int'(line[10:0]);
+    if (lost_unsent[t])
+      fail($sformatf("engine request tag %0d op %h line %h sent after the engine declared it lost", t, op, line));
+    lost_unsent[t] = 1'b0;
     if (line[4] != (chan == CH_M2S))
       fail($sformatf("engine request chan %0d op %h on a line of the other kind %h", chan, op, line));
     if (eng_alloc[t]) begin
@@ -1237,23 +1248,25 @@ class cce_tb_peer;
       used[c] = 0;
     if ((send_queue.size() == 0 && !(traffic_on && chance(uncredited_rate))) || !chance(flit_rate))
       return;
-    // how many of the queued messages fit, in order; a glued message shares its predecessor's flit
+    // how many of the queued messages fit, in order; a glued message shares its predecessor's flit.
+    // Messages after a flit's first keep credit_reserve credits back on their channel, so that
+    // the next flit has credit while these make their round trip.
     take = 0;
     ok = 1'b1;
     while (ok && take < send_queue.size()) begin
       n = (take + 1 < send_queue.size() && send_queue[take + 1].glue) ? 2 : 1;
-      if (take + n > 4)
+      if (take + n > SLOTS)
         break;
       for (int j = 0; j < n; j++) begin
         chan = send_queue[take + j].slot[126:125];
-        if (rx_credits[chan] <= used[chan])
+        if (rx_credits[chan] <= used[chan] + (take + j > 0 ? credit_reserve : 0))
           ok = 1'b0;
         used[chan]++;
       end
       if (ok)
         take += n;
     end
-    uncredited_extra = traffic_on && take < 4 && chance(uncredited_rate);
+    uncredited_extra = traffic_on && take < SLOTS && chance(uncredited_rate);
     if (uncredited_extra) begin
       // a channel that the role does not receive
       spare = 2'(random_range(0, 3));
@@ -1264,7 +1277,7 @@ class cce_tb_peer;
     if (take == 0 && !uncredited_extra)
       return;
     // positions in slot order, with random gaps
-    room = (uncredited_extra ? 3 : 4) - take;
+    room = (uncredited_extra ? SLOTS - 1 : SLOTS) - take;
     k = 0;
     n = 0;
     while (n < take) begin
@@ -1282,9 +1295,9 @@ class cce_tb_peer;
 
     // the message without credit, which the engine must ignore
     if (uncredited_extra) begin
-      next_flit[128 * 3 +: 128] = make_slot(spare, spare[0] ? OP_SNP_INV : OP_RD_SHARED, 8'(random_word()),
-                                           pool_line(random_range(0, num_banks - 1), 2 * random_range(0, 63) + int'(spare[1])),
-                                           64'h0);
+      next_flit[128 * (SLOTS - 1) +: 128] = make_slot(spare, spare[0] ? OP_SNP_INV : OP_RD_SHARED, 8'(random_word()),
+                                                     pool_line(random_range(0, num_banks - 1), 2 * random_range(0, 63) + int'(spare[1])),
+                                                     64'h0);
       uncredited++;
     end
   endfunction
@@ -1494,6 +1507,10 @@ class cce_tb_peer;
     violation_events++;
     if (i < 0) begin
       fail($sformatf("violation event %h not expected", word));
+      // a request that the engine declared lost before the peer saw it
+      if (word[30:29] == VIOL_LOST && !eng_alloc[word[21:14]] && uncredited_allowed(word[28:27])
+          && !is_answer(word[28:27], word[26:22]))
+        lost_unsent[word[21:14]] = 1'b1;
       return;
     end
     expected[i].event_seen = 1'b1;

@@ -10,6 +10,7 @@
   localparam logic [11:0] A_RX_FLITS = 12'h044;
   localparam logic [11:0] A_DIR_UPDATES = 12'h048;
   localparam logic [11:0] A_VIOL_ILLEGAL = 12'h04C;
+  localparam logic [11:0] A_VIOL_LOST = 12'h054;
   localparam logic [11:0] A_LOG_DROPS = 12'h05C;
   localparam logic [11:0] A_EVT_DROPS = 12'h060;
   localparam logic [11:0] A_BANK_HOLDS = 12'h064;
@@ -20,7 +21,7 @@
   localparam logic [31:0] ID_VALUE = 32'h57C0_0100;
 
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (!edge_link) begin
     peer.core_edge(core_rst_n, tx_valid, tx_flit, rx_credit);
     tx_credit <= peer.tx_credit_value;
     if (peer.next_valid) begin
@@ -155,7 +156,7 @@
   logic prev_hresp = 1'b0;
   logic prev_hreadyout = 1'b1;
 
-  always @(posedge hclk) begin
+  always @(posedge hclk) if (!edge_link) begin
     if (!hrst_n) begin
       hrst_low_edges++;
       hrst_high_edges = 0;
@@ -174,7 +175,7 @@
   end
 
 
-  always @(posedge emu_clk) begin
+  always @(posedge emu_clk) if (!edge_link) begin
     bit accepted;
     accepted = 1'b0;
     if (emu_cmd_valid && emu_cmd_ready) begin
