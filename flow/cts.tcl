@@ -102,17 +102,33 @@ proc samples_port {iterm depth} {
 }
 
 # regional gates
-# Each gate and its enable flop are moved to the centre of the region's
-# sinks, so that the gate drives its tree from the middle and the enable
-# path stays a flop and a short wire.
+# Each gate and its enable flop stand halfway from the clock pin to the
+# centre of the region's sinks, and a head buffer further on drives the
+# region's tree, so that no trunk wire is longer than about 70 um and the
+# gate stays two buffer levels from the pin. The gate is the kit's strongest
+# ICG, since it drives the wire to the head buffer. The enable path stays a
+# flop and a short wire.
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_y [um [[$block getCoreArea] yMin]]
+set gate_share 0.5
+set head_share 0.8
+proc toward {x y share} {
+  global root_x root_y
+  list [expr {$root_x + $share * ($x - $root_x)}] [expr {$root_y + $share * ($y - $root_y)}]
+}
 foreach region $regions {
   set gate [$block findInst u_gate_$region.u_cell]
   set enable_flop [$block findInst u_gate_$region.enable_reg]
   if {$gate eq "NULL" || $enable_flop eq "NULL"} {
     fail "regional gate or enable flop of $region not found"
   }
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   set gated_net [[signal_pin $gate 1] getNet]
-  lassign [centroid [load_pins $gated_net]] x y
+  set region_centre($region) [centroid [load_pins $gated_net]]
+  lassign [toward {*}$region_centre($region) $gate_share] x y
   $gate setLocation [dbu $x] [dbu $y]
   set gate_location($region) [list $x $y]
   if {[samples_port [$enable_flop findITerm D] 6]} {
@@ -141,39 +157,35 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 
 # core_clk trunk
-# Each branch gets its own root buffer at the pin and one branch buffer
-# halfway to the head of the branch, so that every regional gate is two
-# buffer levels from the pin and every trunk net is one wire to one load.
-# One root net shared by five branch buffers 75 um out read 90 ps of slew
-# at their inputs.
-set clock_port [$block findBTerm core_clk]
-set clock_net [$clock_port getNet]
-set pin_box [$clock_port getBBox]
-set root_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set root_y [um [[$block getCoreArea] yMin]]
+# A root buffer at the pin feeds one branch buffer per region and one for
+# each group of ungated sinks. The branch buffers stand near the pin, a
+# third of the way to their gates, so that the root net's five short legs
+# and each branch buffer's single wire to its gate stay within the clock
+# path slew limit. A root buffer per branch loaded the pin with 15 fF and
+# cost every sink 40 ps.
 set gate_pins {}
 foreach region $regions {
   set gate_pin($region) [[$block findInst u_gate_$region.u_cell] findITerm CLK]
   lappend gate_pins $gate_pin($region)
 }
 set free_loads [lmap iterm [load_pins $clock_net] {expr {$iterm in $gate_pins ? [continue] : $iterm}}]
-
-proc trunk {branch loads x y} {
-  global clock_net root_x root_y trunk_buffer branch_buffer
-  set root [split_net $clock_net $loads clock_root_$branch $trunk_buffer $root_x $root_y]
-  split_net [[signal_pin $root 1] getNet] $loads clock_trunk_$branch $branch_buffer \
-    [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
-}
+set root [split_net $clock_net [load_pins $clock_net] clock_root $trunk_buffer $root_x $root_y]
+set trunk_net [[signal_pin $root 1] getNet]
+set branch_share 0.33
 
 foreach region $regions {
   lassign $gate_location($region) x y
-  trunk $region [list $gate_pin($region)] $x $y
+  split_net $trunk_net [list $gate_pin($region)] clock_trunk_$region $branch_buffer \
+    {*}[toward $x $y [expr {$branch_share * $gate_share}]]
+  set gated_net [[signal_pin [$block findInst u_gate_$region.u_cell] 1] getNet]
+  split_net $gated_net [load_pins $gated_net] [$gated_net getName]_root $branch_buffer \
+    {*}[toward {*}$region_centre($region) $head_share]
 }
 
 # Ungated sinks get a buffer in place of the gate's stage, so that their
 # trees start as late as the regional ones. The RX port strip on the west
-# edge has a trunk and a tree of its own, apart from the clock control flops
-# and synchronizers spread over the core.
+# edge has a branch and a tree of its own, apart from the clock control
+# flops and synchronizers spread over the core.
 set strip_edge [expr {[um [[$block getCoreArea] xMin]] + 10.0}]
 set strip_loads {}
 set logic_loads {}
@@ -186,8 +198,11 @@ foreach iterm $free_loads {
 }
 foreach {branch loads head} [list strip $strip_loads clock_port_strip free $logic_loads clock_free] {
   lassign [centroid $loads] x y
-  set trunk_buffer_inst [trunk $branch $loads $x $y]
-  split_net [[signal_pin $trunk_buffer_inst 1] getNet] $loads $head $branch_buffer $x $y
+  set branch_buffer_inst [split_net $trunk_net $loads clock_trunk_$branch $branch_buffer \
+    {*}[toward $x $y [expr {$branch_share * $gate_share}]]]
+  set stage [split_net [[signal_pin $branch_buffer_inst 1] getNet] $loads $head $branch_buffer \
+    {*}[toward $x $y $gate_share]]
+  split_net [[signal_pin $stage 1] getNet] $loads ${head}_root $branch_buffer {*}[toward $x $y $head_share]
 }
 puts "cts: [llength $strip_loads] ungated sinks in the west strip, [llength $logic_loads] elsewhere"
 
@@ -208,13 +223,13 @@ detailed_placement
 # trees
 set leaf_nets {}
 foreach region $regions {
-  lappend leaf_nets [[signal_pin [$block findInst u_gate_$region.u_cell] 1] getNet]
+  lappend leaf_nets [$block findNet "[[[signal_pin [$block findInst u_gate_$region.u_cell] 1] getNet] getName]_root"]
 }
-lappend leaf_nets [$block findNet clock_port_strip] [$block findNet clock_free] [$block findNet emu_clk_root] [$block findNet hclk_root]
+lappend leaf_nets [$block findNet clock_port_strip_root] [$block findNet clock_free_root] [$block findNet emu_clk_root] [$block findNet hclk_root]
 set leaf_names [lmap net $leaf_nets {$net getName}]
 puts "cts: trees below $leaf_names"
 clock_tree_synthesis -clk_nets $leaf_names -buf_list $tree_buffers -root_buf [lindex $tree_buffers 0] \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 35 \
   -apply_ndr none
 detailed_placement
 
@@ -347,8 +362,9 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # branch balance
-# Branch heads are padded with buffers until every branch's mean arrival
-# at the slow corner is within half a buffer of the latest one.
+# Early branch heads are padded with buffers until every sink lies within
+# the skew budget of the latest sink, and no branch is padded past the
+# latest sink, so that padding never raises the worst insertion.
 proc sinks_below {net} {
   set found {}
   foreach iterm [load_pins $net] {
@@ -379,20 +395,23 @@ foreach net_name $core_branches {
   set branch_sinks($net_name) [sinks_below [$block findNet $net_name]]
   set padding($net_name) 0
 }
+set skew_budget 64.0
+set pad_step 14.0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set latest 0.0
   foreach net_name $core_branches {
     set times [lmap iterm $branch_sinks($net_name) {late_arrival $iterm}]
-    set mean($net_name) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set latest [expr {max($latest, $mean($net_name))}]
+    set early($net_name) [tcl::mathfunc::min {*}$times]
+    set late($net_name) [tcl::mathfunc::max {*}$times]
+    set latest [expr {max($latest, $late($net_name))}]
     puts [format "cts: round %d %-10s %5d sinks  mean %6.1f  min %6.1f  max %6.1f ps" $round $net_name \
-      [llength $times] $mean($net_name) [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $early($net_name) $late($net_name)]
   }
   set padded 0
   foreach net_name $core_branches {
-    if {$latest - $mean($net_name) < 12.0} continue
+    if {$latest - $early($net_name) <= $skew_budget || $late($net_name) + $pad_step > $latest} continue
     set net [$block findNet $net_name]
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
     incr padding($net_name)
