@@ -291,6 +291,22 @@ core_clk enters at the middle of the south edge. A root buffer at the pin
 drives at most one more buffer level, then four regional gates
 (``cce_clock_gate``, an ICG cell with its test enable on ``scan_en``).
 
+The layout places each regional gate halfway from the pin to the centre of
+its region's sinks, with its enable flop beside it, and its branch buffer a
+third of the way from the pin to the gate, so that the root net's legs stay
+short and each branch buffer drives one wire to one gate. A head buffer at
+80% of the way from the pin to the region's centre takes the gate's output
+to the region's tree, and the gate is the kit's strongest ICG
+(``ICGx5_ASAP7_75t_SL``) because it drives that wire. The port strip and
+the other ungated sinks get the same shape with a buffer in place of the
+gate. emu_clk and hclk get a root buffer at their pins. The tree builder
+clusters up to 24 sinks within 35 um under each leaf buffer, and any tree
+buffer whose slowest load exceeds 45 ps on placement estimates is resized up
+to ``BUFx24_ASAP7_75t_SL``. Early branches are then padded with buffers
+until every sink lies within 64 ps of the latest sink, without passing it.
+The clock tree record of route r2 in ``runs/`` gives the builds that led
+here.
+
 ======  ===================================  ==================================================
 region  contents                             awake while
 ======  ===================================  ==================================================
