@@ -24,7 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 10 -max_passes 5
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 
 # hold in shift mode
 # Shift mode lets the port inputs arrive with no minimum delay, against the
@@ -32,7 +32,7 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 # hold buffers can cost the functional input paths, so setup is repaired
 # again once the functional constraints are back.
 read_mode shift
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 read_mode func
 repair_timing -setup -setup_margin 10 -max_passes 3
 report_worst_slack -min
