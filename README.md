@@ -38,7 +38,7 @@ targets of their own:
 | `vt-share` | SLVT share of the placed cells | over 28% |
 | `ir-feed` | the IR feed points lie on their M9 straps and cover the core at a 40 um pitch | a point off its strap, a gap |
 | `scan-shift` | flushes a pattern through all 16 chains of the routed netlist at 100 MHz | a broken chain, a wrong length or polarity |
-| `xprop` | four-state simulation of the routed netlist through reset | an unknown control output after reset |
+| `xprop` | four-state simulation of the routed netlist through reset, from an unknown start, from closed regional gates and from eight random start states | an unknown control output after reset, a control output not idle from the first edge of a reset that holds it |
 
 `make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad` run
 the same checks on bad inputs (for the clock report, a clock path slew limit
@@ -53,20 +53,25 @@ netlists with and without supplies, SPEF, plain SDC and Liberty timing
 models for each mode at the slow, typical and fast corners, and the pin
 order of every edge (`make pin-orders` alone). Each view is read back and
 checked (`make handoff-check`), and `make handoff-bad` passes only when every
-check fails on a spoiled copy of its view. The shift SDC's check fails on
-endpoints that OpenSTA leaves unclocked behind the regional gates, as listed
-in `signoff/pending`. `doc/integration.rst` describes the views, the limits
+check fails on a spoiled copy of its view. OpenSTA passes no clock edge
+through an ICG whose test enable is held, so the shift SDC's check counts
+unconstrained endpoints with `scan_en` released. `doc/integration.rst` describes the views, the limits
 of the timing models and the read-back figures.
 
 The block is one flat level, so flat timing is the sign-off's own timing.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `813950c`. The outline that 52% starting
+The RTL was frozen at commit `813950c`. The outline that 52% starting
 utilization gives from the measured cell and macro area is a die of
 157.248 x 233.820 um (core 152.928 x 229.500 um), 1.5:1 with the long side
-west. From here an RTL change needs a reason from a report, a review or a
-failing test.
+west, and is a goal of the locked limits (`die_area_um2` at most 36,768).
+Changes since the freeze, each with its reason:
+
+| change | reason | in layout |
+|---|---|---|
+| each regional gate is forced open while the synchronized core reset is asserted (`cce_clock_gate`) | gate-level simulation of the routed netlist of route r1 from random starts: `tx_valid` high at the second core_clk edge of reset | route r2 |
+| sustained rate: peer open limit 48, response queue 64, RX buffer 48 with a 32/16 credit split and a three-cycle first grant, bank queues of six taking three a cycle, a new request in slot 0 beside answers in the host role, a tag opened only when its request can leave | workload run of route r1: 2,247 directory updates per 1,000 cycles against the goal of 4,000; the reviewed specification change is in `doc/plan.rst` and `doc/design_review.rst` (T1 to T8) | global route only (route r3) |
 
 ## Targets
 
