@@ -188,9 +188,14 @@ proc outline {tap_area} {
   set height [expr {1.5 * $width}]
   list [expr {round($width / 0.108) * 0.108}] [expr {round($height / 0.54) * 0.54}]
 }
-if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
-  lassign $::env(CORE_SIZE) core_width core_height
-  puts "floorplan: outline fixed by CORE_SIZE"
+# The outline was fixed at the RTL freeze from 52% starting utilization of
+# the frozen RTL, so a later RTL change fills the same core. CORE_SIZE=auto
+# sizes it again from the netlist.
+set frozen_core {152.928 229.500}
+set core_size [expr {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne "" ? $::env(CORE_SIZE) : $frozen_core}]
+if {$core_size ne "auto"} {
+  lassign $core_size core_width core_height
+  puts "floorplan: outline fixed at core $core_width x $core_height um"
   set tap_area [build $core_width $core_height]
 } else {
   lassign [outline 0.0] core_width core_height
