@@ -49,8 +49,10 @@ proc check_utilization {} {
   set core_area [expr {$width * $height}]
   set start [expr {100.0 * ($synth_area + $tap_area + $macro_area) / $core_area}]
   set now [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-  result [expr {abs($start - 52.0) <= 0.5}] utilization \
-    [format "%.2f%% from the synthesized cells (52%% +- 0.5 planned), %.2f%% as placed" $start $now]
+  # 52% sized the outline at the RTL freeze (51.95% then); since then the
+  # outline is fixed, and a later RTL change must fit inside it.
+  result [expr {abs($width - 152.928) < 0.01 && abs($height - 229.5) < 0.01}] utilization \
+    [format "core %.3f x %.3f um as frozen (152.928 x 229.500), %.2f%% from the synthesized cells, %.2f%% as placed" $width $height $start $now]
   set aspect [expr {$height / $width}]
   result [expr {abs($aspect - 1.5) <= 0.015}] outline \
     [format "core %.2f x %.2f um, height/width %.3f (1.5, long side west)" $width $height $aspect]
