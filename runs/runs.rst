@@ -17,6 +17,12 @@ place    5c1dbcb   detailed pl  +20.8     0           -31.5                    1
 route r1 5c1dbcb   clock tree   +8.4      0           +5.0                     1,246 hold buffers
 route r1 5c1dbcb   global rte   -18.6     -236        +4.5    0                after repair and fill
 route r1 (a)       sign-off     -12.7     -57.8       -25.2   0         0      14,726 / 54.17% (99,439 cells)
+eco r1   fa579bc   ECO repair   +5.7                  +5.0                     stopped in the reroute, no database
+cts r2   0592e50   clock tree   (b)                                            five builds, see cts_r2.rst
+route r2 dd5418f   clock tree   +11.0     0           +5.0                     928 clock buffers
+route r2 dd5418f   global rte   +1.1      0           +4.1    0                1,509 hold buffers, both modes
+route r2 (c)       sign-off     -9.5      -31.6       -22.5   0         0      103,073 placed instances
+route r3 (d)       global rte   -1.7      -2.0        +4.0    0                127,909 placed instances (grown outline)
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -24,6 +30,17 @@ sign-off row is the whole ``signoff run`` on the GDS of the detailed route;
 its hold figure is the worst over both modes and all corners (shift mode,
 FF).
 
+(b) Worst sink on estimates per build in the record; none met both the
+350 ps insertion limit and the 60 ps clock path slew limit.
+
+(c) RTL of ``813950c`` with the regional gates forced open during core
+reset, flow of ``dd5418f``; the whole ``signoff run`` on the GDS of the
+detailed route, hold the worst over both modes and all corners (FF).
+
+(d) The rate change's RTL on the flow of ``dd5418f``, whose floorplan still
+sized the core from 52% of the synthesized area; stopped at global route.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
-``rtl_row.rst`` (the RTL check on the stitched database).
+``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
+``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``.
