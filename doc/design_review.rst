@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work, and
-a second review of the plan added the S-cases. Each row gives the failing
+a second review of the plan added the S-cases. The review of the changed
+architecture for the sustained update rate added the T-cases. Each row gives the failing
 case, its severity, the fix in the design, and the test or run that covers
 it. The status column says whether that test or run has been run and passed
 on the current design, by ``signoff run``. Bench runs are named by their plusargs.
@@ -168,3 +169,104 @@ Second review
        bank, and counts every one that it drops.
      - bench ``+test=violations`` (case six_violations: banks 0, 0, 1, 1 then 2 to 5)
      - passes
+
+Review of the sustained-rate change
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - T1
+     - A credit held for a host snoop from its open sat behind an answer
+       without credit in the in-order response queue: with an H2D pool of
+       four, four snoops held every credit and a grant at the head of the
+       queue waited for good. With a large pool and credit held back past
+       the timeout, queued snoops were declared lost and then sent.
+     - serious
+     - No credit is held for a particular message; the queue takes credit in
+       order. A snoop opens only while the H2D credit left after the flit in
+       flight exceeds the queue entries plus the snoops open and not yet
+       sent. A snoop that still times out in the queue (credit held back for
+       nearly three ticks) is sent later and its answer is a late answer, as
+       the interface states.
+     - bench ``+test=credit_stall`` (``tx_credit_mode`` 1, a pool of a few credits); a directed run with an H2D pool of four credits and one that holds TX credit back past the timeout, still to be written
+     - not run
+   * - T2
+     - Device role: a RdOwn in slot 0, built from the state after a snoop,
+       left in the same flit as the snoop's RspIHitSE in slot 1. The peer
+       checks slot 0 first and flagged a legal request.
+     - serious
+     - In the device role a new request waits for an empty response queue, as
+       in the first specification. In the host role slot-0 requests go to
+       memory lines and answers to cache lines, so they never share a
+       line.
+     - bench ``+test=device`` (snoops crossing device requests)
+     - not run
+   * - T3
+     - The crossbar bound counted only four slots on one bank. Bank queues
+       at a load near 0.7 also lack room in 5 to 9% of cycles, and a room
+       rule of "three while it holds three" gave about 3.7 updates a
+       cycle.
+     - serious
+     - The room rule is exact: a queue takes *k* while the entries held after
+       the one read that cycle, plus *k*, are six or fewer. The depth is a
+       package parameter, so eight entries can follow if the workload run
+       falls short.
+     - bench ``+test=workload`` (``dir_updates_per_kcycle``, ``BANK_HOLDS``); ``+test=conflicts`` (case r6_bank_conflict)
+     - not run
+   * - T4
+     - A memory request waiting for slot 0 would have held the snoops behind
+       it, so *s* fell to *m* and the rate to about 4.0 a cycle.
+     - serious
+     - A candidate that cannot open its tag in its cycle is dropped and the
+       generator goes on with its next draw; the specification now says
+       so.
+     - bench ``+test=workload`` (``dir_updates_per_kcycle``)
+     - not run
+   * - T5
+     - Table-half holds: snoops leave about ten cycles after they open and
+       memory requests at once, so a flit pairs tags of either parity. A
+       peer that answers four completions of random parity a flit limits
+       RX to about 2.7 messages a cycle.
+     - risk
+     - None in the design: a second lookup a cycle per half would double the
+       table's read ports. The rate of four a cycle is stated for a peer
+       that answers in order.
+     - bench ``+test=workload`` (``BANK_HOLDS`` in the steady window)
+     - not run
+   * - T6
+     - Numbers that verification needs were missing: response-queue writes
+       a cycle, slot order of queued messages, the order of answers of
+       several banks in one cycle and of a snoop issue among the slots, and
+       what happens to an answer lost above the open limit.
+     - minor
+     - The interface states them: one answer from every bank a cycle in bank
+       order, slots filled in queue order from the lowest free one, the
+       snoop issue offered after the four slots, and a lost answer dropped
+       without a count.
+     - bench ``+test=workload`` and ``+test=credit_stall`` (every answer once, in order)
+     - not run
+   * - T7
+     - The 16 snoop entries of the response queue were sized by a rate of
+       0.5 snoops a cycle; with memory requests off the rate is 1.
+     - minor
+     - The generator opens no snoop while 16 are open and not yet sent, and
+       the specification sizes the entries by that count.
+     - bench ``+test=credit_stall`` (TX credit stopped with the generator running)
+     - not run
+   * - T8
+     - The area estimate took half a flop per stored bit for write and read
+       selects, about a quarter to a half of what four-port queues and
+       buffers need, so utilization would reach 59 to 61%, not 58%.
+     - risk
+     - A trial synthesis of the changed RTL replaces the estimate before the
+       layout run.
+     - ``make synth``: cells and flops against the frozen netlist
+     - not run

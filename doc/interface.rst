@@ -191,12 +191,17 @@ requests, at most one a cycle.
 
 ``tx_credit`` returns the link layer's credits for the engine's messages. The
 engine counts them per channel, up to 255, and sends a message only with a
-credit. Credit counts start at zero after a core reset. Answers take credit
-first. In each cycle the waiting answers are counted in queue order against
-the credit of their channels, and a new request, or the credit that a host
-snoop reserves when its tag opens, takes only a credit that is left after
-them. A credit reserved for a snoop is held for it until the snoop is sent
-and is not used by any other message.
+credit. Credit counts start at zero after a core reset. Credit is given in
+the order of the response queue, and no credit is held for a particular
+message. In each cycle the first four messages of the queue are counted in
+order against the credit of their channels, left after the flit in flight,
+and they are sent up to the first one that finds no credit. A new request in
+slot 0 takes only a credit that is left after those four. A host snoop opens
+its tag only while the H2D credit left after the flit in flight exceeds the
+number of entries in the response queue plus the number of snoops that are
+open and not yet sent. Answers that reach the queue after the snoop opened
+can still go ahead of it, so a snoop can wait for credit while the link
+layer holds it back (see Timeout).
 
 After ``core_rst_n`` the link layer must also clear its credit state, send
 no flit, and grant no TX credit until it sees the engine's first ``rx_credit``
@@ -229,16 +234,22 @@ signature when the request completes. Each source loads its seed when
 ``CTRL.gen_enable`` rises, so a seed written while the generator runs applies
 at its next start, and a zero seed loads as 1. ``GEN_MIX`` bits 8 and 9 apply
 in the host role only. A host snoop is recorded in the line's directory entry before it is sent
-(see Ordering). A tag opens only when its request can leave: a request
+(see Ordering). A tag opens only when its request can leave. A request
 other than a host snoop opens its tag in the cycle in which it takes slot 0
-of the flit, and a host snoop reserves an H2D credit when its tag opens. New
-requests wait while ``CTRL.gen_enable`` is 0, while no tag is free, and while
-the channel has no TX credit left after the answers (see Credits). A flit
-carries a new request only in slot 0, together with up to three answers in
-slots 1 to 3. A flit with four answers ready carries no new request. A host
-snoop leaves from the response queue like an answer, in any slot. A request
-whose tag was opened before ``CTRL.gen_enable`` fell is still sent. The
-first flit after a core reset has sequence number 0.
+of the flit, and a host snoop opens its tag only with H2D credit to spare
+(see Credits). No request is sent while ``CTRL.gen_enable`` is 0, while no
+tag is free, or while its channel has no TX credit left after the answers.
+A flit carries a new request only in slot 0, together with up to three
+answers in slots 1 to 3, and a flit with four answers waiting carries no new
+request. In the device role a new request also waits until the response
+queue is empty, so a flit there carries answers or a new request, never
+both, because a D2H request and a snoop answer can be on one line and the
+peer checks the slots of a flit in order. A candidate request that cannot
+open its tag in its cycle is dropped, and the generator goes on with its
+next draw, so a memory request that finds no slot never holds back a snoop.
+A host snoop leaves from the response queue like an answer, in queue order.
+A request whose tag was opened before ``CTRL.gen_enable`` fell is still
+sent. The first flit after a core reset has sequence number 0.
 
 Responses
 ---------
@@ -259,9 +270,13 @@ MemRdS, MemRdA         MemData with the line's data
 MemWr, MemInv          Cmp
 =====================  ==========================================================
 
-Responses take TX slots ahead of new requests, up to four a flit. The response
-queue holds 64 entries: 48 for the peer's open requests and 16 for the host's
-own snoops, so a received message never waits for queue space.
+Responses take TX slots ahead of new requests, up to four a flit, in queue
+order from the lowest free slot. The response queue holds 64 entries: 48 for
+the peer's open requests and 16 for the host's own snoops, since at most 16
+snoops are open and not yet sent. It takes an answer from every bank in the
+same cycle, in bank order from bank 0, so a received message never waits for
+queue space. An answer that finds the queue full, which only a peer above
+its open limit can cause, is dropped without a count or a log entry.
 
 Directory and checks
 --------------------
@@ -375,6 +390,14 @@ could be mistaken for. The late answer is logged as above and changes no
 entry. A peer that never answers therefore keeps the tag until a core reset. An answer that arrives later is a lost snoop (a snoop response) or an
 illegal transition. ``TIMEOUT_TICK`` of 0 stops the timeout.
 
+The age of a host snoop also runs while the snoop waits in the response
+queue. A snoop opens only with H2D credit for every message ahead of it, but
+answers that reach the queue after it opened go first, so it waits only
+while the link layer holds back H2D credit. If that lasts until the snoop is
+declared lost, the snoop is still sent once credit returns, and its answer
+is a late answer as above. This needs H2D credit held back for nearly
+three ticks.
+
 Ordering
 --------
 
@@ -405,11 +428,17 @@ requests meet:
   four, and a group ends ahead of the second lookup in one half. A flit of
   completions with even, even, odd and odd tags therefore takes three cycles,
   two of them counted in ``BANK_HOLDS``. Order is kept.
-* Four slots of one flit on one bank: the bank queue takes three in slot
-  order; the fourth waits a cycle.
+* Slots of one flit, and a host snoop issue, on one bank: the crossbar
+  offers the four slots in slot order and then the snoop issue. A bank
+  queue of six entries takes up to three of them a cycle, and takes *k*
+  only while the entries that it holds after the one that it reads that
+  cycle, plus *k*, are six or fewer. The rest wait, in order.
+* Answers of several banks in one cycle: they enter the response queue in
+  bank order, and leave in queue order.
 * An answer and a new request for the same TX cycle: the answer takes its
   slot and its credit first, and the request goes in slot 0 of the same flit
-  only if a slot and a credit are left.
+  only if fewer than four answers are waiting and a credit is left. In the
+  device role the request waits for an empty response queue.
 * Violations from several banks in one cycle: all are logged in bank order,
   or counted as dropped (see Verdict log).
 * An AHB log read and a log write in one cycle: the read goes first; the

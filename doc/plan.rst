@@ -147,24 +147,51 @@ the link fills and answers wait in the queue, which lengthens *R* until
 *p* = *L* / *R* again.
 
 A flit now carries a new request in slot 0 together with up to three
-answers in slots 1 to 3. Answers take slots and TX credit first, and the
-request takes slot 0 only when at most three answers are ready and its
-channel has a credit left after them. A host snoop leaves from the response
-queue like an answer. A flit with four answers ready carries no new request,
-so with the link full the memory requests give way, which costs nothing in
-*U*, since *U* = *X* + *s* does not depend on *m*.
+answers in slots 1 to 3. Answers take slots and TX credit first, in queue
+order, and the request takes slot 0 only when fewer than four answers are
+waiting and its channel has a credit left after them. A host snoop leaves
+from the response queue like an answer. A candidate request that cannot open
+its tag in its cycle is dropped and the generator goes on with its next
+draw, so a memory request that finds no slot does not hold back the snoops
+behind it. With the link full the memory requests give way, which costs
+little in *U*, since *U* = *X* + *s*. If a waiting memory request held the
+generator instead, *s* would fall to *m*, about 0.18, and *U* to about 4.0.
+
+In the host role the engine's slot-0 requests go to memory lines and its
+answers to cache lines, so a request never passes an answer on its own line.
+In the device role a D2H request and a snoop answer can be on one line, and
+the peer checks the slots of a flit in order. A request in slot 0 built from
+the state after the snoop would reach the peer ahead of the snoop's answer
+and be flagged there. The device role therefore keeps the first
+specification's rule: a new request waits for an empty response queue. Its
+*U* is at most *X* and is not the measured goal.
 
 The crossbar bound follows from the bank count. A group of four slots over
 six banks has three or four slots on one bank in 126 of 1,296 cases (9.7%).
 When a bank queue takes two a cycle each such group costs a cycle, and *X*
 is at most 4 / 1.097 = 3.65, which leaves no margin once table-half holds are
-added. A bank queue that takes three a cycle waits only when all four slots
-need one bank, 6 of 1,296 cases (0.5%), and *X* is then at most 3.98. Six
-entries let a queue take three in a cycle while it still holds three.
-Table-half holds are rare, because completions come back mostly in issue
-order and the generator opens even and odd tags in turn. With *X* near 3.9
-and *s* near 0.45, *U* is expected near 4.3 a cycle. This is an estimate
-from these rules, not yet a run.
+added. A bank queue that takes three a cycle waits for slot count alone only
+when all four slots need one bank, 6 of 1,296 cases (0.5%). Each bank checks
+one message a cycle at a load of *U* / 6, about 0.7, and takes messages in
+bursts of up to three, so a group also waits when a queue lacks room. The
+room rule is exact: a queue of six entries takes *k* messages in a cycle
+while the entries that it holds after the one that it reads in that cycle,
+plus *k*, are six or fewer. The review of the changed architecture
+estimated with a cycle model of these rules that groups wait in 6 to 9% of
+cycles and that *U* is 4.0 to 4.3 a cycle with the testbench's peer. A rule
+that took three only into a queue holding three or fewer would give 3.7.
+This is an estimate, not yet a run, and the margin is small, so the queue
+depth is a package parameter (eight entries gave 4.0 to 4.4 in the same
+model).
+
+Table-half holds are rare with a peer that answers in the order in which it
+receives requests, such as the testbench's peer, because the generator opens
+even and odd tags in turn. Memory requests leave as they open and snoops
+about ten cycles later, so a flit still pairs tags of either parity, and
+holds take a few percent of cycles. A peer that answers four completions of
+random parity in every flit would hold E2 in most such flits and limit the
+received rate to about 2.7 messages a cycle. The rate of four a cycle is
+therefore stated for a peer that answers in order.
 
 The receive channels must carry the same mix. As host, D2H carries the
 peer's requests and the snoop answers (*p* + *s*, about 3.5 a cycle) and S2M
@@ -188,24 +215,34 @@ host snoops issued and not sent     16
 total                               64
 ==================================  =======
 
-A memory request needs no entry, because it opens its tag only as it takes
-slot 0. The 16 snoops cover 0.5 issues a cycle for 32 cycles between issue
-and send.
+The queue takes an answer from every bank in the same cycle (six at the
+built ``NUM_BANKS``), in bank order, into eight columns. A memory request
+needs no entry, because it opens its tag only as it takes slot 0. The
+generator counts the snoops that are open and not yet sent and opens no
+snoop while there are 16, so the 16 entries hold at any snoop rate.
 
 A tag opens only when its request can leave. A request in slot 0 opens its
-tag in the cycle in which it is sent, and a host snoop reserves an H2D
-credit when its tag opens, which is held for it until the snoop is sent.
-The first specification let a tag open without TX credit, so with credit
-held back a request could be declared lost at its timeout and then still be
-sent.
+tag in the cycle in which it is sent. A host snoop opens its tag only while
+the H2D credit left after the flit in flight exceeds the entries in the
+response queue plus the snoops that are open and not yet sent, so that it
+has a credit behind every message ahead of it. The first specification let
+a tag open without TX credit, so with credit held back a request could be
+declared lost at its timeout and then still be sent. Credit is not held for
+a particular snoop, because a snoop cannot pass the answers ahead of it in
+the queue. A credit held for it would leave an answer at the head of the
+queue without credit, and with a small link-layer pool TX would stop for
+good. Answers that reach the queue after a snoop opened still go ahead of
+it, so a snoop can still time out in the queue, but only while the link
+layer holds back H2D credit for nearly three timeout ticks.
 
 Neither end can hang on the other's credits. The engine returns RX credit
 as messages leave the RX slot buffer, and a received message never waits
 for the response queue, so RX credit never depends on TX credit. When the
 link layer holds back TX credit, answers collect in the queue (at most 64),
-new requests and snoop issues stop because no credit can be reserved, and
-the check pipeline goes on. When credit returns, answers go first, so a new
-request never takes a credit that an answer of its flit needs. When the
+new requests and snoop issues stop for want of credit, and
+the check pipeline goes on. When credit returns, the head of the queue takes
+it first, whatever the pool size, so a new request never takes a credit that
+an answer of its flit needs. When the
 peer sends nothing, the engine's requests stay open until their timeout, and
 answers still leave. A peer that keeps more than 48 requests open while TX
 credit is held back can find the queue full, and the answer is then lost.
@@ -230,7 +267,10 @@ are taken as half a flop's area for each stored bit, about 410 um2, so the
 change adds about 1,250 um2 and 6,000 cells. That is 3.6% of the core
 (152.928 x 229.500 um), which raises utilization from 54.2% to about 58% in
 the frozen outline. The figures are estimates from the entry counts above,
-not from a synthesis.
+not from a synthesis. The review of the changed architecture counted the
+select inputs of the new queue and buffer ports at about 20,000, which would
+add 1,000 to 1,600 um2 rather than 410 um2 and give 59 to 61% utilization.
+The trial synthesis of the changed RTL decides between these estimates.
 
 Memories
 --------
