@@ -19,7 +19,9 @@ ILLEGAL, STALE, LOST, POOL = 0, 1, 2, 3
 
 HOST, DEVICE = 0, 1
 LOG_RECORDS = 256
-PEER_OPEN_LIMIT = 32
+PEER_OPEN_LIMIT = 48
+BANK_QUEUE_DEPTH = 6
+BANK_QUEUE_PORTS = 3
 
 REG_RX_FLITS = 0x044
 REG_DIR_UPDATES = 0x048
@@ -264,17 +266,22 @@ class Pipeline:
     """Verdict cycle of each message. At E2 the slots of a flit leave in order,
     in groups with at most one table lookup in each half: a group ends ahead of
     a second lookup in one half, and each group leaves a cycle after the one
-    before. Each bank queue takes two slots a cycle in slot order, and each
-    bank checks one message a cycle.
+    before. Each bank queue takes three slots a cycle in slot order, and a
+    k-th slot only while the entries that it holds after the one that it reads
+    that cycle, plus k, are BANK_QUEUE_DEPTH or fewer. Each bank checks one
+    message a cycle.
 
     A hold cycle is one in which a slot waits at E2, its own flit's or one
     behind it, or in which a slot finds that its bank queue has already taken
-    two slots; a flit that only waits behind such a slot adds none."""
+    three slots or has no room; a flit that only waits behind such a slot adds
+    none. The crossbar lets a later slot for another bank go past a waiting
+    one, which this model does not follow, so a case must not put one there."""
 
     def __init__(self):
         self.e2_free = 0
         self.xbar_free = 0
         self.bank_next = defaultdict(int)
+        self.queued = defaultdict(list)
         self.hold_cycles = set()
 
     def flit(self, t, items):
@@ -303,22 +310,34 @@ class Pipeline:
         cycles = []
         current = self.xbar_free
         taken = defaultdict(int)
+        waited = False
         for (bank, half), wait in zip(items, leave):
             key = bank if bank is not None else 'unknown'
             arrival = e2 + wait + 2
             if arrival > current:
                 current = arrival
                 taken = defaultdict(int)
-            if taken[key] >= 2:
+            elif waited and taken[key] == 0:
+                raise CaseError("a slot for another bank behind a waiting one")
+            while taken[key] >= BANK_QUEUE_PORTS or not self.room(key, current, taken[key] + 1):
                 self.hold_cycles.add(current)
                 current += 1
                 taken = defaultdict(int)
+                waited = True
             taken[key] += 1
             e5 = max(current + 1, self.bank_next[key])
             self.bank_next[key] = e5 + 1
+            self.queued[key].append((current, e5))
             cycles.append(e5 + 2)
         self.xbar_free = current + 1
         return cycles
+
+    def room(self, key, edge, k):
+        # a message written at this edge was taken in the cycle before it, when
+        # the queue held those written earlier and not yet read
+        held = sum(1 for push, e5 in self.queued[key] if push < edge <= e5)
+        leaving = 1 if held else 0
+        return held - leaving + k <= BANK_QUEUE_DEPTH
 
 
 class Case:

@@ -7,9 +7,9 @@ module cce_dir_bank
   input  logic                  sweep_active,
   input  logic [6:0]            sweep_row,
 
-  input  logic [1:0]            push_valid,
-  input  logic [2*MSG_BITS-1:0] push_msg,
-  output logic                  queue_full,
+  input  logic [BANK_QUEUE_PORTS-1:0]          push_valid,
+  input  logic [BANK_QUEUE_PORTS*MSG_BITS-1:0] push_msg,
+  output logic [BANK_QUEUE_PORTS-1:1]          queue_room,
 
   output logic                  mark_we,
   output logic [6:0]            mark_row,
@@ -25,37 +25,59 @@ module cce_dir_bank
   output logic                  busy
 );
 
-  // bank queue, four entries, two writes and one read a cycle
-  logic [MSG_BITS-1:0] queue [4];
-  logic [1:0]          queue_read;
-  logic [1:0]          queue_write;
-  logic [2:0]          queue_count;
-  logic                queue_pop;
-  logic [2:0]          queue_count_next;
+  // bank queue, up to three writes and one read a cycle; the writes are a
+  // prefix of the ports, in slot order
+  localparam int QUEUE_BITS = $clog2(BANK_QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
 
-  assign queue_pop = queue_count != 3'd0;
-  assign queue_count_next = queue_count + {2'd0, push_valid[0]} + {2'd0, push_valid[1]} - {2'd0, queue_pop};
+  function automatic logic [QUEUE_BITS-1:0] queue_add(input logic [QUEUE_BITS-1:0] index, input logic [1:0] n);
+    logic [QUEUE_BITS:0] sum;
+    sum = {1'b0, index} + (QUEUE_BITS + 1)'(n);
+    queue_add = (sum >= (QUEUE_BITS + 1)'(BANK_QUEUE_DEPTH)) ? QUEUE_BITS'(sum - (QUEUE_BITS + 1)'(BANK_QUEUE_DEPTH))
+                                                             : sum[QUEUE_BITS-1:0];
+  endfunction
 
+  logic [MSG_BITS-1:0]   queue [BANK_QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [COUNT_BITS-1:0] queue_count;
+  logic                  queue_pop;
+  logic [1:0]            push_count;
+  logic [COUNT_BITS-1:0] queue_count_next;
+
+  always_comb begin
+    push_count = 2'd0;
+    for (int p = 0; p < BANK_QUEUE_PORTS; p++) begin
+      push_count = push_count + {1'b0, push_valid[p]};
+    end
+  end
+
+  assign queue_pop = queue_count != '0;
+  assign queue_count_next = queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(queue_pop);
+
+  // room for k + 1 next cycle counts the entry that leaves then
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_read <= '0;
       queue_write <= '0;
       queue_count <= '0;
-      queue_full <= 1'b0;
+      queue_room <= '1;
     end else begin
-      queue_read <= queue_read + {1'b0, queue_pop};
-      queue_write <= queue_write + {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
+      queue_read <= queue_add(queue_read, {1'b0, queue_pop});
+      queue_write <= queue_add(queue_write, push_count);
       queue_count <= queue_count_next;
-      queue_full <= queue_count_next == 3'd4;
+      for (int k = 1; k < BANK_QUEUE_PORTS; k++) begin
+        queue_room[k] <= {1'b0, queue_count_next} + (COUNT_BITS + 1)'(k + 1)
+                         <= (COUNT_BITS + 1)'(BANK_QUEUE_DEPTH) + (COUNT_BITS + 1)'(queue_count_next != '0);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_valid[0]) begin
-      queue[queue_write] <= push_msg[0 +: MSG_BITS];
-    end
-    if (push_valid[1]) begin
-      queue[queue_write + 2'd1] <= push_msg[MSG_BITS +: MSG_BITS];
+    for (int p = 0; p < BANK_QUEUE_PORTS; p++) begin
+      if (push_valid[p]) begin
+        queue[queue_add(queue_write, 2'(p))] <= push_msg[p*MSG_BITS +: MSG_BITS];
+      end
     end
   end
 
@@ -544,6 +566,6 @@ module cce_dir_bank
 
   // region 3 activity: a message in the queue or the pipeline, or a result still on
   // the outputs
-  assign busy = queue_count != 3'd0 || s5_valid || s6_valid || mark_we || viol_valid;
+  assign busy = queue_count != '0 || s5_valid || s6_valid || mark_we || viol_valid;
 
 endmodule

@@ -51,7 +51,8 @@ module cce_gen
   localparam int ENTRY_BITS = 47;
   localparam int COUNT_BITS = $clog2(NUM_BANKS + 1);
   localparam int STAGES = $clog2(NUM_BANKS);
-  localparam logic [5:0] DEPTH = 6'(RESP_QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(RESP_QUEUE_DEPTH + 1);
+  localparam logic [COUNT_WIDTH-1:0] DEPTH = COUNT_WIDTH'(RESP_QUEUE_DEPTH);
 
   function automatic logic [31:0] lfsr_step(input logic [31:0] state);
     lfsr_step = state[0] ? ((state >> 1) ^ LFSR_TAPS) : (state >> 1);
@@ -397,9 +398,12 @@ module cce_gen
   end
 
   // issue
-  logic [5:0]  resp_count;
+  logic [COUNT_WIDTH-1:0] resp_count;
+  logic [COUNT_WIDTH-1:0] snoop_claims;
   logic [4:0]  snoops_out;
   logic        snoop_room;
+  logic        snoop_credit;
+  logic        slot_free;
   logic        inj_free;
   logic        issue_request;
   logic        issue_snoop;
@@ -409,9 +413,17 @@ module cce_gen
   assign snoop_room = snoops_out < 5'(SNOOP_ISSUE_LIMIT);
   assign inj_free = ~inj_valid | inj_ready;
 
-  // requests go only in flits without answers, so an empty queue is the condition
-  assign issue = s3_valid & active & alloc_ready & (resp_count == 6'h0)
-               & (s3_snoop ? (snoop_room & inj_free & credit_any[CH_H2D]) : credit_any[s3_chan]);
+  // A request takes slot 0 with at most three answers, and its channel never
+  // carries an answer as host, so the credit it needs is the first one left.
+  // As device it waits for an empty queue, because a D2H request must not
+  // pass a snoop answer on its line.
+  assign slot_free = role ? (resp_count == '0) : !window_valid[3];
+
+  // a snoop opens only with H2D credit behind every queue entry and unsent snoop
+  assign snoop_credit = tx_credit_count[CH_H2D*8 +: 8] > 8'(snoop_claims);
+
+  assign issue = s3_valid & active & alloc_ready
+               & (s3_snoop ? (snoop_room & inj_free & snoop_credit) : (slot_free & credit_any[s3_chan]));
   assign issue_request = issue & ~s3_snoop;
   assign issue_snoop = issue & s3_snoop;
   assign issue_bank = s3_bank;
@@ -522,14 +534,14 @@ module cce_gen
   logic [COLUMNS-1:0]    head_row_same;
   logic [QUEUE_ROWS-1:0] head_row_hot;
   logic [QUEUE_ROWS-1:0] head_row_next_hot;
-  logic [5:0] queue_free;
-  logic [5:0] write_count;
-  logic [4:0] take_hot;
-  logic [5:0] count_fill;
-  logic [5:0] count_next;
+  logic [COUNT_WIDTH-1:0] queue_free;
+  logic [COUNT_WIDTH-1:0] write_count;
+  logic [4:0]             take_hot;
+  logic [COUNT_WIDTH-1:0] count_fill;
+  logic [COUNT_WIDTH-1:0] count_next;
 
   assign queue_free = DEPTH - resp_count;
-  assign write_count = (6'(q1_count) > queue_free) ? queue_free : 6'(q1_count);
+  assign write_count = (COUNT_WIDTH'(q1_count) > queue_free) ? queue_free : COUNT_WIDTH'(q1_count);
 
   always_comb begin
     lane_entry = '0;
@@ -538,7 +550,7 @@ module cce_gen
       logic [COL_BITS-1:0] lane;
       lane = COL_BITS'(c) - tail_col;
       column_in[c] = lane_entry[lane];
-      column_we[c] = 6'(lane) < write_count;
+      column_we[c] = COUNT_WIDTH'(lane) < write_count;
       column_row[c] = (COL_BITS'(c) >= tail_col) ? tail_row : tail_row_next;
     end
   end
@@ -670,12 +682,12 @@ module cce_gen
     window_valid_next = '0;
     for (int t = 0; t <= 4; t++) begin
       for (int k = 0; k < 4; k++) begin
-        if (take_hot[t] && resp_count == 6'(t)) begin
+        if (take_hot[t] && resp_count == COUNT_WIDTH'(t)) begin
           window_next[k] = window_next[k] | lane_entry[k];
-          window_valid_next[k] = window_valid_next[k] | (6'(q1_count) > 6'(k));
+          window_valid_next[k] = window_valid_next[k] | (COUNT_WIDTH'(q1_count) > COUNT_WIDTH'(k));
         end else if (take_hot[t]) begin
           window_next[k] = window_next[k] | view[k+t];
-          window_valid_next[k] = window_valid_next[k] | (resp_count > 6'(k + t));
+          window_valid_next[k] = window_valid_next[k] | (resp_count > COUNT_WIDTH'(k + t));
         end
       end
     end
@@ -709,8 +721,7 @@ module cce_gen
     end
   end
 
-  // a cycle sends answers or issues a request, never both, because requests
-  // wait for an empty queue
+  // credits of the answers sent and of a request in slot 0
   logic [3:0][2:0] used_next;
   logic [2:0]      snoops_sent;
   logic [2:0]      snoops_sent_last;
@@ -724,14 +735,14 @@ module cce_gen
       used_next[c] = 3'(issue_request && s3_chan == 2'(c));
     end
     snoops_sent = 3'h0;
-    count_next = 6'h0;
+    count_next = '0;
     for (int t = 0; t <= 4; t++) begin
       if (take_hot[t]) begin
         for (int c = 0; c < 4; c++) begin
           used_next[c] = used_next[c] | used_upto[t][c];
         end
         snoops_sent = snoops_sent | snoops_upto[t];
-        count_next = count_next | (count_fill - 6'(t));
+        count_next = count_next | (count_fill - COUNT_WIDTH'(t));
       end
     end
   end
@@ -741,15 +752,20 @@ module cce_gen
   assign snoops_left = snoops_out - 5'(snoops_sent_last);
   assign snoops_next = issue_snoop ? snoops_left + 5'd1 : snoops_left;
 
+  // As host every queue entry is H2D, so the H2D credit that the flit in
+  // flight and the queue will hold next cycle is the queue count before the
+  // sends. Unsent snoops in the queue count twice, which only delays a snoop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_used <= '0;
       snoops_out <= '0;
       snoops_sent_last <= '0;
+      snoop_claims <= '0;
     end else begin
       credit_used <= used_next;
       snoops_out <= snoops_next;
       snoops_sent_last <= snoops_sent;
+      snoop_claims <= count_fill + COUNT_WIDTH'(snoops_next);
     end
   end
 
@@ -759,16 +775,22 @@ module cce_gen
     end
   end
 
-  // slot packer
-  logic [7:0]       seq;
+  // slot packer: a new request in slot 0 moves the answers up by one slot
+  logic [7:0]        seq;
+  logic [3:0][127:0] answer_slot;
   logic [3:0][127:0] slot_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_next[k] = window_sent[k] ? expand(window[k]) : 128'h0;
+      answer_slot[k] = window_sent[k] ? expand(window[k]) : 128'h0;
     end
     if (issue_request) begin
       slot_next[0] = {1'b1, s3_chan, s3_op, alloc_tag, s3_line, 32'h0, s3_data};
+      for (int k = 1; k < 4; k++) begin
+        slot_next[k] = answer_slot[k-1];
+      end
+    end else begin
+      slot_next = answer_slot;
     end
   end
 
@@ -790,6 +812,6 @@ module cce_gen
   end
 
   assign gen_busy = s1_valid | s2_valid | s3_valid | inj_valid | (q1_count != '0)
-                  | (resp_count != 6'h0) | flit_valid;
+                  | (resp_count != '0) | flit_valid;
 
 endmodule

@@ -94,11 +94,14 @@ package cce_pkg;
   localparam logic [1:0] VIOL_POOL = 2'd3;
 
   // credits, buffers and limits
-  localparam int RX_BUFFER_SLOTS = 32;
-  localparam int RX_INITIAL_CREDITS = 16;
-  localparam int RESP_QUEUE_DEPTH = 48;
-  localparam int PEER_OPEN_LIMIT = 32;
+  localparam int RX_BUFFER_SLOTS = 48;
+  localparam int RX_CACHE_CREDITS = 32;
+  localparam int RX_MEMORY_CREDITS = 16;
+  localparam int RESP_QUEUE_DEPTH = 64;
+  localparam int PEER_OPEN_LIMIT = 48;
   localparam int SNOOP_ISSUE_LIMIT = 16;
+  localparam int BANK_QUEUE_DEPTH = 6;
+  localparam int BANK_QUEUE_PORTS = 3;
   localparam int TAGS = 256;
 
   // compact response word from a bank to the response queue

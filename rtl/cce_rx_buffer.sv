@@ -26,20 +26,36 @@ module cce_rx_buffer
 );
 
   localparam int DEPTH = RX_BUFFER_SLOTS;
-  localparam int PTR_BITS = $clog2(DEPTH);
   localparam int ROW_COUNT = DEPTH / SLOTS;
   localparam int ROW_PTR_BITS = $clog2(ROW_COUNT);
+  localparam int PTR_BITS = ROW_PTR_BITS + 2;
 
   // entry: lookup, signature, line[15:14] nonzero, line[13:0], tag, opcode, channel
   // (head_line carries the flag in bit 14, which the pool check reads)
   localparam int ENTRY_BITS = 63;
 
   // slot position p sits in column p mod 4, row p / 4; a position holds a message
-  // while its full bit is set, so no occupancy count is kept
+  // while its full bit is set, so no occupancy count is kept. A pointer is
+  // {row, column}, and the row wraps at ROW_COUNT.
   logic [ENTRY_BITS-1:0]   entries [SLOTS][ROW_COUNT];
   logic [ROW_COUNT-1:0]    full [SLOTS];
   logic [PTR_BITS-1:0]     head;
   logic [PTR_BITS-1:0]     tail;
+
+  function automatic logic [ROW_PTR_BITS-1:0] row_step(input logic [ROW_PTR_BITS-1:0] row);
+    row_step = (row == ROW_PTR_BITS'(ROW_COUNT - 1)) ? '0 : row + 1'b1;
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] pointer_add(input logic [PTR_BITS-1:0] pointer, input logic [2:0] n);
+    logic [2:0] column;
+    column = {1'b0, pointer[1:0]} + n;
+    pointer_add = {column[2] ? row_step(pointer[PTR_BITS-1:2]) : pointer[PTR_BITS-1:2], column[1:0]};
+  endfunction
+
+  // row of column c at or after the pointer
+  function automatic logic [ROW_PTR_BITS-1:0] column_row(input logic [PTR_BITS-1:0] pointer, input logic [1:0] c);
+    column_row = (c < pointer[1:0]) ? row_step(pointer[PTR_BITS-1:2]) : pointer[PTR_BITS-1:2];
+  endfunction
 
   // completions of the engine's own requests need a table lookup
   function automatic logic needs_lookup(input logic device, input logic [1:0] chan, input logic [4:0] op);
@@ -51,14 +67,19 @@ module cce_rx_buffer
     end
   endfunction
 
-  // write side: the accepted slot of rank n goes to position tail + n
+  // write side: the accepted slot of rank n goes to position tail + n. The
+  // rank is kept one-hot and the offset of each column from the tail is a
+  // register, so the column select is an and-or of the accept bits.
   logic [ENTRY_BITS-1:0]   new_entry [SLOTS];
-  logic [1:0]              rank [SLOTS];
+  logic [SLOTS-1:0]        rank_hot [SLOTS];
   logic [2:0]              write_count;
+  logic [SLOTS-1:0]        column_offset [SLOTS];
   logic [SLOTS-1:0]        column_write;
   logic [ENTRY_BITS-1:0]   column_data [SLOTS];
 
   always_comb begin
+    logic [SLOTS-1:0] hot;
+    hot = SLOTS'(1);
     write_count = 3'd0;
     for (int k = 0; k < SLOTS; k++) begin
       new_entry[k] = {needs_lookup(role, slot_chan[k*2 +: 2], slot_op[k*5 +: 5]),
@@ -68,8 +89,9 @@ module cce_rx_buffer
                       slot_tag[k*8 +: 8],
                       slot_op[k*5 +: 5],
                       slot_chan[k*2 +: 2]};
-      rank[k] = write_count[1:0];
+      rank_hot[k] = hot;
       if (slot_accept[k]) begin
+        hot = {hot[SLOTS-2:0], 1'b0};
         write_count = write_count + 3'd1;
       end
     end
@@ -79,10 +101,8 @@ module cce_rx_buffer
   always_comb begin
     for (int c = 0; c < SLOTS; c++) begin
       logic [SLOTS-1:0] select;
-      logic [1:0]       offset;
-      offset = 2'(c) - tail[1:0];
       for (int k = 0; k < SLOTS; k++) begin
-        select[k] = slot_accept[k] && rank[k] == offset;
+        select[k] = slot_accept[k] && (rank_hot[k] & column_offset[c]) != '0;
       end
       column_write[c] = select != '0;
       column_data[c] = '0;
@@ -143,23 +163,27 @@ module cce_rx_buffer
     end
   end
 
-  // pointer options are formed ahead of the late read count
+  // pointer options are formed ahead of the late read and write counts
   logic [PTR_BITS-1:0]     head_option [SLOTS+1];
   logic [ROW_PTR_BITS-1:0] row_option [SLOTS+1][SLOTS];
   logic [PTR_BITS-1:0]     tail_option [SLOTS+1];
+  logic [ROW_COUNT-1:0]    tail_row_option [SLOTS+1][SLOTS];
+  logic [SLOTS-1:0]        offset_option [SLOTS+1][SLOTS];
   logic [DEPTH-1:0]        pick_option [SLOTS+1][SLOTS];
   logic [SLOTS-1:0]        rotate_option [SLOTS+1][SLOTS];
 
   always_comb begin
     for (int n = 0; n <= SLOTS; n++) begin
-      head_option[n] = head + PTR_BITS'(n);
-      tail_option[n] = tail + PTR_BITS'(n);
+      head_option[n] = pointer_add(head, 3'(n));
+      tail_option[n] = pointer_add(tail, 3'(n));
       for (int k = 0; k < SLOTS; k++) begin
         pick_option[n][k] = (pick[k] << n) | (pick[k] >> (DEPTH - n));
       end
       for (int c = 0; c < SLOTS; c++) begin
-        row_option[n][c] = head_option[n][PTR_BITS-1:2] + ROW_PTR_BITS'(2'(c) < head_option[n][1:0]);
+        row_option[n][c] = column_row(head_option[n], 2'(c));
         rotate_option[n][c] = SLOTS'(1) << 2'(head_option[n][1:0] + 2'(c));
+        tail_row_option[n][c] = ROW_COUNT'(1) << column_row(tail_option[n], 2'(c));
+        offset_option[n][c] = SLOTS'(1) << 2'(2'(c) - tail_option[n][1:0]);
       end
     end
   end
@@ -173,18 +197,17 @@ module cce_rx_buffer
         pick[c] <= DEPTH'(1) << c;
         rotate[c] <= SLOTS'(1) << c;
         tail_row[c] <= ROW_COUNT'(1);
+        column_offset[c] <= SLOTS'(1) << c;
       end
     end else begin
       head <= head_option[read_count];
       tail <= tail_option[write_count];
       for (int c = 0; c < SLOTS; c++) begin
-        logic [ROW_PTR_BITS-1:0] next_tail_row;
         read_row[c] <= row_option[read_count][c];
         pick[c] <= pick_option[read_count][c];
         rotate[c] <= rotate_option[read_count][c];
-        next_tail_row = tail_option[write_count][PTR_BITS-1:2] +
-                        ROW_PTR_BITS'(2'(c) < tail_option[write_count][1:0]);
-        tail_row[c] <= ROW_COUNT'(1) << next_tail_row;
+        tail_row[c] <= tail_row_option[write_count][c];
+        column_offset[c] <= offset_option[write_count][c];
       end
     end
   end

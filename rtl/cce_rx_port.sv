@@ -49,7 +49,7 @@ module cce_rx_port
 
   // credits held by the link layer, per channel; credit_above[c][n] is
   // credit[c] > n, registered beside the count so that the accept is a mux
-  logic [4:0] credit [4];
+  logic [5:0] credit [4];
   logic [3:0] credit_above [4];
 
   // a slot is taken while its channel has a credit left after the earlier slots
@@ -82,18 +82,26 @@ module cce_rx_port
         end
       end
       offered_count[c] = offered;
-      accepted_count[c] = credit[c] < {2'd0, offered} ? credit[c][2:0] : offered;
+      accepted_count[c] = credit[c] < {3'd0, offered} ? credit[c][2:0] : offered;
     end
   end
 
-  // initial grant and regrant after a role change
+  // initial grant and regrant after a role change, in three cycles because a
+  // field carries at most 15
+  localparam logic [3:0] GRANT_FIRST = 4'd15;
+  localparam logic [3:0] CACHE_SECOND = 4'd15;
+  localparam logic [3:0] CACHE_THIRD = 4'(RX_CACHE_CREDITS - 30);
+  localparam logic [3:0] MEMORY_SECOND = 4'(RX_MEMORY_CREDITS - 15);
+
   logic       granted;
   logic       grant_role;
-  logic       grant_second;
-  logic [3:0] grant_channels;
+  logic [1:0] grant_step;
+  logic [3:0] grant_cache;
+  logic [3:0] grant_add [4];
   logic [5:0] in_flight;
   logic       grant_first;
-  logic [3:0] grant_mask;
+  logic [3:0] cache_mask;
+  logic [3:0] memory_mask;
   logic [2:0] accepted_total;
   logic [2:0] returned_total;
 
@@ -111,44 +119,47 @@ module cce_rx_port
   // a role change waits until no received message is left, because the new grant
   // assumes an empty buffer
   assign grant_first = sweep_done ||
-                       (granted && !grant_second && role != grant_role &&
+                       (granted && grant_step == 2'd0 && role != grant_role &&
                         in_flight == 6'd0 && accepted_total == 3'd0 && returned_total == 3'd0 &&
                         slot_accept == '0 && return_credit == '0);
 
+  // cache channel D2H and memory channel S2M as host, H2D and M2S as device
   always_comb begin
     if (role) begin
-      grant_mask = 4'b0110;
+      cache_mask = 4'b0010;
+      memory_mask = 4'b0100;
     end else begin
-      grant_mask = 4'b1001;
+      cache_mask = 4'b0001;
+      memory_mask = 4'b1000;
     end
   end
 
   // credits left after the flit, formed for every slot count ahead of the count;
   // taking the lesser of credits and slots is a subtraction that stops at zero
-  logic [4:0] credit_option [4][SLOTS+1];
+  logic [5:0] credit_option [4][SLOTS+1];
   logic [3:0] above_option [4][SLOTS+1];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       for (int n = 0; n <= SLOTS; n++) begin
-        logic [4:0] left;
-        left = credit[c] > 5'(n) ? credit[c] - 5'(n) : 5'd0;
-        credit_option[c][n] = left + {1'd0, return_credit[c*4 +: 4]} + {4'd0, grant_second && grant_channels[c]};
+        logic [5:0] left;
+        left = credit[c] > 6'(n) ? credit[c] - 6'(n) : 6'd0;
+        credit_option[c][n] = left + {2'd0, return_credit[c*4 +: 4]} + {2'd0, grant_add[c]};
       end
     end
   end
 
-  // credit_option > m, without the sum: either the return alone exceeds m,
-  // or it is r and the credit left exceeds m - r
+  // credit_option > m, without the sum: either the credit coming back alone
+  // exceeds m, or it is r and the credit left exceeds m - r
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [4:0] back;
-      back = {1'd0, return_credit[c*4 +: 4]} + {4'd0, grant_second && grant_channels[c]};
+      back = {1'd0, return_credit[c*4 +: 4]} + {1'd0, grant_add[c]};
       for (int n = 0; n <= SLOTS; n++) begin
         for (int m = 0; m < 4; m++) begin
           above_option[c][n][m] = back > 5'(m);
           for (int r = 0; r <= m; r++) begin
-            above_option[c][n][m] = above_option[c][n][m] || (back == 5'(r) && credit[c] > 5'(n + m - r));
+            above_option[c][n][m] = above_option[c][n][m] || (back == 5'(r) && credit[c] > 6'(n + m - r));
           end
         end
       end
@@ -159,39 +170,44 @@ module cce_rx_port
     if (!rst_n) begin
       granted      <= 1'b0;
       grant_role   <= 1'b0;
-      grant_second <= 1'b0;
-      grant_channels <= 4'd0;
+      grant_step   <= 2'd0;
+      grant_cache  <= 4'd0;
       in_flight    <= 6'd0;
       rx_credit    <= '0;
       for (int c = 0; c < 4; c++) begin
-        credit[c] <= 5'd0;
+        grant_add[c] <= 4'd0;
+        credit[c] <= 6'd0;
         credit_above[c] <= 4'd0;
       end
     end else begin
       in_flight <= in_flight + {3'd0, accepted_total} - {3'd0, returned_total};
 
       if (grant_first) begin
-        granted      <= 1'b1;
-        grant_role   <= role;
-        grant_second <= 1'b1;
-        grant_channels <= grant_mask;
+        granted     <= 1'b1;
+        grant_role  <= role;
+        grant_step  <= 2'd1;
+        grant_cache <= cache_mask;
         for (int c = 0; c < 4; c++) begin
-          rx_credit[c*4 +: 4] <= grant_mask[c] ? 4'd15 : 4'd0;
-          credit[c]           <= grant_mask[c] ? 5'd15 : 5'd0;
-          credit_above[c]     <= {4{grant_mask[c]}};
-        end
-      end else if (grant_second) begin
-        grant_second <= 1'b0;
-        for (int c = 0; c < 4; c++) begin
-          rx_credit[c*4 +: 4] <= return_credit[c*4 +: 4] + {3'd0, grant_channels[c]};
-          credit[c] <= credit_option[c][offered_count[c]];
-          credit_above[c] <= above_option[c][offered_count[c]];
+          logic granting;
+          granting = cache_mask[c] || memory_mask[c];
+          rx_credit[c*4 +: 4] <= granting ? GRANT_FIRST : 4'd0;
+          credit[c]           <= granting ? 6'(GRANT_FIRST) : 6'd0;
+          credit_above[c]     <= {4{granting}};
+          if (cache_mask[c]) begin
+            grant_add[c] <= CACHE_SECOND;
+          end else if (memory_mask[c]) begin
+            grant_add[c] <= MEMORY_SECOND;
+          end else begin
+            grant_add[c] <= 4'd0;
+          end
         end
       end else begin
-        rx_credit <= return_credit;
+        grant_step <= grant_step == 2'd1 ? 2'd2 : 2'd0;
         for (int c = 0; c < 4; c++) begin
+          rx_credit[c*4 +: 4] <= return_credit[c*4 +: 4] + grant_add[c];
           credit[c] <= credit_option[c][offered_count[c]];
           credit_above[c] <= above_option[c][offered_count[c]];
+          grant_add[c] <= (grant_step == 2'd1 && grant_cache[c]) ? CACHE_THIRD : 4'd0;
         end
       end
     end

@@ -29,9 +29,9 @@ module cce_xbar
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                            inj_ready,
 
-  input  logic [NUM_BANKS-1:0]            queue_full,
-  output logic [NUM_BANKS*2-1:0]          push_valid,
-  output logic [NUM_BANKS*2*MSG_BITS-1:0] push_msg,
+  input  logic [NUM_BANKS*(BANK_QUEUE_PORTS-1)-1:0]      queue_room,
+  output logic [NUM_BANKS*BANK_QUEUE_PORTS-1:0]          push_valid,
+  output logic [NUM_BANKS*BANK_QUEUE_PORTS*MSG_BITS-1:0] push_msg,
 
   input  logic                            buffer_busy,
   input  logic                            decode_busy,
@@ -198,32 +198,39 @@ module cce_xbar
     candidate_msg[SLOTS][MSG_LINE_LO +: 14] = inj_line[inj_head];
   end
 
-  // a bank queue takes two a cycle, one when it will be full
-  function automatic logic bank_full(input logic [NUM_BANKS-1:0] full, input logic [3:0] bank);
-    bank_full = 1'b0;
+  // room of a bank queue for a second and a third message this cycle
+  function automatic logic [BANK_QUEUE_PORTS-1:1] bank_room(input logic [NUM_BANKS*(BANK_QUEUE_PORTS-1)-1:0] room,
+                                                            input logic [3:0] bank);
+    bank_room = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (bank == 4'(b)) begin
-        bank_full = full[b];
+        bank_room = room[b*(BANK_QUEUE_PORTS-1) +: BANK_QUEUE_PORTS-1];
       end
     end
   endfunction
 
-  // a second candidate for a bank takes the bank's second queue port
-  logic [CANDIDATES-1:0] candidate_port;
+  // a candidate takes the queue port of its bank numbered by the candidates
+  // ahead of it on that bank, and port k only while the queue has room for k + 1
+  logic [2:0] candidate_port [CANDIDATES];
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      logic [CANDIDATES-1:0] same;
-      logic                  none;
-      logic                  one;
-      same = '0;
+      logic [2:0]                  ahead;
+      logic [BANK_QUEUE_PORTS-1:1] room;
+      logic                        fits;
+      ahead = 3'd0;
       for (int j = 0; j < c; j++) begin
-        same[j] = candidate_valid[j] && candidate_bank[j] == candidate_bank[c];
+        if (candidate_valid[j] && candidate_bank[j] == candidate_bank[c]) begin
+          ahead = ahead + 3'd1;
+        end
       end
-      none = same == '0;
-      one = (same & (same - 1'b1)) == '0 && !none;
-      candidate_taken[c] = candidate_valid[c] && (none || (one && !bank_full(queue_full, candidate_bank[c])));
-      candidate_port[c] = !none;
+      room = bank_room(queue_room, candidate_bank[c]);
+      fits = ahead == 3'd0;
+      for (int k = 1; k < BANK_QUEUE_PORTS; k++) begin
+        fits = fits || (ahead == 3'(k) && room[k]);
+      end
+      candidate_taken[c] = candidate_valid[c] && fits;
+      candidate_port[c] = ahead;
     end
   end
 
@@ -234,30 +241,21 @@ module cce_xbar
   // stored, so each port takes a plain mux chain instead of a zeroing select
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic [CANDIDATES-1:0] first;
-      logic [CANDIDATES-1:0] second;
-      logic [MSG_BITS-1:0]   first_msg;
-      logic [MSG_BITS-1:0]   second_msg;
-      for (int c = 0; c < CANDIDATES; c++) begin
-        first[c] = candidate_taken[c] && candidate_bank[c] == 4'(b) && !candidate_port[c];
-        second[c] = candidate_taken[c] && candidate_bank[c] == 4'(b) && candidate_port[c];
-      end
-      first_msg = candidate_msg[SLOTS];
-      second_msg = candidate_msg[SLOTS];
-      for (int c = SLOTS - 1; c >= 0; c--) begin
-        if (first[c]) begin
-          first_msg = candidate_msg[c];
+      for (int p = 0; p < BANK_QUEUE_PORTS; p++) begin
+        logic [CANDIDATES-1:0] select;
+        logic [MSG_BITS-1:0]   port_msg;
+        for (int c = 0; c < CANDIDATES; c++) begin
+          select[c] = candidate_taken[c] && candidate_bank[c] == 4'(b) && candidate_port[c] == 3'(p);
         end
-      end
-      for (int c = SLOTS - 1; c >= 1; c--) begin
-        if (second[c]) begin
-          second_msg = candidate_msg[c];
+        port_msg = candidate_msg[SLOTS];
+        for (int c = SLOTS - 1; c >= p; c--) begin
+          if (select[c]) begin
+            port_msg = candidate_msg[c];
+          end
         end
+        push_valid[b*BANK_QUEUE_PORTS + p] = select != '0;
+        push_msg[(b*BANK_QUEUE_PORTS + p)*MSG_BITS +: MSG_BITS] = port_msg;
       end
-      push_valid[b*2] = first != '0;
-      push_valid[b*2+1] = second != '0;
-      push_msg[b*2*MSG_BITS +: MSG_BITS] = first_msg;
-      push_msg[(b*2+1)*MSG_BITS +: MSG_BITS] = second_msg;
     end
   end
 

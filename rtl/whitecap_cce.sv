@@ -302,9 +302,9 @@ module whitecap_cce
   logic                            inj_valid;
   logic [SLOT_BITS-1:0]            inj_slot;
   logic                            inj_ready;
-  logic [NUM_BANKS-1:0]            queue_full;
-  logic [NUM_BANKS*2-1:0]          push_valid;
-  logic [NUM_BANKS*2*MSG_BITS-1:0] push_msg;
+  logic [NUM_BANKS*(BANK_QUEUE_PORTS-1)-1:0]      queue_room;
+  logic [NUM_BANKS*BANK_QUEUE_PORTS-1:0]          push_valid;
+  logic [NUM_BANKS*BANK_QUEUE_PORTS*MSG_BITS-1:0] push_msg;
   logic                            bank_hold;
 
   cce_xbar #(
@@ -328,7 +328,7 @@ module whitecap_cce
     .inj_valid   (inj_valid),
     .inj_slot    (inj_slot),
     .inj_ready   (inj_ready),
-    .queue_full  (queue_full),
+    .queue_room  (queue_room),
     .push_valid  (push_valid),
     .push_msg    (push_msg),
     .buffer_busy (buffer_busy),
@@ -357,9 +357,9 @@ module whitecap_cce
       .role            (role),
       .sweep_active    (sweep_active),
       .sweep_row       (sweep_row),
-      .push_valid      (push_valid[bank*2 +: 2]),
-      .push_msg        (push_msg[bank*2*MSG_BITS +: 2*MSG_BITS]),
-      .queue_full      (queue_full[bank]),
+      .push_valid      (push_valid[bank*BANK_QUEUE_PORTS +: BANK_QUEUE_PORTS]),
+      .push_msg        (push_msg[bank*BANK_QUEUE_PORTS*MSG_BITS +: BANK_QUEUE_PORTS*MSG_BITS]),
+      .queue_room      (queue_room[bank*(BANK_QUEUE_PORTS-1) +: BANK_QUEUE_PORTS-1]),
       .mark_we         (mark_we[bank]),
       .mark_row        (mark_row[bank*7 +: 7]),
       .mark_open_clear (mark_open_clear[bank]),
