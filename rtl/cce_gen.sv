@@ -404,6 +404,7 @@ module cce_gen
   logic        snoop_room;
   logic        snoop_credit;
   logic        slot_free;
+  logic [3:0]  window_valid;
   logic        inj_free;
   logic        issue_request;
   logic        issue_snoop;
@@ -627,7 +628,6 @@ module cce_gen
   logic [COLUMNS-1:0][ENTRY_BITS-1:0] column_out;
   logic [7:0][ENTRY_BITS-1:0]         view;
   logic [3:0][ENTRY_BITS-1:0]         window;
-  logic [3:0]                         window_valid;
   logic [3:0][ENTRY_BITS-1:0]         window_next;
   logic [3:0]                         window_valid_next;
 
