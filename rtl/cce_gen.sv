@@ -399,29 +399,26 @@ module cce_gen
 
   // issue
   logic [COUNT_WIDTH-1:0] resp_count;
-  logic [COUNT_WIDTH-1:0] snoop_claims;
   logic [4:0]  snoops_out;
   logic        snoop_room;
   logic        snoop_credit;
   logic        slot_free;
   logic [3:0]  window_valid;
   logic        inj_free;
+  logic        inj_second_valid;
   logic        issue_request;
   logic        issue_snoop;
   logic [15:0] s3_line;
 
   assign s3_line = {5'h0, s3_row, s3_bank};
   assign snoop_room = snoops_out < 5'(SNOOP_ISSUE_LIMIT);
-  assign inj_free = ~inj_valid | inj_ready;
+  assign inj_free = ~inj_second_valid;
 
   // A request takes slot 0 with at most three answers, and its channel never
   // carries an answer as host, so the credit it needs is the first one left.
   // As device it waits for an empty queue, because a D2H request must not
   // pass a snoop answer on its line.
   assign slot_free = role ? (resp_count == '0) : !window_valid[3];
-
-  // a snoop opens only with H2D credit behind every queue entry and unsent snoop
-  assign snoop_credit = tx_credit_count[CH_H2D*8 +: 8] > 8'(snoop_claims);
 
   assign issue = s3_valid & active & alloc_ready
                & (s3_snoop ? (snoop_room & inj_free & snoop_credit) : (slot_free & credit_any[s3_chan]));
@@ -446,16 +443,32 @@ module cce_gen
     last_row <= s3_row;
   end
 
-  // snoop injection
+  // Snoop injection, two entries. The crossbar's ready follows a valid only
+  // a cycle later, so with one entry a snoop that came right after an idle
+  // cycle held back the next one.
+  logic [127:0] inj_new;
+  logic [127:0] inj_second;
+  logic         inj_leave;
+
+  assign inj_new = {1'b1, CH_D2H, OP_INT_SNOOP_ISSUE, alloc_tag, s3_line, 32'h0, 59'h0, s3_op};
+  assign inj_leave = ~inj_valid | inj_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inj_valid <= 1'b0;
+      inj_second_valid <= 1'b0;
       inj_slot <= '0;
+      inj_second <= '0;
+    end else if (inj_leave) begin
+      inj_valid <= inj_second_valid | issue_snoop;
+      inj_slot <= inj_second_valid ? inj_second : inj_new;
+      inj_second_valid <= inj_second_valid & issue_snoop;
+      if (issue_snoop) begin
+        inj_second <= inj_new;
+      end
     end else if (issue_snoop) begin
-      inj_valid <= 1'b1;
-      inj_slot <= {1'b1, CH_D2H, OP_INT_SNOOP_ISSUE, alloc_tag, s3_line, 32'h0, 59'h0, s3_op};
-    end else if (inj_ready) begin
-      inj_valid <= 1'b0;
+      inj_second_valid <= 1'b1;
+      inj_second <= inj_new;
     end
   end
 
@@ -752,20 +765,36 @@ module cce_gen
   assign snoops_left = snoops_out - 5'(snoops_sent_last);
   assign snoops_next = issue_snoop ? snoops_left + 5'd1 : snoops_left;
 
-  // As host every queue entry is H2D, so the H2D credit that the flit in
-  // flight and the queue will hold next cycle is the queue count before the
-  // sends. Unsent snoops in the queue count twice, which only delays a snoop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_used <= '0;
       snoops_out <= '0;
       snoops_sent_last <= '0;
-      snoop_claims <= '0;
     end else begin
       credit_used <= used_next;
       snoops_out <= snoops_next;
       snoops_sent_last <= snoops_sent;
-      snoop_claims <= count_fill + COUNT_WIDTH'(snoops_next);
+    end
+  end
+
+  // A snoop opens only with H2D credit behind every queue entry and unsent
+  // snoop. As host every queue entry is H2D, and the queue and the flit in
+  // flight next cycle hold at most the entries and arrivals of this cycle.
+  // The test is registered a cycle ahead from counts that are never below the
+  // exact ones, so a snoop can only wait a cycle longer for returned credit.
+  logic [7:0] h2d_left;
+  logic [7:0] snoop_claims;
+
+  assign h2d_left = tx_credit_count[CH_H2D*8 +: 8] - 8'(credit_used[CH_H2D]);
+  assign snoop_claims = 8'(resp_count) + 8'(q1_count) + 8'(snoops_out);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_credit <= 1'b0;
+    end else if (issue_snoop) begin
+      snoop_credit <= h2d_left > snoop_claims + 8'd1;
+    end else begin
+      snoop_credit <= h2d_left > snoop_claims;
     end
   end
 
