@@ -7,6 +7,9 @@ architecture for the sustained update rate added the T-cases. Each row gives the
 case, its severity, the fix in the design, and the test or run that covers
 it. The status column says whether that test or run has been run and passed
 on the current design, by ``signoff run``. Bench runs are named by their plusargs.
+Since the rate change every bench run fails the bench's check of the
+first specification's two-cycle RX credit grant, so a bench run marked as
+passing refers to the design before that change.
 
 Plan review
 -----------
@@ -65,7 +68,8 @@ Plan review
      - Three or four slots on one bank, and whole-flit holds that throttled
        the link and changed its rate with ``NUM_BANKS``.
      - serious
-     - Bank queues of four entries taking two writes a cycle in slot order.
+     - Bank queues taking several writes a cycle in slot order (four entries
+       and two writes at first, six and three since the rate change, T3).
      - bench ``+test=conflicts`` (case r6_bank_conflict: three and four slots on one bank) and ``+test=workload`` at the built ``NUM_BANKS``
      - passes at 6 banks; rate at 8 and 9 banks not recorded
    * - R7
@@ -153,7 +157,7 @@ Second review
        64 entries (48 for the peer, 16 for host snoops); responses take TX
        slots and TX credit first; a tag opens only with its TX credit.
      - bench ``+test=credit_stall`` (tx_credit stopped for 60 cycles with 48 peer requests open)
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - S5
      - Regions 3 and 4 could sleep while they still had work: the reset sweep,
        and completions that wait for a table lookup.
@@ -197,7 +201,7 @@ Review of the sustained-rate change
        nearly three ticks) is sent later and its answer is a late answer, as
        the interface states.
      - bench ``+test=credit_stall`` (``tx_credit_mode`` 1, a pool of a few credits); a directed run with an H2D pool of four credits and one that holds TX credit back past the timeout, still to be written
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - T2
      - Device role: a RdOwn in slot 0, built from the state after a snoop,
        left in the same flit as the snoop's RspIHitSE in slot 1. The peer
@@ -208,7 +212,7 @@ Review of the sustained-rate change
        memory lines and answers to cache lines, so they never share a
        line.
      - bench ``+test=device`` (snoops crossing device requests)
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - T3
      - The crossbar bound counted only four slots on one bank. Bank queues
        at a load near 0.7 also lack room in 5 to 9% of cycles, and a room
@@ -220,7 +224,9 @@ Review of the sustained-rate change
        package parameter, so eight entries can follow if the workload run
        falls short.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``, ``BANK_HOLDS``); ``+test=conflicts`` (case r6_bank_conflict)
-     - not run
+     - open: the workload run with ``+peer_max=48`` gives 4,120 updates
+       per 1,000 cycles and 1,000 flits each way, but fails the bench's
+       check of the first specification's initial grant
    * - T4
      - A memory request waiting for slot 0 would have held the snoops behind
        it, so *s* fell to *m* and the rate to about 4.0 a cycle.
@@ -229,7 +235,9 @@ Review of the sustained-rate change
        generator goes on with its next draw; the specification now says
        so.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``)
-     - not run
+     - open: the workload run with ``+peer_max=48`` gives 4,120 updates
+       per 1,000 cycles and 1,000 flits each way, but fails the bench's
+       check of the first specification's initial grant
    * - T5
      - Table-half holds: snoops leave about ten cycles after they open and
        memory requests at once, so a flit pairs tags of either parity. A
@@ -240,7 +248,7 @@ Review of the sustained-rate change
        table's read ports. The rate of four a cycle is stated for a peer
        that answers in order.
      - bench ``+test=workload`` (``BANK_HOLDS`` in the steady window)
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - T6
      - Numbers that verification needs were missing: response-queue writes
        a cycle, slot order of queued messages, the order of answers of
@@ -252,7 +260,7 @@ Review of the sustained-rate change
        snoop issue offered after the four slots, and a lost answer dropped
        without a count.
      - bench ``+test=workload`` and ``+test=credit_stall`` (every answer once, in order)
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - T7
      - The 16 snoop entries of the response queue were sized by a rate of
        0.5 snoops a cycle; with memory requests off the rate is 1.
@@ -260,7 +268,7 @@ Review of the sustained-rate change
      - The generator opens no snoop while 16 are open and not yet sent, and
        the specification sizes the entries by that count.
      - bench ``+test=credit_stall`` (TX credit stopped with the generator running)
-     - not run
+     - fails: the bench still checks the first specification's initial grant
    * - T8
      - The area estimate took half a flop per stored bit for write and read
        selects, about a quarter to a half of what four-port queues and
@@ -269,4 +277,6 @@ Review of the sustained-rate change
      - A trial synthesis of the changed RTL replaces the estimate before the
        layout run.
      - ``make synth``: cells and flops against the frozen netlist
-     - not run
+     - open: 121,004 cells and 20,173 flops against 95,509 and 17,368
+       (19,580 um2 against 16,725 um2 with macros), about 64% utilization
+       expected in the frozen outline

@@ -180,9 +180,12 @@ plus *k*, are six or fewer. The review of the changed architecture
 estimated with a cycle model of these rules that groups wait in 6 to 9% of
 cycles and that *U* is 4.0 to 4.3 a cycle with the testbench's peer. A rule
 that took three only into a queue holding three or fewer would give 3.7.
-This is an estimate, not yet a run, and the margin is small, so the queue
-depth is a package parameter (eight entries gave 4.0 to 4.4 in the same
-model).
+The margin is small, so the queue depth is a package parameter (eight
+entries gave 4.0 to 4.4 in the same model). The testbench's workload run with
+the peer's open limit raised to 48 (``+test=workload +peer_max=48``)
+measured 4,120 updates per 1,000 cycles and 1,000 flits per 1,000 cycles
+each way. That run still fails the testbench's check of the first
+specification's initial RX credit grant, so it is not yet a passing run.
 
 Table-half holds are rare with a peer that answers in the order in which it
 receives requests, such as the testbench's peer, because the generator opens
@@ -257,7 +260,7 @@ response queue            48      64      47           752
 RX slot buffer            32      48      63           1,008
 RX buffer pointers, full                                 80
 bank queue (6 banks)      4       6       73           876
-counters and reservation                                 about 40
+counters, snoop injection                                about 40
 total                                                  about 2,760
 ========================  ======  ======  ===========  ==============
 
@@ -266,11 +269,29 @@ write enables and read selects of the queue, buffer and bank queue entries
 are taken as half a flop's area for each stored bit, about 410 um2, so the
 change adds about 1,250 um2 and 6,000 cells. That is 3.6% of the core
 (152.928 x 229.500 um), which raises utilization from 54.2% to about 58% in
-the frozen outline. The figures are estimates from the entry counts above,
-not from a synthesis. The review of the changed architecture counted the
-select inputs of the new queue and buffer ports at about 20,000, which would
-add 1,000 to 1,600 um2 rather than 410 um2 and give 59 to 61% utilization.
-The trial synthesis of the changed RTL decides between these estimates.
+the frozen outline. These figures are estimates from the entry counts
+above. The review of the changed architecture counted the select inputs of
+the new queue and buffer ports at about 20,000, which would add 1,000 to
+1,600 um2 rather than 410 um2.
+
+A trial synthesis of the changed RTL (``make synth``, the flow's own script
+at ``NUM_BANKS`` = 6) settles the estimate. The flops match it, but the
+selects cost more than either estimate:
+
+==================  ==========  ==========  =========
+netlist             cells       flops       area (um2)
+==================  ==========  ==========  =========
+frozen RTL          95,509      17,368      16,725
+rate change         121,004     20,173      19,580
+==================  ==========  ==========  =========
+
+The area includes the macros. Synthesized one at a time with the same
+mapping, the RX slot buffer grows by 6,760 cells, the six bank queues by
+7,360, the generator by 4,130, the crossbar by 1,150 and the RX port by 230.
+The standard cells grow by 2,855 um2 (23%). If placement and repair scale
+them as they did in the frozen layout, utilization rises from 54.2% to about
+64% in the frozen outline. This is an estimate from the synthesized area,
+not from a placement.
 
 Memories
 --------
