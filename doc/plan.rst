@@ -260,7 +260,7 @@ response queue            48      64      47           752
 RX slot buffer            32      48      63           1,008
 RX buffer pointers, full                                 80
 bank queue (6 banks)      4       6       73           876
-counters, snoop injection                                about 40
+snoop buffer, counters                                   about 40
 total                                                  about 2,760
 ========================  ======  ======  ===========  ==============
 
