@@ -3,8 +3,10 @@
 -- abstracted to one bit that says whether it still holds the row's latest
 -- update. An update clears the bit in every other copy of its row.
 --
--- Left out: the crossbar (a flit may offer zero, one or two messages to this
--- bank per cycle, and a full queue holds the crossbar), the transition rules
+-- Left out: the crossbar (a flit may offer zero to three messages to this
+-- bank per cycle, and a queue without room holds the crossbar), two of the
+-- six queue entries (a queue of six runs past five minutes, and the depth
+-- does not change which reads can miss a write), the transition rules
 -- themselves, the reset sweep, and the other banks (they share nothing with
 -- this one).
 
@@ -91,7 +93,8 @@ begin
   queued := queued + 1;
 end;
 
-procedure clock(arrivals: 0..2; row0: row_t; update0: boolean; row1: row_t; update1: boolean);
+procedure clock(arrivals: 0..3; row0: row_t; update0: boolean; row1: row_t; update1: boolean;
+                row2: row_t; update2: boolean);
 var found: boolean;
 var old: boolean;
 var result: result_t;
@@ -194,12 +197,15 @@ begin
     undefine results[0].current;
   end;
 
-  -- crossbar writes up to two messages into the queue
+  -- crossbar writes up to three messages into the queue
   if arrivals >= 1 then
     push(row0, update0);
   end;
-  if arrivals = 2 then
+  if arrivals >= 2 then
     push(row1, update1);
+  end;
+  if arrivals = 3 then
+    push(row2, update2);
   end;
 
   -- ghost: cycles since each row's last result
@@ -235,15 +241,17 @@ begin
 end;
 
 -- The crossbar counts the entry that leaves the queue on the same edge, which
--- never stalls, so a full queue still takes two messages.
-ruleset arrivals: 0..2; row0: row_t; update0: boolean; row1: row_t; update1: boolean do
+-- never stalls, so a full queue still takes one message.
+ruleset arrivals: 0..3; row0: row_t; update0: boolean; row1: row_t; update1: boolean;
+        row2: row_t; update2: boolean do
   rule "clock edge"
     queued - (queued > 0 ? 1 : 0) + arrivals <= QUEUE
     & (arrivals >= 1 | (row0 = 0 & !update0))
-    & (arrivals = 2 | (row1 = 0 & !update1))
+    & (arrivals >= 2 | (row1 = 0 & !update1))
+    & (arrivals = 3 | (row2 = 0 & !update2))
   ==>
   begin
-    clock(arrivals, row0, update0, row1, update1);
+    clock(arrivals, row0, update0, row1, update1, row2, update2);
   end;
 end;
 
