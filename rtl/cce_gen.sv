@@ -51,7 +51,8 @@ module cce_gen
   localparam int ENTRY_BITS = 47;
   localparam int COUNT_BITS = $clog2(NUM_BANKS + 1);
   localparam int STAGES = $clog2(NUM_BANKS);
-  localparam logic [5:0] DEPTH = 6'(RESP_QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(RESP_QUEUE_DEPTH + 1);
+  localparam logic [COUNT_WIDTH-1:0] DEPTH = COUNT_WIDTH'(RESP_QUEUE_DEPTH);
 
   function automatic logic [31:0] lfsr_step(input logic [31:0] state);
     lfsr_step = state[0] ? ((state >> 1) ^ LFSR_TAPS) : (state >> 1);
@@ -397,21 +398,30 @@ module cce_gen
   end
 
   // issue
-  logic [5:0]  resp_count;
+  logic [COUNT_WIDTH-1:0] resp_count;
   logic [4:0]  snoops_out;
   logic        snoop_room;
+  logic        snoop_credit;
+  logic        slot_free;
+  logic [3:0]  window_valid;
   logic        inj_free;
+  logic        inj_second_valid;
   logic        issue_request;
   logic        issue_snoop;
   logic [15:0] s3_line;
 
   assign s3_line = {5'h0, s3_row, s3_bank};
   assign snoop_room = snoops_out < 5'(SNOOP_ISSUE_LIMIT);
-  assign inj_free = ~inj_valid | inj_ready;
+  assign inj_free = ~inj_second_valid;
 
-  // requests go only in flits without answers, so an empty queue is the condition
-  assign issue = s3_valid & active & alloc_ready & (resp_count == 6'h0)
-               & (s3_snoop ? (snoop_room & inj_free & credit_any[CH_H2D]) : credit_any[s3_chan]);
+  // A request takes slot 0 with at most three answers, and its channel never
+  // carries an answer as host, so the credit it needs is the first one left.
+  // As device it waits for an empty queue, because a D2H request must not
+  // pass a snoop answer on its line.
+  assign slot_free = role ? (resp_count == '0) : !window_valid[3];
+
+  assign issue = s3_valid & active & alloc_ready
+               & (s3_snoop ? (snoop_room & inj_free & snoop_credit) : (slot_free & credit_any[s3_chan]));
   assign issue_request = issue & ~s3_snoop;
   assign issue_snoop = issue & s3_snoop;
   assign issue_bank = s3_bank;
@@ -433,16 +443,32 @@ module cce_gen
     last_row <= s3_row;
   end
 
-  // snoop injection
+  // Snoop injection, two entries. The crossbar's ready follows a valid only
+  // a cycle later, so with one entry a snoop that came right after an idle
+  // cycle held back the next one.
+  logic [127:0] inj_new;
+  logic [127:0] inj_second;
+  logic         inj_leave;
+
+  assign inj_new = {1'b1, CH_D2H, OP_INT_SNOOP_ISSUE, alloc_tag, s3_line, 32'h0, 59'h0, s3_op};
+  assign inj_leave = ~inj_valid | inj_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inj_valid <= 1'b0;
+      inj_second_valid <= 1'b0;
       inj_slot <= '0;
+      inj_second <= '0;
+    end else if (inj_leave) begin
+      inj_valid <= inj_second_valid | issue_snoop;
+      inj_slot <= inj_second_valid ? inj_second : inj_new;
+      inj_second_valid <= inj_second_valid & issue_snoop;
+      if (issue_snoop) begin
+        inj_second <= inj_new;
+      end
     end else if (issue_snoop) begin
-      inj_valid <= 1'b1;
-      inj_slot <= {1'b1, CH_D2H, OP_INT_SNOOP_ISSUE, alloc_tag, s3_line, 32'h0, 59'h0, s3_op};
-    end else if (inj_ready) begin
-      inj_valid <= 1'b0;
+      inj_second_valid <= 1'b1;
+      inj_second <= inj_new;
     end
   end
 
@@ -522,14 +548,14 @@ module cce_gen
   logic [COLUMNS-1:0]    head_row_same;
   logic [QUEUE_ROWS-1:0] head_row_hot;
   logic [QUEUE_ROWS-1:0] head_row_next_hot;
-  logic [5:0] queue_free;
-  logic [5:0] write_count;
-  logic [4:0] take_hot;
-  logic [5:0] count_fill;
-  logic [5:0] count_next;
+  logic [COUNT_WIDTH-1:0] queue_free;
+  logic [COUNT_WIDTH-1:0] write_count;
+  logic [4:0]             take_hot;
+  logic [COUNT_WIDTH-1:0] count_fill;
+  logic [COUNT_WIDTH-1:0] count_next;
 
   assign queue_free = DEPTH - resp_count;
-  assign write_count = (6'(q1_count) > queue_free) ? queue_free : 6'(q1_count);
+  assign write_count = (COUNT_WIDTH'(q1_count) > queue_free) ? queue_free : COUNT_WIDTH'(q1_count);
 
   always_comb begin
     lane_entry = '0;
@@ -538,7 +564,7 @@ module cce_gen
       logic [COL_BITS-1:0] lane;
       lane = COL_BITS'(c) - tail_col;
       column_in[c] = lane_entry[lane];
-      column_we[c] = 6'(lane) < write_count;
+      column_we[c] = COUNT_WIDTH'(lane) < write_count;
       column_row[c] = (COL_BITS'(c) >= tail_col) ? tail_row : tail_row_next;
     end
   end
@@ -615,7 +641,6 @@ module cce_gen
   logic [COLUMNS-1:0][ENTRY_BITS-1:0] column_out;
   logic [7:0][ENTRY_BITS-1:0]         view;
   logic [3:0][ENTRY_BITS-1:0]         window;
-  logic [3:0]                         window_valid;
   logic [3:0][ENTRY_BITS-1:0]         window_next;
   logic [3:0]                         window_valid_next;
 
@@ -670,12 +695,12 @@ module cce_gen
     window_valid_next = '0;
     for (int t = 0; t <= 4; t++) begin
       for (int k = 0; k < 4; k++) begin
-        if (take_hot[t] && resp_count == 6'(t)) begin
+        if (take_hot[t] && resp_count == COUNT_WIDTH'(t)) begin
           window_next[k] = window_next[k] | lane_entry[k];
-          window_valid_next[k] = window_valid_next[k] | (6'(q1_count) > 6'(k));
+          window_valid_next[k] = window_valid_next[k] | (COUNT_WIDTH'(q1_count) > COUNT_WIDTH'(k));
         end else if (take_hot[t]) begin
           window_next[k] = window_next[k] | view[k+t];
-          window_valid_next[k] = window_valid_next[k] | (resp_count > 6'(k + t));
+          window_valid_next[k] = window_valid_next[k] | (resp_count > COUNT_WIDTH'(k + t));
         end
       end
     end
@@ -709,8 +734,7 @@ module cce_gen
     end
   end
 
-  // a cycle sends answers or issues a request, never both, because requests
-  // wait for an empty queue
+  // credits of the answers sent and of a request in slot 0
   logic [3:0][2:0] used_next;
   logic [2:0]      snoops_sent;
   logic [2:0]      snoops_sent_last;
@@ -724,14 +748,14 @@ module cce_gen
       used_next[c] = 3'(issue_request && s3_chan == 2'(c));
     end
     snoops_sent = 3'h0;
-    count_next = 6'h0;
+    count_next = '0;
     for (int t = 0; t <= 4; t++) begin
       if (take_hot[t]) begin
         for (int c = 0; c < 4; c++) begin
           used_next[c] = used_next[c] | used_upto[t][c];
         end
         snoops_sent = snoops_sent | snoops_upto[t];
-        count_next = count_next | (count_fill - 6'(t));
+        count_next = count_next | (count_fill - COUNT_WIDTH'(t));
       end
     end
   end
@@ -753,22 +777,49 @@ module cce_gen
     end
   end
 
+  // A snoop opens only with H2D credit behind every queue entry and unsent
+  // snoop. As host every queue entry is H2D, and the queue and the flit in
+  // flight next cycle hold at most the entries and arrivals of this cycle.
+  // The test is registered a cycle ahead from counts that are never below the
+  // exact ones, so a snoop can only wait a cycle longer for returned credit.
+  logic [7:0] h2d_left;
+  logic [7:0] snoop_claims;
+
+  assign h2d_left = tx_credit_count[CH_H2D*8 +: 8] - 8'(credit_used[CH_H2D]);
+  assign snoop_claims = 8'(resp_count) + 8'(q1_count) + 8'(snoops_out);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_credit <= 1'b0;
+    end else if (issue_snoop) begin
+      snoop_credit <= h2d_left > snoop_claims + 8'd1;
+    end else begin
+      snoop_credit <= h2d_left > snoop_claims;
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       tx_credit_used[c*3 +: 3] = credit_used[c];
     end
   end
 
-  // slot packer
-  logic [7:0]       seq;
+  // slot packer: a new request in slot 0 moves the answers up by one slot
+  logic [7:0]        seq;
+  logic [3:0][127:0] answer_slot;
   logic [3:0][127:0] slot_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_next[k] = window_sent[k] ? expand(window[k]) : 128'h0;
+      answer_slot[k] = window_sent[k] ? expand(window[k]) : 128'h0;
     end
     if (issue_request) begin
       slot_next[0] = {1'b1, s3_chan, s3_op, alloc_tag, s3_line, 32'h0, s3_data};
+      for (int k = 1; k < 4; k++) begin
+        slot_next[k] = answer_slot[k-1];
+      end
+    end else begin
+      slot_next = answer_slot;
     end
   end
 
@@ -790,6 +841,6 @@ module cce_gen
   end
 
   assign gen_busy = s1_valid | s2_valid | s3_valid | inj_valid | (q1_count != '0)
-                  | (resp_count != 6'h0) | flit_valid;
+                  | (resp_count != '0) | flit_valid;
 
 endmodule
