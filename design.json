@@ -76,9 +76,10 @@
       "+test=conflicts",
       "+test=log_full",
       "+test=credit_stall",
+      "+test=credit_timeout",
+      "+test=credit_edges",
       "+test=reset_core",
       "+test=reset_emu",
-      "+test=reset_hclk",
       "+test=reset_all",
       "+test=test_mode"
     ]

@@ -233,6 +233,19 @@
     peer.final_tally(log_drops, evt_drops, event_enable);
   endtask
 
+  // a test of the edge link, from its own power-on; the peer stays idle from here on
+  task automatic edge_test(string name, real budget_ns);
+    int errors_before;
+    errors_before = edges.errors;
+    peer.traffic_on = 1'b0;
+    peer.note($sformatf("edge test %s", name));
+    watchdog_ns = $realtime + budget_ns;
+    edge_link = 1'b1;
+    edges.run(name);
+    if (edges.errors != errors_before)
+      peer.fail($sformatf("edge test %s: %0d errors", name, edges.errors - errors_before));
+  endtask
+
   // directed cases from tests/cases
 
   logic [159:0] case_rows [0:4095];
@@ -357,6 +370,7 @@
     peer.uncredited_rate = 20;
     peer.answer_delay_max = 4;
     peer.flit_rate = 1000;
+    peer.credit_reserve = 0;
     peer.tx_credit_mode = 0;
     peer.tx_plenty_since = peer.cycle;
   endtask
@@ -381,10 +395,11 @@
     power_on();
     configure(1'b0, 256, 32'h30F);
     random_traffic_settings();
-    // the peer's own limit of 32 open requests sets the peak load
-    peer.peer_max = 32;
+    // the peer's own limit of open requests sets the peak load, and every cycle carries a flit
+    peer.peer_max = cce_tb_peer::OPEN_LIMIT;
     peer.request_attempts = 4;
     peer.answer_delay_max = 0;
+    peer.credit_reserve = 2;
     if ($value$plusargs("peer_max=%d", peer.peer_max))
       ;
     if ($value$plusargs("attempts=%d", peer.request_attempts))
@@ -497,6 +512,7 @@
     final_checks();
     run_case("violations_device", 1'b0);
     final_checks();
+    edge_test("device_traffic", 40000.0);
   endtask
 
   task automatic test_violations();
@@ -528,6 +544,7 @@
     // log reads back to back while records arrive in pairs
     run_case("log_buffer", 1'b0, 1'b1);
     final_checks();
+    edge_test("timeout", 200000.0);
   endtask
 
   task automatic test_conflicts();
@@ -664,11 +681,11 @@
     peer.traffic_on = 1'b1;
     write_ctrl(1'b1);
     wait_cycles(200);
-    // 32 requests of the peer open, then no TX credit for 60 cycles
-    peer.peer_max = 32;
+    // every request the peer may open, then no TX credit for 60 cycles
+    peer.peer_max = cce_tb_peer::OPEN_LIMIT;
     peer.request_attempts = 4;
     for (int k = 0; k < 3; k++) begin
-      while (peer.peer_total < 32)
+      while (peer.peer_total < cce_tb_peer::OPEN_LIMIT)
         wait_cycles(1);
       peer.tx_credit_mode = 2;
       wait_cycles(60);
@@ -696,6 +713,46 @@
     peer.tx_credit_mode = 0;
     peer.tx_plenty_since = peer.cycle;
     final_checks();
+    edge_test("rx_credit", 30000.0);
+  endtask
+
+  // TX credit held back for longer than the request timeout, in both roles.
+  // Requests wait for their credit, so none is declared lost or sent without
+  // credit, and the answers that take the credit first do not age a request.
+  task automatic test_credit_timeout();
+    logic [31:0] lost;
+    watchdog_ns = 60000.0;
+    power_on();
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        core_reset(16);
+        wait_link_up();
+      end
+      configure(1'(pass), 24, 32'h30F);
+      random_traffic_settings();
+      peer.viol_rate = 5;
+      peer.traffic_on = 1'b1;
+
+      // no TX credit from the start
+      peer.tx_credit_mode = 2;
+      write_ctrl(1'b1);
+      wait_cycles(300);
+
+      // credit stops in mid-traffic, with answers and requests queued for it
+      for (int k = 0; k < 12; k++) begin
+        peer.tx_credit_mode = 1;
+        wait_cycles(peer.random_range(60, 200));
+        peer.tx_credit_mode = 2;
+        wait_cycles(4 * 24 + peer.random_range(150, 300));
+      end
+      peer.tx_credit_mode = 0;
+      peer.tx_plenty_since = peer.cycle;
+      wait_cycles(300);
+      final_checks();
+      reg_read(A_VIOL_LOST, lost);
+      if (lost != 32'h0)
+        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout, role %0d", lost, pass));
+    end
   endtask
 
   task automatic test_reset_core();
@@ -872,7 +929,8 @@
     logic [31:0] seed_before;
     logic [31:0] seed_now;
     logic [31:0] wanted;
-    watchdog_ns = 60000.0;
+    watchdog_ns = $realtime + 60000.0;
+    new_epoch();
     power_on();
     configure(1'b0, 256, 32'h30F);
     random_traffic_settings();
@@ -976,6 +1034,7 @@
     write_ctrl(1'b1);
     wait_cycles(500);
     final_checks();
+    edge_test("resets", 30000.0);
   endtask
 
   // hclk edges from the release of hrst_n to the first address phase that the
@@ -1117,6 +1176,11 @@
     final_checks();
   endtask
 
+  // TX credit at the edges with the edge link, from power-on
+  task automatic test_credit_edges();
+    edge_test("traffic", 40000.0);
+  endtask
+
   initial begin
     longint unsigned seed;
     real period;
@@ -1142,9 +1206,13 @@
       "conflicts": test_conflicts();
       "log_full": test_log_full();
       "credit_stall": test_credit_stall();
+      "credit_timeout": test_credit_timeout();
+      "credit_edges": test_credit_edges();
       "reset_core": test_reset_core();
-      "reset_emu": test_reset_emu();
-      "reset_hclk": test_reset_hclk();
+      "reset_emu": begin
+        test_reset_emu();
+        test_reset_hclk();
+      end
       "reset_all": test_reset_all();
       "test_mode": test_test_mode();
       default: peer.fail($sformatf("unknown test %s", peer.test_name));
