@@ -619,6 +619,7 @@ module cce_tb_edges
     emu_evt_ready = 1'b1;
     device = 1'b0;
     probe_mode = 1'b0;
+    one_bank = 1'b0;
     expect_ready = 1'b0;
     pending.delete();
     expected.delete();
@@ -938,6 +939,7 @@ module cce_tb_edges
 
   // peer requests and stray completions at zero credit margin
   bit probe_mode = 1'b0;
+  bit one_bank = 1'b0;
   int peer_next = 0;
 
   function automatic bit add_peer_request(bit over);
@@ -955,7 +957,7 @@ module cce_tb_edges
     peer_next = t + 1;
     tries = 0;
     do begin
-      m.line = 16'({7'($urandom_range(0, 63) * 2 + (device ? 1 : 0)), 4'($urandom_range(0, 5))});
+      m.line = 16'({7'($urandom_range(0, 63) * 2 + (device ? 1 : 0)), 4'(one_bank ? 0 : $urandom_range(0, 5))});
       tries++;
     end while (line_pending[m.line] && tries < 50);
     if (line_pending[m.line])
@@ -996,6 +998,14 @@ module cce_tb_edges
     return n;
   endfunction
 
+  function automatic int open_requests();
+    int n;
+    n = 0;
+    for (int t = 0; t < OPEN_LIMIT; t++)
+      n += int'(peer_open[t]);
+    return n;
+  endfunction
+
   task automatic stream(int cycles, bit requests, bit probes, int over_rate);
     repeat (cycles) begin
       @(posedge core_clk);
@@ -1008,6 +1018,9 @@ module cce_tb_edges
           add_probe(over_rate > 0 && $urandom_range(1, over_rate) == 1);
     end
     wait (pending.size() == 0);
+    // every open request answered, however scarce the TX credit
+    for (int n = 0; n < 3000 && open_requests() > 0; n++)
+      wait_cycles(1);
     wait_cycles(150);
     $display("%0d quiet: credits held D2H %0d S2M %0d, answers %0d, D2H %0d/%0d S2M %0d/%0d", cycle, rx_count[0], rx_count[3],
              peer_answers, sent_credited[0], sent_uncredited[0], sent_credited[3], sent_uncredited[3]);
@@ -1028,8 +1041,12 @@ module cce_tb_edges
     reg_expect(A_VIOL_ILLEGAL, 32'(sent_credited[CH_S2M]), "stray completions");
     stream(1500, 1'b1, 1'b1, 0);
 
-    // messages beyond the credits are ignored
+    // messages beyond the credits are ignored; the 32 cache credits run out
+    // only while one bank takes every request
     stream(1500, 1'b1, 1'b1, 5);
+    one_bank = 1'b1;
+    stream(600, 1'b1, 1'b0, 3);
+    one_bank = 1'b0;
     if (peer_answers != sent_credited[CH_D2H])
       fail($sformatf("%0d answers for %0d requests", peer_answers, sent_credited[CH_D2H]));
     reg_expect(A_VIOL_ILLEGAL, 32'(sent_credited[CH_S2M]), "stray completions");

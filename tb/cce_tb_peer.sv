@@ -58,7 +58,7 @@ class cce_tb_peer;
 
   // link and peer limits
   localparam int SLOTS = 4;
-  localparam int OPEN_LIMIT = 32;
+  localparam int OPEN_LIMIT = 48;
   localparam int QUEUE_LIMIT = 12;
 
   localparam int LINES = 2048;
@@ -78,7 +78,7 @@ class cce_tb_peer;
   bit gen_on = 1'b0;
   longint gen_off_at = 0;
   bit traffic_on = 1'b0;
-  int peer_max = 31;
+  int peer_max = OPEN_LIMIT;
   int request_attempts = 4;
   int viol_rate = 0;
   int pool_rate = 0;
@@ -123,6 +123,8 @@ class cce_tb_peer;
   longint snoop_seen [LINES];
   longint snoop_answered_at [LINES];
   longint line_busy_until [LINES];
+  longint snoop_answer_at [LINES];
+  int requests_after_snoop = 0;
   int peer_open_line [LINES];
   int engine_tag_of [LINES];
   int held_tag [LINES];
@@ -141,6 +143,7 @@ class cce_tb_peer;
   longint eng_due [256];
   int eng_ref [256];
   bit lost_unsent [256];
+  bit lost_before_sent [256];
 
   // peer requests, by peer tag
   bit peer_open [256];
@@ -182,7 +185,6 @@ class cce_tb_peer;
   longint rx_returned [4];
   longint rx_sent [4];
   int rx_initial [4];
-  int rx_initial_pending [4];
   longint rx_flits = 0;
   longint tx_flits = 0;
   logic [7:0] rx_seq = 8'h0;
@@ -281,6 +283,7 @@ class cce_tb_peer;
       snoop_seen[l] = 0;
       snoop_answered_at[l] = 0;
       line_busy_until[l] = 0;
+      snoop_answer_at[l] = -NEVER;
       peer_open_line[l] = 0;
       engine_tag_of[l] = -1;
       held_tag[l] = -1;
@@ -292,6 +295,7 @@ class cce_tb_peer;
       eng_mode[t] = MODE_DONE;
       eng_ref[t] = -1;
       lost_unsent[t] = 1'b0;
+      lost_before_sent[t] = 1'b0;
       peer_open[t] = 1'b0;
       peer_held[t] = 1'b0;
     end
@@ -303,7 +307,6 @@ class cce_tb_peer;
       rx_returned[c] = 0;
       rx_sent[c] = 0;
       rx_initial[c] = 0;
-      rx_initial_pending[c] = 0;
       tx_avail[c] = 0;
       tx_grant_1[c] = 0;
       tx_grant_2[c] = 0;
@@ -313,10 +316,14 @@ class cce_tb_peer;
     end
     rx_flits = 0;
     tx_flits = 0;
+    for (int k = 0; k < 1024; k++)
+      h2d_credit_at[k] = 0;
     expected_updates = 0;
     rx_seq = 8'h0;
     tx_seq_known = 1'b0;
     link_up = 1'b0;
+    regrant_waiting = 1'b0;
+    regrant_edge = -1;
     gen_on = 1'b0;
     role = 1'b0;
     events_on = 1'b0;
@@ -925,6 +932,27 @@ class cce_tb_peer;
       return;
     end
     l = int'(line[10:0]);
+    // a host snoop declared lost in the response queue is sent late and gets a late answer
+    if (lost_before_sent[t]) begin
+      lost_before_sent[t] = 1'b0;
+      if (line[4] || chan != CH_H2D)
+        fail($sformatf("engine request tag %0d op %h line %h sent late is not a snoop", t, op, line));
+      engine_requests++;
+      sent_after_lost++;
+      request_trace.push_back({chan, op, tag, line});
+      eng_alloc[t] = 1'b1;
+      eng_open[t] = 1'b0;
+      eng_known[t] = 1'b1;
+      eng_line[t] = line;
+      eng_chan[t] = chan;
+      eng_op[t] = op;
+      eng_data[t] = data;
+      eng_seen[t] = cycle;
+      eng_ref[t] = -1;
+      eng_mode[t] = MODE_LATE;
+      eng_due[t] = cycle + random_range(20, 200);
+      return;
+    end
     if (lost_unsent[t])
       fail($sformatf("engine request tag %0d op %h line %h sent after the engine declared it lost", t, op, line));
     lost_unsent[t] = 1'b0;
@@ -954,6 +982,8 @@ class cce_tb_peer;
     if (!(op == OP_DIRTY_EVICT && role) && !(op == OP_MEM_WR && !role) && data != 0)
       fail($sformatf("engine request op %h carries data %h", op, data));
     engine_requests++;
+    if (role && cycle - snoop_answer_at[l] < 8)
+      requests_after_snoop++;
     request_trace.push_back({chan, op, tag, line});
     eng_open[t] = 1'b1;
     eng_alloc[t] = 1'b1;
@@ -1050,6 +1080,8 @@ class cce_tb_peer;
       fail($sformatf("answer %h to peer tag %0d line %h: data %h, expected %h", op, t, l, data, peer_ans_data[t]));
     if (peer_held[t] && snoop_answered_at[l] != 0 && cycle < snoop_answered_at[l] + 8)
       fail($sformatf("held answer on line %h %0d cycles after the snoop answer", l, cycle - snoop_answered_at[l]));
+    if (role && chan == CH_D2H)
+      snoop_answer_at[l] = cycle;
     answer_latency_sum += cycle - peer_sent[t];
     answers_seen++;
     peer_open[t] = 1'b0;
@@ -1113,6 +1145,8 @@ class cce_tb_peer;
     // registered at d+2, which is seen here at d+3
     for (int c = 0; c < 4; c++) begin
       tx_avail[c] += tx_grant_3[c];
+      if (c == CH_H2D)
+        h2d_credit_at[cycle % 1024] = tx_grant_3[c];
       used[c] = 0;
     end
     if (!tx_valid)
@@ -1137,15 +1171,20 @@ class cce_tb_peer;
       end
       any = 1'b1;
       used[s[126:125]]++;
-      if (is_answer(s[126:125], s[124:120]))
+      if (is_answer(s[126:125], s[124:120])) begin
         answers = 1'b1;
-      else if (role || s[126:125] == CH_M2S)
+      end else if (role || s[126:125] == CH_M2S) begin
+        // a host snoop leaves from the response queue in any slot, a new request only in slot 0
         requests = 1'b1;
+        if (k != 0)
+          fail($sformatf("new request op %h in slot %0d", s[124:120], k));
+      end
     end
     if (!any)
       fail("flit sent with no valid slot");
-    if (answers && requests)
-      fail("flit carries answers and new requests together");
+    // a device's request may be on the line of a snoop answer, so the two never share a flit
+    if (role && answers && requests)
+      fail("device flit carries answers and a new request together");
     for (int c = 0; c < 4; c++) begin
       if (used[c] > tx_avail[c])
         fail($sformatf("%0d messages on channel %0d with %0d credits", used[c], c, tx_avail[c]));
@@ -1161,46 +1200,70 @@ class cce_tb_peer;
     end
   endfunction
 
-  // credits on the RX side; the grants after the sweep and after a role change
-  // are 15 and then 1 on each channel that the role receives
+  // credits on the RX side; after the sweep and after a role change the
+  // channels that the role receives get 32 (cache) and 16 (memory) credits
+  // in three cycles
+  int regrant_edge = -1;
+  bit regrant_waiting = 1'b0;
+
+  function int initial_grant(bit cache, int step);
+    case (step)
+      0: return 15;
+      1: return cache ? 15 : 1;
+      default: return cache ? 2 : 0;
+    endcase
+  endfunction
+
+  function bit receives(int c);
+    return role ? (c == 1 || c == 2) : (c == 0 || c == 3);
+  endfunction
+
+  function bit cache_channel(int c);
+    return role ? c == 1 : c == 0;
+  endfunction
+
   function void rx_credit_check(logic [15:0] rx_credit);
     int field;
-    int initial_part;
-    bit received;
+    int step;
+    if (regrant_waiting)
+      for (int c = 0; c < 4; c++)
+        if (receives(c) && rx_credit[4 * c +: 4] != 4'h0) begin
+          regrant_waiting = 1'b0;
+          regrant_edge = edge_count;
+        end
     for (int c = 0; c < 4; c++) begin
       field = int'(rx_credit[4 * c +: 4]);
-      received = role ? (c == 1 || c == 2) : (c == 0 || c == 3);
       if (edge_count <= grant_edge - 1 && field != 0)
         fail($sformatf("rx_credit %h at edge %0d, before the sweep ends", rx_credit, edge_count));
-      if (edge_count == grant_edge || edge_count == grant_edge + 1) begin
-        if (field != (received ? (edge_count == grant_edge ? 15 : 1) : 0))
-          fail($sformatf("initial grant rx_credit %h at edge %0d", rx_credit, edge_count));
+      step = -1;
+      if (edge_count >= grant_edge && edge_count <= grant_edge + 2)
+        step = edge_count - grant_edge;
+      else if (regrant_edge >= 0 && edge_count >= regrant_edge && edge_count <= regrant_edge + 2)
+        step = edge_count - regrant_edge;
+      if (step >= 0) begin
+        if (field != (receives(c) ? initial_grant(cache_channel(c), step) : 0))
+          fail($sformatf("%s grant cycle %0d: rx_credit %h at edge %0d", regrant_edge >= 0 ? "role change" : "initial",
+                         step + 1, rx_credit, edge_count));
         rx_initial[c] += field;
       end else begin
-        initial_part = field < rx_initial_pending[c] ? field : rx_initial_pending[c];
-        if (initial_part > 0 && rx_initial_pending[c] == 16 && field != 15)
-          fail($sformatf("role change grant rx_credit %h", rx_credit));
-        rx_initial_pending[c] -= initial_part;
-        rx_initial[c] += initial_part;
-        rx_returned[c] += field - initial_part;
+        rx_returned[c] += field;
       end
       rx_credits[c] += field;
       if (rx_returned[c] > rx_sent[c])
         fail($sformatf("channel %0d: %0d credits returned for %0d messages", c, rx_returned[c], rx_sent[c]));
     end
-    if (!link_up && edge_count == grant_edge + 1)
+    if (!link_up && edge_count == grant_edge + 2)
       link_up = 1'b1;
   endfunction
 
   // after a role change the old channels' credits are void and the new ones get their initial grant
   function void role_changed();
+    regrant_waiting = 1'b1;
+    regrant_edge = -1;
     for (int c = 0; c < 4; c++) begin
-      if (role ? (c == 1 || c == 2) : (c == 0 || c == 3)) begin
-        rx_initial_pending[c] = 16;
-      end else begin
+      if (!receives(c))
         rx_credits[c] = 0;
-        rx_initial_pending[c] = 0;
-      end
+      rx_initial[c] = 0;
       rx_returned[c] = 0;
       rx_sent[c] = 0;
       tx_outstanding[c] = 0;
@@ -1377,6 +1440,8 @@ class cce_tb_peer;
         case (tx_credit_mode)
           0: g = (tx_outstanding[c] < 200) ? 8 : 0;
           1: g = (tx_outstanding[c] < 200 && chance(300)) ? random_range(0, 3) : 0;
+          // a link layer whose pool holds four credits per channel
+          3: g = tx_outstanding[c] < 4 ? 4 - tx_outstanding[c] : 0;
           default: g = 0;
         endcase
       grant[4 * c +: 4] = 4'(g);
@@ -1500,11 +1565,49 @@ class cce_tb_peer;
     return -1;
   endfunction
 
+  // A host snoop that waits in the response queue while the link layer holds
+  // back H2D credit can be declared lost before it is sent. The queue holds
+  // 64 messages, so with more H2D credit than that in the three ticks before
+  // the verdict the snoop would have left.
+  int h2d_credit_at [1024];
+  int lost_in_queue = 0;
+  int sent_after_lost = 0;
+
+  function bit snoop_lost_in_queue(logic [31:0] word);
+    int t;
+    int credit;
+    int window;
+    t = int'(word[21:14]);
+    if (role || timeout_tick == 0 || word[30:29] != VIOL_LOST || word[28:27] != CH_H2D
+        || !(word[26:22] == OP_SNP_INV || word[26:22] == OP_SNP_DATA) || eng_alloc[t] || lost_before_sent[t]
+        || !gen_mix[8] || word[4])
+      return 1'b0;
+    window = 3 * timeout_tick - 20;
+    if (window > 1000)
+      window = 1000;
+    credit = 0;
+    for (int k = 0; k < window; k++)
+      credit += h2d_credit_at[(cycle - k) % 1024];
+    if (credit > 64) begin
+      fail($sformatf("snoop tag %0d declared lost unsent after %0d H2D credits in %0d cycles", t, credit, window));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function void violation_event(logic [31:0] word);
     int i;
     int key;
     i = match_expected(word, 1'b1);
     violation_events++;
+    if (i < 0 && snoop_lost_in_queue(word)) begin
+      expect_violation(VIOL_LOST, CH_H2D, word[26:22], word[21:14], int'(word[13:0]), 1'b1);
+      // the snoop's issue and its timeout
+      expected_updates += 2;
+      lost_before_sent[word[21:14]] = 1'b1;
+      lost_in_queue++;
+      i = expected.size() - 1;
+    end
     if (i < 0) begin
       fail($sformatf("violation event %h not expected", word));
       // a request that the engine declared lost before the peer saw it
@@ -1661,6 +1764,8 @@ class cce_tb_peer;
                    held_grants, crossings, crossing_writebacks, lost_seen, markers_seen));
     note($sformatf("%0d engine requests, %0d grants released by a timeout, %0d messages sent without credit",
                    engine_requests, released_at_timeout, uncredited));
+    note($sformatf("%0d snoops declared lost in the response queue, %0d of them sent later", lost_in_queue,
+                   sent_after_lost));
     if (answers_seen > 0)
       note($sformatf("%0d answers to the peer, %0d.%0d cycles from request to answer on average", answers_seen,
                      answer_latency_sum / answers_seen, (answer_latency_sum * 10 / answers_seen) % 10));

@@ -493,6 +493,29 @@
     write_ctrl(1'b1);
     wait_cycles(2500);
 
+    // the host snoops the lines that the engine holds while the generator
+    // builds requests from the state after each snoop, so a request meets the
+    // snoop's answer on its line and must not share its flit
+    begin
+      int meets;
+      meets = peer.requests_after_snoop;
+      peer.viol_rate = 0;
+      peer.pool_rate = 0;
+      peer.lost_rate = 0;
+      peer.wrong_answer_rate = 0;
+      peer.duplicate_rate = 0;
+      peer.answer_delay_max = 8;
+      peer.snoop_held_lines = 1'b1;
+      wait_cycles(1500);
+      peer.snoop_held_lines = 1'b0;
+      meets = peer.requests_after_snoop - meets;
+      peer.note($sformatf("%0d device requests within 8 cycles of a snoop answer on their line", meets));
+      if (meets == 0)
+        peer.fail("no device request met a snoop answer on its line");
+      peer.viol_rate = 30;
+      peer.pool_rate = 10;
+    end
+
     // generator off with requests open while the host snoops the lines the engine holds
     peer.answer_delay_max = 150;
     wait_cycles(200);
@@ -717,43 +740,85 @@
   endtask
 
   // TX credit held back for longer than the request timeout, in both roles.
-  // Requests wait for their credit, so none is declared lost or sent without
-  // credit, and the answers that take the credit first do not age a request.
+  // Requests in slot 0 wait for their credit, so none is declared lost or sent
+  // without credit. A host snoop opens only with credit for every message
+  // ahead of it, and may be declared lost in the response queue only while H2D
+  // credit is held back; it is then sent late and its answer is a late answer.
+  // The third pass runs the host role from a core reset with a link layer
+  // pool of four credits per channel, also held back past the timeout.
   task automatic test_credit_timeout();
     logic [31:0] lost;
+    int lost_before;
+    int snoops_before;
+    int snoops;
     watchdog_ns = 60000.0;
     power_on();
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
       if (pass > 0) begin
         core_reset(16);
+        peer.tx_credit_mode = pass == 2 ? 3 : 0;
         wait_link_up();
       end
-      configure(1'(pass), 24, 32'h30F);
+      lost_before = peer.lost_in_queue;
+      configure(pass == 1, 24, 32'h30F);
       random_traffic_settings();
       peer.viol_rate = 5;
       peer.traffic_on = 1'b1;
 
-      // no TX credit from the start
-      peer.tx_credit_mode = 2;
-      write_ctrl(1'b1);
-      wait_cycles(300);
-
-      // credit stops in mid-traffic, with answers and requests queued for it
-      for (int k = 0; k < 12; k++) begin
-        peer.tx_credit_mode = 1;
-        wait_cycles(peer.random_range(60, 200));
+      if (pass < 2) begin
+        // no TX credit from the start
         peer.tx_credit_mode = 2;
-        wait_cycles(4 * 24 + peer.random_range(150, 300));
+        write_ctrl(1'b1);
+        wait_cycles(300);
+
+        // credit stops in mid-traffic, with answers and requests queued for it
+        for (int k = 0; k < 12; k++) begin
+          peer.tx_credit_mode = 1;
+          wait_cycles(peer.random_range(60, 200));
+          peer.tx_credit_mode = 2;
+          wait_cycles(4 * 24 + peer.random_range(150, 300));
+        end
+      end else begin
+        // a pool of four, with the peer's requests crossing the engine's snoops
+        peer.tx_credit_mode = 3;
+        peer.crossing_rate = 200;
+        snoops_before = snoop_count();
+        write_ctrl(1'b1);
+        wait_cycles(1200);
+        for (int k = 0; k < 3; k++) begin
+          peer.tx_credit_mode = 2;
+          wait_cycles(4 * 24 + peer.random_range(50, 150));
+          peer.tx_credit_mode = 3;
+          wait_cycles(peer.random_range(300, 500));
+        end
+        snoops = snoop_count() - snoops_before;
+        if (snoops < 100)
+          peer.fail($sformatf("%0d snoops sent with a pool of four H2D credits", snoops));
+        peer.note($sformatf("pool of four: %0d snoops sent", snoops));
+        // the queue drains through the pool of four
+        peer.traffic_on = 1'b0;
+        write_ctrl(1'b0);
+        wait_quiet(3000);
       end
       peer.tx_credit_mode = 0;
       peer.tx_plenty_since = peer.cycle;
       wait_cycles(300);
       final_checks();
+      // the counter also counts the late answers
       reg_read(A_VIOL_LOST, lost);
-      if (lost != 32'h0)
-        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout, role %0d", lost, pass));
+      if (lost != 32'(2 * (peer.lost_in_queue - lost_before)))
+        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout in pass %0d, with %0d snoops lost in the queue",
+                            lost, pass, peer.lost_in_queue - lost_before));
     end
   endtask
+
+  function automatic int snoop_count();
+    int n;
+    n = 0;
+    foreach (peer.request_trace[i])
+      n += int'(peer.request_trace[i][30:29] == CH_H2D);
+    return n;
+  endfunction
 
   task automatic test_reset_core();
     longint seen;
