@@ -7,9 +7,8 @@ architecture for the sustained update rate added the T-cases. Each row gives the
 case, its severity, the fix in the design, and the test or run that covers
 it. The status column says whether that test or run has been run and passed
 on the current design, by ``signoff run``. Bench runs are named by their plusargs.
-Since the rate change every bench run fails the bench's check of the
-first specification's two-cycle RX credit grant, so a bench run marked as
-passing refers to the design before that change.
+Since the rate change the statuses refer to the bench of the changed
+specification on the changed design.
 
 Plan review
 -----------
@@ -157,7 +156,7 @@ Second review
        64 entries (48 for the peer, 16 for host snoops); responses take TX
        slots and TX credit first; a tag opens only with its TX credit.
      - bench ``+test=credit_stall`` (tx_credit stopped for 60 cycles with 48 peer requests open)
-     - fails: the bench still checks the first specification's initial grant
+     - passes
    * - S5
      - Regions 3 and 4 could sleep while they still had work: the reset sweep,
        and completions that wait for a table lookup.
@@ -200,8 +199,8 @@ Review of the sustained-rate change
        sent. A snoop that still times out in the queue (credit held back for
        nearly three ticks) is sent later and its answer is a late answer, as
        the interface states.
-     - bench ``+test=credit_stall`` (``tx_credit_mode`` 1, a pool of a few credits); a directed run with an H2D pool of four credits and one that holds TX credit back past the timeout, still to be written
-     - fails: the bench still checks the first specification's initial grant
+     - bench ``+test=credit_stall`` (``tx_credit_mode`` 1, a pool of a few credits); ``+test=credit_timeout`` (TX credit held back past the timeout in both roles, then a host pass from a core reset with a link-layer pool of four credits per channel, also held back past the timeout; a snoop declared lost in the queue is accepted only with at most 64 H2D credits in the three ticks before its verdict, and must be sent later and answered late)
+     - passes
    * - T2
      - Device role: a RdOwn in slot 0, built from the state after a snoop,
        left in the same flit as the snoop's RspIHitSE in slot 1. The peer
@@ -211,8 +210,8 @@ Review of the sustained-rate change
        in the first specification. In the host role slot-0 requests go to
        memory lines and answers to cache lines, so they never share a
        line.
-     - bench ``+test=device`` (snoops crossing device requests)
-     - fails: the bench still checks the first specification's initial grant
+     - bench ``+test=device`` (the host snoops the engine's lines while the generator runs; a device flit with answers and a new request fails)
+     - passes
    * - T3
      - The crossbar bound counted only four slots on one bank. Bank queues
        at a load near 0.7 also lack room in 5 to 9% of cycles, and a room
@@ -224,9 +223,8 @@ Review of the sustained-rate change
        package parameter, so eight entries can follow if the workload run
        falls short.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``, ``BANK_HOLDS``); ``+test=conflicts`` (case r6_bank_conflict)
-     - open: the workload run with ``+peer_max=48`` gives 4,120 updates
-       per 1,000 cycles and 1,000 flits each way, but fails the bench's
-       check of the first specification's initial grant
+     - passes: 4,120 updates per 1,000 cycles and 1,000 flits each way
+       with the peer's open limit of 48
    * - T4
      - A memory request waiting for slot 0 would have held the snoops behind
        it, so *s* fell to *m* and the rate to about 4.0 a cycle.
@@ -235,9 +233,8 @@ Review of the sustained-rate change
        generator goes on with its next draw; the specification now says
        so.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``)
-     - open: the workload run with ``+peer_max=48`` gives 4,120 updates
-       per 1,000 cycles and 1,000 flits each way, but fails the bench's
-       check of the first specification's initial grant
+     - passes: 4,120 updates per 1,000 cycles and 1,000 flits each way
+       with the peer's open limit of 48
    * - T5
      - Table-half holds: snoops leave about ten cycles after they open and
        memory requests at once, so a flit pairs tags of either parity. A
@@ -248,7 +245,7 @@ Review of the sustained-rate change
        table's read ports. The rate of four a cycle is stated for a peer
        that answers in order.
      - bench ``+test=workload`` (``BANK_HOLDS`` in the steady window)
-     - fails: the bench still checks the first specification's initial grant
+     - passes
    * - T6
      - Numbers that verification needs were missing: response-queue writes
        a cycle, slot order of queued messages, the order of answers of
@@ -260,7 +257,7 @@ Review of the sustained-rate change
        snoop issue offered after the four slots, and a lost answer dropped
        without a count.
      - bench ``+test=workload`` and ``+test=credit_stall`` (every answer once, in order)
-     - fails: the bench still checks the first specification's initial grant
+     - passes
    * - T7
      - The 16 snoop entries of the response queue were sized by a rate of
        0.5 snoops a cycle; with memory requests off the rate is 1.
@@ -268,7 +265,7 @@ Review of the sustained-rate change
      - The generator opens no snoop while 16 are open and not yet sent, and
        the specification sizes the entries by that count.
      - bench ``+test=credit_stall`` (TX credit stopped with the generator running)
-     - fails: the bench still checks the first specification's initial grant
+     - passes
    * - T8
      - The area estimate took half a flop per stored bit for write and read
        selects, about a quarter to a half of what four-port queues and

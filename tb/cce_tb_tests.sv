@@ -382,6 +382,8 @@
     longint rx_start;
     logic [31:0] updates_start;
     logic [31:0] updates_end;
+    logic [31:0] holds_start;
+    logic [31:0] holds_end;
     longint read_start;
     longint read_end;
     longint flit_start;
@@ -417,6 +419,7 @@
     read_start = peer.cycle;
     reg_read(A_DIR_UPDATES, updates_start);
     start_cycle = (read_start + peer.cycle) / 2;
+    reg_read(A_BANK_HOLDS, holds_start);
     flit_start = peer.cycle;
     tx_start = peer.tx_flits;
     rx_start = peer.rx_flits;
@@ -434,9 +437,11 @@
     read_end = peer.cycle;
     reg_read(A_DIR_UPDATES, updates_end);
     end_cycle = (read_end + peer.cycle) / 2;
+    reg_read(A_BANK_HOLDS, holds_end);
     $display("FIGURE tx_flits_per_kcycle %0d", (tx_end - tx_start) * 1000 / (flit_end - flit_start));
     $display("FIGURE rx_flits_per_kcycle %0d", (rx_end - rx_start) * 1000 / (flit_end - flit_start));
     $display("FIGURE dir_updates_per_kcycle %0d", longint'(updates_end - updates_start) * 1000 / (end_cycle - start_cycle));
+    $display("FIGURE bank_holds_per_kcycle %0d", longint'(holds_end - holds_start) * 1000 / (peer.cycle - flit_start));
     peer.note($sformatf("window: %0d engine requests", peer.engine_requests - requests_start));
     peer.note($sformatf("window of %0d cycles: %0d messages sent, %0d received", flit_end - flit_start,
                    peer.rx_msgs - msg_rx_start, peer.tx_msgs - msg_tx_start));
