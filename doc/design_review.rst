@@ -223,7 +223,7 @@ Review of the sustained-rate change
        package parameter, so eight entries can follow if the workload run
        falls short.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``, ``BANK_HOLDS``); ``+test=conflicts`` (case r6_bank_conflict)
-     - passes: 4,120 updates per 1,000 cycles and 1,000 flits each way
+     - passes: 4,133 updates per 1,000 cycles and 1,000 flits each way
        with the peer's open limit of 48
    * - T4
      - A memory request waiting for slot 0 would have held the snoops behind
@@ -233,7 +233,7 @@ Review of the sustained-rate change
        generator goes on with its next draw; the specification now says
        so.
      - bench ``+test=workload`` (``dir_updates_per_kcycle``)
-     - passes: 4,120 updates per 1,000 cycles and 1,000 flits each way
+     - passes: 4,133 updates per 1,000 cycles and 1,000 flits each way
        with the peer's open limit of 48
    * - T5
      - Table-half holds: snoops leave about ten cycles after they open and

@@ -182,7 +182,7 @@ cycles and that *U* is 4.0 to 4.3 a cycle with the testbench's peer. A rule
 that took three only into a queue holding three or fewer would give 3.7.
 The margin is small, so the queue depth is a package parameter (eight
 entries gave 4.0 to 4.4 in the same model). The testbench's workload run
-(``+test=workload``, the peer's open limit of 48) measures 4,120 updates
+(``+test=workload``, the peer's open limit of 48) measures 4,133 updates
 per 1,000 cycles and 1,000 flits per 1,000 cycles each way.
 
 Table-half holds are rare with a peer that answers in the order in which it

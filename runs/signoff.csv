@@ -1,6 +1,7 @@
 name,figure,value
-whitecap_cce,bench_cycles,12935
-whitecap_cce,bench_dir_updates_per_kcycle,2245
+whitecap_cce,bench_bank_holds_per_kcycle,56
+whitecap_cce,bench_cycles,17539
+whitecap_cce,bench_dir_updates_per_kcycle,4133
 whitecap_cce,bench_rx_flits_per_kcycle,1000
 whitecap_cce,bench_tx_flits_per_kcycle,1000
 whitecap_cce,cell_area_um2,14726.1
