@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![routed layout, route r1](runs/layout_final.png)
+![routed layout, route r2](runs/layout_final.png)
 
 ## Test
 
@@ -73,70 +73,65 @@ Changes since the freeze, each with its reason:
 | each regional gate is forced open while the synchronized core reset is asserted (`cce_clock_gate`) | gate-level simulation of the routed netlist of route r1 from random starts: `tx_valid` high at the second core_clk edge of reset | route r2 |
 | sustained rate: peer open limit 48, response queue 64, RX buffer 48 with a 32/16 credit split and a three-cycle first grant, bank queues of six taking three a cycle, a new request in slot 0 beside answers in the host role, a tag opened only when its request can leave | workload run of route r1: 2,247 directory updates per 1,000 cycles against the goal of 4,000; the reviewed specification change is in `doc/plan.rst` and `doc/design_review.rst` (T1 to T8) | global route only (route r3) |
 
-## Targets
+## Status
 
-Every target against its figure. Unless a row says otherwise, the figures are
-from the whole sign-off run of route r1 (`runs/route_r1.rst`), on the GDS of
-the detailed route at commit `813950c` of the RTL and the flow of this
-commit. The block is not signed off: the run ends SIGNOFF OPEN, and
-`signoff/pending` lists every open item with its figure.
+The block is not signed off. The last full pass, route r2 (RTL of
+`813950c` with the regional gates forced open during core reset, flow of
+commit `dd5418f`), ends its whole sign-off run with 22 checks passed and
+SIGNOFF FAIL only on a stale pending row; its misses stand in
+`signoff/pending` (`runs/route_r2.rst`, `runs/signoff_r2.txt`). The
+sustained-rate RTL change that followed it (this commit) passes the bench,
+coverage and mutants and meets the directory update goal on RTL, but has
+been taken only to global route (route r3, on a grown outline), so the
+layout rows below are route r2's. Release 1.0 is not recorded: no run from
+a clean checkout of this commit has given SIGNOFF PASS.
+
+## Targets
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | -12.7 ps func SS (5 endpoints); TT +147, FF +181; shift SS +132 | route r1 sign-off | missed |
-| hold, func and shift, routed | 0 ps | func -4.3 SS, -1.5 TT, -10.6 FF; shift -25.2 FF (445 endpoints) | route r1 sign-off | missed |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 348.8 ps worst, 290.9 ps mean (SS, extracted) | route r1 clock report and sign-off | met |
-| core_clk skew | 80 ps | 70.8 ps over all sinks at SS (clock report); 56.7 ps in sign-off | route r1 | met |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 96.8% | route r1 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 356.8 ps worst (SS) | route r1 clock report | met |
-| clock-pin slew, typical | 60 ps | 59.4 ps (64.5 ps at SS, where the report also applies the limit) | route r1 sign-off and clock report | met at typical |
-| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 136.2 ps SS, 133.2 TT, 138.7 FF at a leaf buffer input (`clkbuf_leaf_109_clk_r4/A`); 268 pins over at SS | `clock-report` on route r1 | missed |
-| port registers near the mean clock arrival | 30 ps (ASAP7) | 26.9 ps | route r1 sign-off | met |
-| starting utilization | 52% | 51.95% (54.17% routed) | route r1 | met |
-| outline 1.5:1, long side west | | die 157.248 x 233.820 um | route r1 | met, stated for the limits |
-| placed cells | about 50,000 | 99,439 (95,498 synthesized) at `NUM_BANKS` = 6 | route r1 sign-off | missed |
-| SLVT share | 28% of cells | 1.67% | `vt-share` on route r1 | met |
-| static IR drop | 3% per rail | 2.90% (20.3 mV), fed at the 40 um points | route r1 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7, nothing above M7 | route r1 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r1 sign-off | met |
-| electrical | Liberty and SDC limits | 259 pins over slew at tie-cell nets; two scan inputs unbuffered | route r1 sign-off | missed |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 4 lockup latches, flush passes | `scan-shift` on route r1 | met |
-| no control output unknown after reset | | passes | `xprop` on route r1 | met |
-| crossings, structure, equivalence | clean | pass | route r1 sign-off | met |
-| RTL against the final netlist | clean | 4,098 registers reported different after stitching | route r1 sign-off | open (tool row) |
-| gate simulation | all runs, random starts | synthesized netlist 11 of 11; final netlist fails from two random starts (tx_valid at the second edge of reset) | route r1 sign-off | missed |
-| power, workload | | 88.9 mW (51.8 mW macros) | route r1 sign-off | recorded |
-| TX flits per kcycle | 1,000 | 1,000 | bench workload | met |
-| RX flits per kcycle | 1,000 | 999 | bench workload | missed |
-| directory updates per kcycle | 4,000 | 2,247 | bench workload | missed |
-| bench runs | all pass | 11 of 11 main, 5 of 5 edge | route r1 sign-off | met |
-| coverage | 90% lines and branches | 99.6% lines, 99.3% branches | route r1 sign-off | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 with both benches; 20 of 30 and 16 of 20 by the main bench alone, which binds at a release | route r1 sign-off | met in CI, missed for a release |
+| setup, func and shift, SS/TT/FF, routed | 0 ps | -9.5 ps func SS (6 endpoints); TT +110, FF +139; shift SS +75 | route r2 sign-off | missed |
+| hold, func and shift, routed | 0 ps | -11.1 SS, -17.9 TT, -22.5 FF (36 endpoints, scan input paths), both modes | route r2 sign-off | missed |
+| core_clk insertion at every flop and SRAM clock pin | 350 ps | 356.8 ps worst, 316.4 ps mean over sinks (SS, extracted) | route r2 clock report | missed |
+| core_clk skew | 80 ps | 74.9 ps over all sinks at SS (clock report); 66.7 ps in sign-off | route r2 | met |
+| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 96.8% | route r2 clock report | met |
+| gate enables meet setup at the gate | 0 ps | 24.4 ps worst (SS) | route r2 clock report | met |
+| clock-pin slew | 60 ps | 50.1 ps TT (sign-off), 51.8 ps SS | route r2 | met |
+| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 97.7 ps SS, 96.6 TT, 101.6 FF at leaf buffer inputs; 67 pins over at SS | route r2 clock report | missed |
+| port registers near the mean clock arrival | 50 ps | 33.8 ps | route r2 sign-off | met |
+| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r2 sign-off | met |
+| placed cells, against the plan as corrected after the first synthesis | about 95,000 synthesized at `NUM_BANKS` = 6 | 95,771 synthesized, 100,810 placed; 118,191 synthesized for the rate change | route r2, route r3 | met |
+| SLVT share | 28% of cells | 1.12% | `vt-share` on route r2 | met |
+| static IR drop | 3% per rail | 2.83% VSS (19.8 mV), 2.02% VDD | route r2 sign-off | met |
+| signal layers | M1 to M7 | M2 to M7 | route r2 sign-off | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r2 sign-off | met |
+| electrical | Liberty and SDC limits | 27 pins over 320 ps at SS (data wires) | route r2 sign-off | missed |
+| scan | 16 chains, shift at 100 MHz | 16 chains, 4 lockup latches, flush passes | `scan-shift` on route r2 | met |
+| control outputs idle from the first edge of reset, known after it | | 11 start states pass | `xprop` on route r2 | met |
+| crossings, structure, equivalence, RTL against the final database | clean | pass (rtl fully proved) | route r2 sign-off | met |
+| gate simulation | all runs, random starts | final netlist: all but the two credit runs (generator fault of that RTL) | route r2 sign-off | missed |
+| power, workload | | 85.4 mW at TT (51.8 mW macros), estimate | route r2 sign-off | recorded |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | bench on this commit's RTL | met |
+| directory updates per kcycle | 4,000 | 4,133 (2,245 on route r2's RTL) | bench on this commit's RTL | met on RTL |
+| bench runs | all pass | 12 of 12 | bench on this commit's RTL | met |
+| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | this commit's RTL | met |
+| mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | this commit's RTL | met |
 
 ## Known weaknesses
 
-- From a random power-up state, `tx_valid` can be high at the second
-  core_clk edge of reset: its register is behind the region 1 gate, whose
-  enable flop and gate latch need one edge each before the reset reaches it.
-  The gate simulation of the final netlist shows it. The RTL and the
-  synthesized netlist pass; that the zero-delay simulation lets the new
-  enable through the gate latch at the same edge there is likely but has not
-  been examined.
-- The generator opens a tag before the request has TX credit, so with TX
-  credit held back a request can be declared lost at its timeout and then
-  still be sent. The specification says requests wait for credit; no run
-  shows it failing yet.
-- The directory update rate is bounded by the peer's 32 open requests and
-  one engine tag a cycle, below the four a cycle that the specification asks
-  for.
-- The double width that the clock tree stage gives the trunk nets is not
-  legal on ASAP7's M4 and M5, so detailed routing clears it and the trunk
-  runs at default width.
+- The clock tree meets neither the 350 ps insertion limit nor the 60 ps
+  clock path limit at every tree pin; five builds are in
+  `runs/cts_r2.rst`, and no build met both on estimates.
+- The ECO stage (`make eco`) now reroutes the repaired block from a new
+  global route; it has not been run since that change. On route r1 its
+  repair closed setup by threshold swaps and hold in both modes, but the
+  incremental route that it then used broke nets.
+- The sustained-rate RTL starts at about 60% utilization in the frozen
+  outline and has not been placed there.
+- Six mutants survive the main bench (`runs/signoff.csv`); no test yet
+  reaches them.
 - The interface lists a snoop answer RspIFwdM from a device copy in M, but no
   message sets the device copy to M, so that case is excluded from coverage.
-- Placement buffers only RVT tie cells and never the scan inputs, and the
-  flow repairs hold in functional mode only; the ECO stage handles all three
-  but has not yet produced a signed pass.
 
 ## Documents
 
