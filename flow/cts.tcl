@@ -337,6 +337,34 @@ proc pin_slew {iterm} {
   get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
 }
 
+# enable flops
+# The regional gates' enable flops stand beside their gates, apart from one
+# another and from the ungated sinks, and the tree builder hung three of
+# them and a sweep flop on one upper-level buffer of the ungated tree: on
+# route r4 the region 1 enable flop's clock pin read 64.2 ps at the typical
+# corner over that wire. An enable flop far from its driver gets a buffer of
+# its own beside it, so that its clock pin sees a short wire.
+set far_limit 20.0
+set far_buffers 0
+foreach region $regions {
+  set flop [$block findInst u_gate_$region.enable_reg]
+  set clock_pin [$flop findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    fail "clock pin of u_gate_$region.enable_reg has no driver"
+  }
+  lassign [$flop getLocation] x y
+  lassign [[$driver getInst] getLocation] dx dy
+  set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+  if {$distance <= $far_limit} continue
+  split_net $net [list $clock_pin] clock_enable_$region BUFx4f_ASAP7_75t_SL [expr {[um $x] - 1.5}] [um $y]
+  incr far_buffers
+  puts [format "cts: u_gate_%s.enable_reg %.1f um from its tree buffer, buffered beside it" $region $distance]
+}
+puts "cts: $far_buffers enable flops buffered"
+detailed_placement
+
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set resized 0
