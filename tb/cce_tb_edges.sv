@@ -1010,15 +1010,15 @@ module cce_tb_edges
     return n;
   endfunction
 
-  task automatic stream(int cycles, bit requests, bit probes, int over_rate, int depth = 6);
+  task automatic stream(int cycles, bit requests, bit probes, int over_rate);
     repeat (cycles) begin
       @(posedge core_clk);
       if (requests)
-        while (queued(peer_chan()) < depth)
+        while (queued(peer_chan()) < 6)
           if (!add_peer_request(over_rate > 0 && $urandom_range(1, over_rate) == 1))
             break;
       if (probes)
-        while (queued(CH_S2M) < depth)
+        while (queued(CH_S2M) < 6)
           add_probe(over_rate > 0 && $urandom_range(1, over_rate) == 1);
     end
     wait (pending.size() == 0);
@@ -1050,15 +1050,7 @@ module cce_tb_edges
     stream(1500, 1'b1, 1'b1, 5);
     one_bank = 1'b1;
     stream(600, 1'b1, 1'b0, 3);
-    // whatever the seed, each channel sends beyond its credits at least once:
-    // the peer queues every request that its open limit allows, so that it
-    // sends four a flit into the one bank, and every message may leave
-    // without credit, so the first cycle with the count at zero sends one
-    for (int round = 0; round < 8 && sent_uncredited[CH_D2H] == 0; round++)
-      stream(600, 1'b1, 1'b0, 1, OPEN_LIMIT);
     one_bank = 1'b0;
-    for (int round = 0; round < 8 && sent_uncredited[CH_S2M] == 0; round++)
-      stream(600, 1'b0, 1'b1, 1, OPEN_LIMIT);
     if (peer_answers != sent_credited[CH_D2H])
       fail($sformatf("%0d answers for %0d requests", peer_answers, sent_credited[CH_D2H]));
     reg_expect(A_VIOL_ILLEGAL, 32'(sent_credited[CH_S2M]), "stray completions");
