@@ -365,6 +365,40 @@ foreach region $regions {
 puts "cts: $far_buffers enable flops buffered"
 detailed_placement
 
+# A tree net still over the target with the strongest buffer as its driver
+# (on route r4, a region 3 buffer with 18 leaf buffers and 73 fF, whose
+# leaf inputs read up to 127 ps at SS) is split in two at the median of its
+# loads along its longer side. The second half gets a copy of the buffer fed
+# from the same input net, so that both halves keep their level; each buffer
+# moves halfway towards its half's centre.
+proc clone_buffer {inst net} {
+  set block [ord::get_db_block]
+  set loads [load_pins $net]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+  lassign [$inst getLocation] bx by
+  set name [$inst getName]_half
+  lassign [centroid $second] cx cy
+  set copy [split_net [[signal_pin $inst 0] getNet] {} $name [[$inst getMaster] getName] \
+    [expr {([um $bx] + $cx) / 2}] [expr {([um $by] + $cy) / 2}]]
+  set out [[signal_pin $copy 1] getNet]
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  lassign [centroid $first] cx cy
+  $inst setLocation [dbu [expr {([um $bx] + $cx) / 2}]] [dbu [expr {([um $by] + $cy) / 2}]]
+  puts [format "cts: %s split, %d and %d loads" [$inst getName] [llength $first] [llength $second]]
+}
+
+set cloned 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set resized 0
@@ -382,9 +416,15 @@ for {set round 0} {$round < 6} {incr round} {
     if {$step >= 0 && $step < [llength $buffer_ladder] - 1} {
       $inst swapMaster [$db findMaster [lindex $buffer_ladder [expr {$step + 1}]]]
       incr resized
+    } elseif {$step == [llength $buffer_ladder] - 1 && [string match clkbuf_* [$inst getName]]
+              && ![string match *_half [$inst getName]] && [$block findInst [$inst getName]_half] eq "NULL"
+              && [llength $loads] >= 4} {
+      clone_buffer $inst $net
+      incr resized
+      incr cloned
     }
   }
-  puts [format "cts: slew round %d, worst %.1f ps, %d buffers resized" $round $worst $resized]
+  puts [format "cts: slew round %d, worst %.1f ps, %d buffers resized or cloned" $round $worst $resized]
   if {!$resized} break
   detailed_placement
 }
