@@ -1050,6 +1050,10 @@ module cce_tb_edges
     stream(1500, 1'b1, 1'b1, 5);
     one_bank = 1'b1;
     stream(600, 1'b1, 1'b0, 3);
+    // stray completions name tags whose recorded line is 0, so they go to the
+    // same bank as the requests, which then holds the D2H credits at zero
+    // whatever the seed (requests alone keep the count near one)
+    stream(600, 1'b1, 1'b1, 3);
     one_bank = 1'b0;
     if (peer_answers != sent_credited[CH_D2H])
       fail($sformatf("%0d answers for %0d requests", peer_answers, sent_credited[CH_D2H]));
