@@ -23,9 +23,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 # Slew and capacitance with margin: on route r2, 27 long data wires that
-# met the limits on these estimates were over 320 ps once extracted.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -max_passes 5
+# met the limits on these estimates were over 320 ps once extracted, and on
+# route r4 (margin 20) one buffer's net of 52 loads read 346 ps at SS. A
+# flow-only fanout limit of 40 was tried instead: it buffered 880 nets
+# without regard to timing and left -317 ps before repair, so the margin
+# rises instead.
+repair_design -slew_margin 35 -cap_margin 10
+# Setup margin: route r4's estimates after this repair read +10.3 ps, the
+# second global route -21.2 ps and the extracted design -5.0 ps, so the
+# estimates move by about 20 ps between routes.
+repair_timing -setup -setup_margin 25 -max_passes 5
 scan_input_hold_margin 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 
@@ -34,11 +41,31 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 # 40 ps of functional mode, so hold is repaired on its constraints too. The
 # hold buffers can cost the functional input paths, so setup is repaired
 # again once the functional constraints are back.
+# The scan paths between flops (Q to SI) then get a larger margin, with the
+# ports, outputs and the other data pins (D, SE, SRAM inputs) set apart for
+# that pass only: on route r4 the SI
+# paths that met hold by 8 ps on these estimates missed by up to 10.7 ps at
+# FF once extracted, their capture clock taking a slower leaf buffer input
+# than estimated. Buffers on SI nets cost no functional path.
 read_mode shift
 scan_input_hold_margin 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+set other_pins {}
+foreach pin [all_registers -data_pins] {
+  if {![regexp {/SI$} [get_full_name $pin]]} {
+    lappend other_pins $pin
+  }
+}
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to $other_pins
+set_false_path -hold -to [all_outputs]
+puts "route: scan paths between flops repaired with the larger margin, [llength $other_pins] other data pins and the ports set apart"
+repair_timing -hold -hold_margin 28 -max_buffer_percent 20
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to $other_pins
+unset_path_exceptions -hold -to [all_outputs]
 read_mode func
-repair_timing -setup -setup_margin 10 -max_passes 3
+repair_timing -setup -setup_margin 25 -max_passes 3
 report_worst_slack -min
 detailed_placement
 optimize_mirroring
