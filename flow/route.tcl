@@ -50,16 +50,48 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 read_mode shift
 scan_input_hold_margin 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+# Only scan paths whose two flops hang on different clock nets get it: on
+# one leaf net the skew is the same on estimates and extracted, and all 18,898
+# SI paths under 28 ps took more than 15 minutes of repair without an
+# iteration (route r5's first global route, stopped).
+proc scan_launch_clock {iterm} {
+  # the clock net of the flop that drives a scan input, through buffers
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} { return [$clock getNet] }
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { set iterm $input; break }
+    }
+    if {$iterm eq "NULL"} { return NULL }
+  }
+  return NULL
+}
 set other_pins {}
+set cross_leaf 0
 foreach pin [all_registers -data_pins] {
   if {![regexp {/SI$} [get_full_name $pin]]} {
     lappend other_pins $pin
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set capture [[$inst findITerm CLK] getNet]
+  set launch [scan_launch_clock [$inst findITerm SI]]
+  if {$launch eq $capture} {
+    lappend other_pins $pin
+  } else {
+    incr cross_leaf
   }
 }
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to $other_pins
 set_false_path -hold -to [all_outputs]
-puts "route: scan paths between flops repaired with the larger margin, [llength $other_pins] other data pins and the ports set apart"
+puts "route: $cross_leaf scan paths between flops on different clock nets repaired with the larger margin, [llength $other_pins] other data pins and the ports set apart"
 repair_timing -hold -hold_margin 28 -max_buffer_percent 20
 unset_path_exceptions -hold -from [all_inputs]
 unset_path_exceptions -hold -to $other_pins
