@@ -41,19 +41,19 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 # 40 ps of functional mode, so hold is repaired on its constraints too. The
 # hold buffers can cost the functional input paths, so setup is repaired
 # again once the functional constraints are back.
-# The scan paths between flops (Q to SI) then get a larger margin, with the
-# ports, outputs and the other data pins (D, SE, SRAM inputs) set apart for
-# that pass only: on route r4 the SI
-# paths that met hold by 8 ps on these estimates missed by up to 10.7 ps at
-# FF once extracted, their capture clock taking a slower leaf buffer input
-# than estimated. Buffers on SI nets cost no functional path.
+# The scan paths between flops (Q to SI) then get a larger margin: on route
+# r4 the SI paths that met hold by 8 ps on these estimates missed by up to
+# 10.7 ps at FF once extracted, their capture clock taking a slower leaf
+# buffer input than estimated. Only scan paths whose two flops hang on
+# different clock nets get it, since on one leaf net the skew is the same on
+# estimates and extracted. The repairer took more than 15 minutes on all
+# 18,898 SI paths under 28 ps and more than 25 minutes on the 7,049
+# cross-net ones without finishing (route r5, both stopped), so a buffer is
+# put in front of each SI pin under the margin directly, twice at most;
+# buffers on SI nets cost no functional path.
 read_mode shift
 scan_input_hold_margin 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
-# Only scan paths whose two flops hang on different clock nets get it: on
-# one leaf net the skew is the same on estimates and extracted, and all 18,898
-# SI paths under 28 ps took more than 15 minutes of repair without an
-# iteration (route r5's first global route, stopped).
 proc scan_launch_clock {iterm} {
   # the clock net of the flop that drives a scan input, through buffers
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -72,30 +72,51 @@ proc scan_launch_clock {iterm} {
   }
   return NULL
 }
-set other_pins {}
-set cross_leaf 0
+set cross_pins {}
 foreach pin [all_registers -data_pins] {
-  if {![regexp {/SI$} [get_full_name $pin]]} {
-    lappend other_pins $pin
-    continue
-  }
+  if {![regexp {/SI$} [get_full_name $pin]]} continue
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set capture [[$inst findITerm CLK] getNet]
   set launch [scan_launch_clock [$inst findITerm SI]]
-  if {$launch eq $capture} {
-    lappend other_pins $pin
-  } else {
-    incr cross_leaf
+  if {$launch ne $capture} {
+    lappend cross_pins $pin
   }
 }
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to $other_pins
-set_false_path -hold -to [all_outputs]
-puts "route: $cross_leaf scan paths between flops on different clock nets repaired with the larger margin, [llength $other_pins] other data pins and the ports set apart"
-repair_timing -hold -hold_margin 28 -max_buffer_percent 20
-unset_path_exceptions -hold -from [all_inputs]
-unset_path_exceptions -hold -to $other_pins
-unset_path_exceptions -hold -to [all_outputs]
+set scan_hold_buffers 0
+foreach round {1 2} {
+  set added 0
+  foreach pin $cross_pins {
+    if {[get_property $pin slack_min] >= 28.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set name scan_hold_[incr scan_hold_buffers]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm disconnect
+    $iterm connect $out
+    foreach buffer_pin [$buffer getITerms] {
+      set mterm [$buffer_pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        $buffer_pin connect $out
+      } else {
+        $buffer_pin connect $net
+      }
+    }
+    incr added
+  }
+  detailed_placement
+  estimate_parasitics -global_routing
+  set worst 1e9
+  foreach pin $cross_pins {
+    set worst [expr {min($worst, [get_property $pin slack_min])}]
+  }
+  puts [format "route: scan hold round %d, %d buffers on %d scan paths between clock nets, worst of them %.1f ps" \
+    $round $added [llength $cross_pins] $worst]
+}
 read_mode func
 repair_timing -setup -setup_margin 25 -max_passes 3
 report_worst_slack -min
