@@ -84,6 +84,7 @@ foreach pin [all_registers -data_pins] {
 }
 set scan_hold_buffers 0
 foreach round {1 2} {
+  global_route -start_incremental
   set added 0
   foreach pin $cross_pins {
     if {[get_property $pin slack_min] >= 28.0} continue
@@ -109,6 +110,8 @@ foreach round {1 2} {
     incr added
   }
   detailed_placement
+  # the new nets are routed, so that the estimates stay on global routes
+  global_route -end_incremental
   estimate_parasitics -global_routing
   set worst 1e9
   foreach pin $cross_pins {

@@ -160,6 +160,17 @@ Figures from route r4's release sign-off run (`runs/signoff_r4.txt`,
   crash, twice), and threshold swaps on the routed block leave the swapped
   cells' pins unconnected (`runs/eco_r2.rst`). The scan paths that miss hold
   at FF on route r4 are therefore not repaired.
+- The RTL simulated from random start states (Verilator, seed 2) shows
+  `tx_valid` and `rx_credit` not idle at the second core_clk edge of
+  power-on: the simulator's edge-triggered model of an asynchronous clear
+  does nothing while the reset is already low at time zero, so the reset
+  synchronizer clears only at the first clock edge; a level-sensitive clear
+  in silicon acts at once. The sign-off's gate simulation from random starts
+  passes; the probe is not part of any check.
+- The edge bench's rx_credit test reaches D2H messages beyond the credits
+  only with the stray completions sent into the one bank as well: with the
+  requests alone the peer's 48 open requests hold the count near one, and
+  seeds 2, 4, 5 and 8 sent none.
 - Six mutants survive the main bench (`runs/signoff.csv`); no test yet
   reaches them.
 - The interface lists a snoop answer RspIFwdM from a device copy in M, but no
