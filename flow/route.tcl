@@ -82,31 +82,12 @@ foreach pin [all_registers -data_pins] {
     lappend cross_pins $pin
   }
 }
-set scan_hold_buffers 0
 foreach round {1 2} {
   global_route -start_incremental
   set added 0
   foreach pin $cross_pins {
     if {[get_property $pin slack_min] >= 28.0} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    set name scan_hold_[incr scan_hold_buffers]
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm disconnect
-    $iterm connect $out
-    foreach buffer_pin [$buffer getITerms] {
-      set mterm [$buffer_pin getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        $buffer_pin connect $out
-      } else {
-        $buffer_pin connect $net
-      }
-    }
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_hold
     incr added
   }
   detailed_placement
