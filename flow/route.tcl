@@ -82,6 +82,9 @@ foreach pin [all_registers -data_pins] {
     lappend cross_pins $pin
   }
 }
+# The resizer's buffer insertion legalizes each new buffer, which needs the
+# detailed placer's grid: without it OpenROAD stops in Opendp::pointOffMacro.
+detailed_placement
 foreach round {1 2} {
   global_route -start_incremental
   set added 0
