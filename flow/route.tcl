@@ -49,8 +49,9 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 # estimates and extracted. The repairer took more than 15 minutes on all
 # 18,898 SI paths under 28 ps and more than 25 minutes on the 7,049
 # cross-net ones without finishing (route r5, both stopped), so a buffer is
-# put in front of each SI pin under the margin directly, twice at most;
-# buffers on SI nets cost no functional path.
+# put in front of each SI pin under the margin directly, twice at most, once
+# the functional setup repair is done; buffers on SI nets cost no functional
+# path.
 read_mode shift
 scan_input_hold_margin 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
@@ -82,15 +83,39 @@ foreach pin [all_registers -data_pins] {
     lappend cross_pins $pin
   }
 }
-# The resizer's buffer insertion legalizes each new buffer, which needs the
-# detailed placer's grid: without it OpenROAD stops in Opendp::pointOffMacro.
-detailed_placement
+read_mode func
+repair_timing -setup -setup_margin 25 -max_passes 3
+
+# scan hold buffers, last of all changes before fill: put in with database
+# calls (the resizer's insert_buffer took more than 10 minutes without
+# finishing), which leave the resizer's parasitics inconsistent (EST-0104 in
+# the next repair), so no repair follows them; they sit on SI nets only.
+read_mode shift
+set scan_hold_buffers 0
 foreach round {1 2} {
   global_route -start_incremental
   set added 0
   foreach pin $cross_pins {
     if {[get_property $pin slack_min] >= 28.0} continue
-    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_hold
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    set name scan_hold_[incr scan_hold_buffers]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm disconnect
+    $iterm connect $out
+    foreach buffer_pin [$buffer getITerms] {
+      set mterm [$buffer_pin getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        $buffer_pin connect $out
+      } else {
+        $buffer_pin connect $net
+      }
+    }
     incr added
   }
   detailed_placement
@@ -105,7 +130,6 @@ foreach round {1 2} {
     $round $added [llength $cross_pins] $worst]
 }
 read_mode func
-repair_timing -setup -setup_margin 25 -max_passes 3
 report_worst_slack -min
 detailed_placement
 optimize_mirroring
