@@ -97,4 +97,38 @@ global route    overflow 0 (30.6% of M2 to M7 resources); before repair setup
                 (worst cross-net SI path 27.6 ps in shift mode); 133,589 cells before
                 fill; after fill and the last global route setup +20.4 ps, hold
                 +6.4 ps (estimates; route r4 -21.2 ps and +3.4 ps)
+detailed route  0 markers after 6 iterations (47,087 after the first), pin access 4 min,
+                31 min in all at 14 threads, 23.2 GB peak
+final           from the detailed route, GDS streamed
 ==============  =====================================================================
+
+Own checks (make signoff)
+-------------------------
+
+=====================  ======================================================
+check                  result
+=====================  ======================================================
+clock report           fails on 5 tree pins over 60 ps at SS (3 at TT and FF),
+                       worst 78.7 ps at ``clk_r1_root/A``, the head buffer after
+                       the region 1 gate; insertion 341.9 ps worst (region 1),
+                       skew 77.3 ps over all sinks, clock pin slew 52.7 ps,
+                       port offsets -42.9 to 31.9 ps, enable slack >= 152.6 ps,
+                       setup +11.0 ps, hold +22.4 ps (SS, func); route r4: 147
+                       pins, 353.9 ps, 71.8 ps, 67.6 ps (``clock_report_r5.txt``)
+vt-share               2.00% SLVT of 133,589 cells
+ir-feed                44 points on their straps
+scan-shift             16 chains, 20,095 flops, 2,846 cycles, pass
+xprop                  11 start states, pass
+=====================  ======================================================
+
+Sign-off
+--------
+
+See ``signoff_r5.txt`` for the verdict lines. Setup passes at every corner
+and mode (route r4 -5.0 ps). Hold misses by 9.0 ps at FF over 17
+endpoints in both modes, now on functional paths
+(``g_bank[5].u_dir_bank.resp_word[25]_reg/QN`` to
+``u_gen.lane_entry[72]_reg/D``), which had the 8 ps margin on estimates;
+no scan path misses. Electrical: 32 pins over 320 ps at SS (43 at FF),
+worst 355 ps at ``_165567_/A2``, more than route r4's 19 at a 20% margin:
+the cause is not yet read. Gate simulation passes 24 of 24.

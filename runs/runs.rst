@@ -29,6 +29,9 @@ route r4 034e19f   global rte   -21.2     -231        +3.4    0                1
 route r4 034e19f   detailed rt  -5.0      -23.4       -7.7            0        own extraction (ECO stage report)
 eco r4   241edbe   ECO repair   -4.9      -17.0       -7.7                     3 threshold swaps; 12 nets open (e)
 route r4 (f)       sign-off     -5.0      -23.4       -10.7   0         0      17,969 / 63.41% (125,732 cells)
+route r5 947b617   clock tree   +10.3     0           +5.0                     1,072 clock buffers (32 splits)
+route r5 fc494cb   global rte   +20.4     0           +6.4    0                1,582 hold and 8,622 scan hold buffers
+route r5 (g)       sign-off     +11.0     0           -9.0    0         0      133,589 cells before fill
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -55,8 +58,14 @@ build folder, final database from the detailed route; ``signoff run
 --release`` on the build of ``make signoff`` at ``40eb871``, hold the worst
 over both modes and all corners (FF) (``route_r4.rst``, ``signoff_r4.txt``).
 
+(g) Route r4's stitched database with the clock tree splits, enable-flop
+buffers, global route margins and scan hold buffers; ``make -j 3 signoff
+SIGNOFF_ARGS=--record`` at ``74903d4``; setup is the own clock report's
+figure at SS (every sign-off setup item passes), hold the sign-off's worst
+over both modes and all corners (FF) (``route_r5.rst``, ``signoff_r5.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
-``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``.
+``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``.

@@ -77,28 +77,23 @@ Changes since the freeze, each with its reason:
 
 ## Status
 
-The block is not signed off. Release 1.0 is taken from route r4, the first
-full pass of the sustained-rate RTL in the frozen outline, built in a fresh
-clone with an empty build folder (`runs/route_r4.rst`): `make signoff
-SIGNOFF_ARGS=--record` at commit `40eb871`, and `signoff run
-signoff/whitecap_cce.toml --release` beside it on the same build. The
-release run ends SIGNOFF FAIL with 25 checks passed; failed: gatesim, slack,
-clocks, electrical and record (`runs/signoff_r4.txt`). Every miss is in
-`signoff/pending` with its figure. The whole sign-off run inside that
-`make signoff` was killed by the out-of-memory killer while the release run
-ran beside it; `make signoff SIGNOFF_ARGS=--record` was then run again on
-the same build at `585b1bf` (no stage rebuilt): SIGNOFF OPEN, 25 passed;
-open: gatesim, slack, clocks, electrical, with every own check passing but
-the clock report (`runs/signoff_r4.txt`, `runs/signoff.csv`).
+The block is not signed off. The latest build is route r5 (`runs/route_r5.rst`):
+route r4's stitched database, RTL unchanged, with the clock tree split
+where its strongest buffer was not enough, the regional gates' enable flops
+buffered, larger slew and setup margins at global route and scan hold
+buffers on the scan paths between clock nets; built in the clone that held
+route r4's build (clock tree at 8 threads, global and detailed route at 14),
+then `make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=10` at `74903d4`.
+Its figures are in `runs/signoff_r5.txt` and `runs/signoff.csv`.
 
-Closed on route r4 against route r2: the scan input hold paths (-22.5 ps
-before; now repaired with a flow-only margin), the directory update goal on
-the layout's RTL, the gate-level reset case, rtl (fully proved) and
-parasitics on the final database, 0 DRC and router markers, LVS, IR drop
-2.58%. Open: setup -5.0 ps (func SS, 9 endpoints), hold -10.7 ps at FF (40
-scan paths, both modes), 19 slew pins over 320 ps, one clock pin at 64.2 ps
-(TT), the clock report (insertion 353.9 ps, 147 tree pins over 60 ps), and
-two gate-level credit runs.
+Closed on route r5 against route r4: setup (now met at every corner and
+mode; -5.0 ps before), the scan path hold misses (-10.7 ps over 40 SI
+paths), the gate-level credit runs (bench faults, corrected; 24 of 24), the
+clock report's insertion (341.9 ps, 353.9 before) and clock pin slew (52.7 ps
+at SS). Open: hold -9.0 ps at FF over 17 functional paths (both modes), 32
+slew pins over 320 ps (worst 355 ps), and 5 clock tree pins over 60 ps at SS
+(worst 78.7 ps at the region 1 head buffer). Every miss is in
+`signoff/pending` with its figure.
 
 ## Release
 
