@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![routed layout, route r4 (release 1.0)](runs/layout_final.png)
+![routed layout, route r5](runs/layout_final.png)
 
 ## Test
 
@@ -98,9 +98,10 @@ slew pins over 320 ps (worst 355 ps), and 5 clock tree pins over 60 ps at SS
 ## Release
 
 Release 1.0 is commit `40eb871`: its `make signoff` from a clean checkout
-built the routed database, GDS and hand-off views that this README's
-figures come from, and `signoff run --release` on that build is recorded in
-`runs/signoff_r4.txt`. It is not a signed-off release: the release bars
+built route r4's routed database, GDS and hand-off views, and `signoff run
+--release` on that build is recorded in `runs/signoff_r4.txt`. Route r5
+(the figures under Targets) was built after it in the same clone; no
+release run and no hand-off rebuild were made on route r5. It is not a signed-off release: the release bars
 fail on the misses listed under Status, each of which has been attempted at
 least three times (setup on routes r1, r2 and r4 and the ECO stage, hold on
 routes r1, r2 and r4 and the ECO stage, the clock tree in five builds and
@@ -109,52 +110,54 @@ database, route r4's.
 
 ## Targets
 
-Figures from route r4's release sign-off run (`runs/signoff_r4.txt`,
+Figures from route r5's recorded sign-off run (`runs/signoff_r5.txt`,
 `runs/signoff.csv`), its own checks and clock report
-(`runs/route_r4.rst`, `runs/clock_report_r4.txt`), commit `40eb871`.
+(`runs/route_r5.rst`, `runs/clock_report_r5.txt`), commit `74903d4`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | -5.0 ps func SS (9 endpoints); func TT +104, FF +144; shift SS +22 | route r4 sign-off | missed |
-| hold, func and shift, routed | 0 ps | -10.7 ps FF (40 endpoints, scan paths), both modes; SS +19.3, TT +4.7 | route r4 sign-off | missed |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 353.9 ps worst (region 3), 296.0 ps mean over flops (SS, extracted) | route r4 clock report | missed |
-| core_clk skew | 80 ps | 71.8 ps over all sinks at SS (clock report, midway arrivals); 81.1 ps as the sign-off's figure | route r4 | met in the clock report, over in the sign-off figure |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | route r4 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 34.1 ps worst (SS) | route r4 clock report | met |
-| clock-pin slew | 60 ps | 64.2 ps TT at `u_gate_r1.enable_reg/CLK` (2 pins over); 67.6 ps SS | route r4 sign-off and clock report | missed |
-| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 127.5 ps SS, 128.4 TT, 135.3 FF at leaf buffer inputs; 147 pins over at SS | route r4 clock report | missed |
-| port registers near the mean clock arrival | 50 ps | 27.5 ps | route r4 sign-off | met |
-| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r4 sign-off | met |
+| setup, func and shift, SS/TT/FF, routed | 0 ps | +11.0 ps worst (SS, func) | route r5 sign-off and clock report | met |
+| hold, func and shift, routed | 0 ps | -9.0 ps FF (17 functional endpoints), both modes; SS +22.4 | route r5 sign-off | missed |
+| core_clk insertion at every flop and SRAM clock pin | 350 ps | 341.9 ps worst (region 1), 282.5 ps mean over flops (SS, extracted) | route r5 clock report | met (aim 335 ps missed) |
+| core_clk skew | 80 ps | 77.3 ps over all sinks at SS (clock report); 80.1 ps as the sign-off's figure | route r5 | met in the clock report, over in the sign-off figure |
+| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | route r5 clock report | met |
+| gate enables meet setup at the gate | 0 ps | 152.6 ps worst (SS) | route r5 clock report | met |
+| clock-pin slew | 60 ps | 50.1 ps TT (sign-off), 52.7 ps SS (clock report) | route r5 | met |
+| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 78.7 ps SS at `clk_r1_root/A`; 5 pins over at SS, 3 at TT and FF | route r5 clock report | missed |
+| port registers near the mean clock arrival | 50 ps | 42.9 ps | route r5 sign-off | met |
+| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r5 sign-off | met |
 | placed cells, against the plan as corrected after the first synthesis (about 95,000 synthesized at `NUM_BANKS` = 6), grown by the rate change | | 118,180 synthesized, 125,732 placed, 61.6% starting utilization | route r4 | recorded |
-| SLVT share | 28% of cells | 2.00% | `vt-share` on route r4 | met |
-| static IR drop | 3% per rail | 2.58% (18.1 mV) | route r4 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7 | route r4 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r4 sign-off | met |
-| electrical | Liberty and SDC limits | 19 pins over 320 ps at SS (22 at FF), worst 345.9 ps | route r4 sign-off | missed |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes (2,846 cycles) | `scan-shift` on route r4 | met |
-| control outputs idle from the first edge of reset, known after it | | 11 start states pass | `xprop` on route r4 | met |
-| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl fully proved) | route r4 sign-off | met |
-| gate simulation | all runs, random starts | 20 of 24: credit_stall and credit_edges fail on both netlists | route r4 sign-off | missed |
-| power, workload | | 81.6 mW at TT (46.1 mW macros), estimate | route r4 sign-off | recorded |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | route r4 sign-off | met |
-| directory updates per kcycle | 4,000 | 4,133 | route r4 sign-off | met |
-| bench runs | all pass | 17 of 17 items | route r4 sign-off | met |
-| coverage | 90% lines and branches | 99.60% lines, 99.32% branches (1 of 878 points left out: RspIFwdM from M) | route r4 sign-off | met |
-| mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | route r4 sign-off | met |
+| SLVT share | 28% of cells | 2.00% of 133,589 | `vt-share` on route r5 | met |
+| static IR drop | 3% per rail | 2.57% (18.0 mV) | route r5 sign-off | met |
+| signal layers | M1 to M7 | M2 to M7 | route r5 sign-off | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r5 sign-off | met |
+| electrical | Liberty and SDC limits | 32 pins over 320 ps at SS (43 at FF), worst 355 ps | route r5 sign-off | missed |
+| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes (2,846 cycles) | `scan-shift` on route r5 | met |
+| control outputs idle from the first edge of reset, known after it | | 11 start states pass | `xprop` on route r5 | met |
+| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl fully proved) | route r5 sign-off | met |
+| gate simulation | all runs, random starts | 24 of 24 | route r5 sign-off | met |
+| power, workload | | 81.7 mW at TT (46.1 mW macros), estimate | route r5 sign-off | recorded |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | route r5 sign-off | met |
+| directory updates per kcycle | 4,000 | 4,133 | route r5 sign-off | met |
+| bench runs | all pass | 17 of 17 items | route r5 sign-off | met |
+| coverage | 90% lines and branches | 99.60% lines, 99.32% branches (1 of 878 points left out: RspIFwdM from M) | route r5 sign-off | met |
+| mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | route r5 sign-off | met |
 
 ## Known weaknesses
 
-- The clock tree meets neither the 350 ps insertion limit nor the 60 ps
-  clock path limit at every tree pin; five builds are in
-  `runs/cts_r2.rst`, and no build met both on estimates. On route r4 the
-  region 1 gate's enable flop, clocked from the trunk, also sees more than
-  60 ps at its clock pin.
+- The clock tree meets the 350 ps insertion limit (341.9 ps) but not the
+  335 ps aim, and 5 tree pins at SS (3 at TT and FF) are over the 60 ps
+  clock path limit, the worst the head buffer input after the region 1 gate
+  (route r5). Earlier builds are in `runs/cts_r2.rst`.
 - Hold is repaired only before detailed routing, on estimates. After
   routing, OpenROAD's detailed router could not route a few added hold
   buffers without rerouting the whole block (3.8 million markers and a
   crash, twice), and threshold swaps on the routed block leave the swapped
-  cells' pins unconnected (`runs/eco_r2.rst`). The scan paths that miss hold
-  at FF on route r4 are therefore not repaired.
+  cells' pins unconnected (`runs/eco_r2.rst`). On route r5, 17 functional
+  paths that met the 8 ps margin on estimates miss by up to 9.0 ps at FF.
+- The scan hold buffers are put in by database calls after the last setup
+  repair, since the resizer's own insertion did not finish and the next
+  repair stopped on inconsistent parasitics after them (`runs/route_r5.rst`).
 - The RTL simulated from random start states (Verilator, seed 2) shows
   `tx_valid` and `rx_credit` not idle at the second core_clk edge of
   power-on: the simulator's edge-triggered model of an asynchronous clear
