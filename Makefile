@@ -139,22 +139,21 @@ $(STAMP_DIR)/droute: $(FLOW_DIR)/5_grt.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/droute
 	$(OPENROAD) -log $(LOG_DIR)/droute.log flow/droute.tcl
 
-# repair on extracted parasitics, scan input buffers, incremental route
+# repair on the detailed route's own extraction, then a new detailed route
+# along the stored guides (flow/eco.tcl)
 eco: $(FLOW_DIR)/5_eco.odb
 
 $(STAMP_DIR)/eco: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
+	$(call stamp,$< flow/eco.tcl flow/spef_drop.py $(OPENROAD_SETUP) $(CONSTRAINTS),)
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
+	$(call check_stage,$@,eco)
 
 # final database, netlist and GDS
-# The signed-off pass is taken from the detailed route. FINAL_SOURCE=5_eco.odb
-# takes it from the ECO stage, whose threshold swaps break wires: on route r4
-# the 12 nets on its 3 swapped cells lost their parasitics in sign-off, since
-# ASAP7's flavours of a cell do not share their pin shapes (ECO record of
-# route r2).
-FINAL_SOURCE ?= 5_route.odb
+# The signed-off pass is taken from the ECO stage. FINAL_SOURCE=5_route.odb
+# takes it from the first detailed route instead.
+FINAL_SOURCE ?= 5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 $(STAMP_DIR)/final: $(FLOW_DIR)/$(FINAL_SOURCE) FORCE

@@ -1,25 +1,36 @@
 source flow/libraries.tcl
 source flow/checks.tcl
 
-# Repair on the routed block's own extraction, by threshold swaps only.
+# Repair on the routed block's own extraction, then a new detailed route.
 #
-# Not part of make signoff: a threshold swap keeps the cell's footprint but
-# not its pin shapes, so the wires to a swapped cell can miss its pins. On
-# route r4 the 12 nets of the 3 swapped cells had no or partial parasitics
-# in sign-off. The stage stays for its report of the routed block's slack
-# and as the place for a repair once a router can follow it. Hold buffers would need an incremental
-# detailed route, and that failed twice on route r2's database: with the
-# nets on 41 new hold buffers' pins unrouted (and, the second time, every
-# other net's guides cleared), the first iteration of the detailed router
-# reported 3.8 million markers and the process crashed (exit 139), as on
-# route r1 (ECO record of route r1). Hold is therefore repaired before
-# detailed routing only (flow/route.tcl), and this stage reports it.
+# The misses of the routed block come from what the global route's estimates
+# could not see: on route r5 a 113-load buffer net read 355 ps of slew at SS
+# (its driver's output 20 ps), the wires from two regional gates to their
+# head buffers gave those buffers 78.7 and 61.9 ps of clock slew, and 17
+# functional paths from region 3 into region 1 missed hold by up to 9.0 ps
+# at FF, where region 1's clock arrived 45 ps after region 3's. This stage
+# reads the detailed route, extracts it, and repairs each class on those
+# parasitics:
+#   1. clock tree pins over the clock slew target: a smaller driver of the
+#      ladder is upsized, and a buffer fed by a gate or a buffer at the top
+#      of the ladder moves halfway towards its driver;
+#   2. data nets with a load pin over the slew target are split into groups
+#      of loads by location, each behind a buffer of its own;
+#   3. hold in both modes and setup in functional mode with the resizer;
+# and then routes the block again along the stored guides. Every signal wire
+# is destroyed before the detailed route: an incremental detailed route with
+# the untouched wires kept ran into 3.8 million markers and crashed twice on
+# route r2 (ECO record of route r2).
+#
+# ECO_DRY=1 stops before the route and writes nothing, for judging a repair.
 
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
 read_db $flow_dir/5_route.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 set ::flow_straps_free 1
 set ::clock_tree_built 1
 read_constraints constraints/whitecap_cce_func.sdc
@@ -28,6 +39,17 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+if {![grt::have_routes]} {
+  fail "5_route.odb holds no global route"
+}
+
+# targets, under sign-off's limits by the change that a new route brings
+# (up to 7 ps of slack and a few ps of clock slew)
+set clock_slew_target 56.0
+set data_slew_target 270.0
+set group_size 24
+set hold_margin 12.0
+set setup_margin 10.0
 
 proc eco_report {label} {
   puts "eco: $label"
@@ -45,10 +67,95 @@ proc eco_report {label} {
 }
 
 proc eco_extract {spef} {
-  rename_nets_apart
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+}
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {microns} { ord::microns_to_dbu [expr {double($microns)}] }
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc is_tree_cell {inst} {
+  expr {[is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]}
+}
+
+proc signal_pin {inst output} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "OUTPUT") == $output} {
+      if {$output || [$mterm getName] ne "SE"} {
+        return $iterm
+      }
+    }
+  }
+  return NULL
+}
+
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_slew {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
+}
+
+proc tree_nets {} {
+  set block [ord::get_db_block]
+  set pending [lmap name {core_clk emu_clk hclk} {[$block findBTerm $name] getNet}]
+  set nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [load_pins $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst] && [$iterm getMTerm] ne [[signal_pin $inst 1] getMTerm]} {
+        set out [[signal_pin $inst 1] getNet]
+        if {$out ne "NULL" && $out ni $nets && $out ni $pending} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Splits the loads into groups of at most size loads, halving along the
+# longer side of their spread.
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]] {lindex $entry 0}]
+  set half [expr {[llength $ordered] / 2}]
+  concat [load_groups [lrange $ordered 0 [expr {$half - 1}]] $size] [load_groups [lrange $ordered $half end] $size]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  set count [llength $iterms]
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
 # parasitics of the routed wires
@@ -56,49 +163,178 @@ define_process_corner -ext_model_index 0 X
 eco_extract $flow_dir/5_route.spef
 eco_report "before repair"
 
-# what each cell is before the repair
-set before {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set before [$inst getName] [list [$master getWidth] [$master getHeight] [$inst getLocation]]
-}
-
-# setup by threshold swaps only
-# The resizer needs a parasitics source for the nets that it touches: with
-# only the SPEF it crashed in repair_timing (exit 139, route r2's database),
-# so it runs inside an incremental global route, as when it worked. The
-# extraction is read again afterwards, since no wire has changed.
-if {![grt::have_routes]} {
-  fail "5_route.odb holds no global route"
-}
+# The cells and nets that the first two repairs change get placement
+# estimates; every other net keeps its extracted parasitics.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -max_passes 10
-global_route -end_incremental
-read_spef $flow_dir/5_route.spef
+remove_fillers
+set changed_nets {}
+proc changed {net} {
+  if {$net ne "NULL" && [$net getName] ni $::changed_nets} {
+    lappend ::changed_nets [$net getName]
+  }
+}
 
-# Every cell keeps its footprint and place, and none is added, so every
-# wire stays valid.
-set faults {}
-set swapped {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {![dict exists $before $name]} {
-    lappend faults "$name added"
+# 1. clock slew
+set ladder {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized 0
+set moves {}
+foreach net [tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set over {}
+  foreach iterm [load_pins $net] {
+    if {[is_tree_cell [$iterm getInst]] && [pin_slew $iterm] > $clock_slew_target} {
+      lappend over $iterm
+    }
+  }
+  if {![llength $over]} continue
+  set step [lsearch $ladder [[$driver_inst getMaster] getName]]
+  if {$step >= 0 && $step < [llength $ladder] - 1} {
+    lappend moves [list upsize $driver_inst [lindex $ladder [expr {$step + 1}]] [llength $over]]
     continue
   }
-  lassign [dict get $before $name] width height location
-  if {[$master getWidth] != $width || [$master getHeight] != $height || [$inst getLocation] ne $location} {
-    lappend faults "$name changed footprint or place"
+  lassign [$driver_inst getLocation] dx dy
+  foreach iterm $over {
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance < 20.0} continue
+    lappend moves [list move $inst [list [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] \
+      [format "%.1f ps, %.1f um from %s" [pin_slew $iterm] $distance [$driver_inst getName]]]
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  lappend faults "[expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+set moved 0
+foreach move $moves {
+  lassign $move kind inst what note
+  if {$kind eq "upsize"} {
+    $inst swapMaster [$db findMaster $what]
+    incr upsized
+    puts [format "eco: clock driver %s upsized to %s for %d tree pins over %.0f ps" \
+      [$inst getName] $what $note $clock_slew_target]
+  } else {
+    $inst setLocation {*}$what
+    changed [[signal_pin $inst 0] getNet]
+    changed [[signal_pin $inst 1] getNet]
+    incr moved
+    puts "eco: clock buffer [$inst getName] moved halfway to its driver ($note)"
+  }
 }
-if {[llength $faults]} {
-  fail "the ECO changed more than thresholds: [lrange $faults 0 9]"
+puts "eco: $upsized clock drivers upsized, $moved clock buffers moved"
+
+# 2. data slew
+set_max_transition $data_slew_target [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets {}
+set slow_pins 0
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  incr slow_pins
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || $net in $slow_nets} continue
+  lappend slow_nets $net
+}
+puts "eco: $slow_pins pins over $data_slew_target ps on [llength $slow_nets] data nets"
+set split_buffers 0
+foreach net $slow_nets {
+  set loads [load_pins $net]
+  if {[llength $loads] < 2 * $group_size / 3} {
+    puts "eco: slow net [$net getName] has [llength $loads] loads, left to the resizer"
+    continue
+  }
+  set groups [load_groups $loads $group_size]
+  changed $net
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set name eco_split_[incr split_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [signal_pin $buffer 0] connect $net
+    [signal_pin $buffer 1] connect $out
+  }
+  puts "eco: net [$net getName] with [llength $loads] loads split into [llength $groups] groups"
+}
+puts "eco: $split_buffers split buffers"
+detailed_placement
+
+# parasitics again: placement estimates for everything, then the extraction
+# for every net that stayed as it was
+set names_file $flow_dir/eco_changed_nets.txt
+set handle [open $names_file w]
+puts $handle [join $changed_nets \n]
+close $handle
+estimate_parasitics -placement
+if {[llength $changed_nets]} {
+  exec python3 flow/spef_drop.py $flow_dir/5_route.spef $flow_dir/5_route_kept.spef $names_file >@ stdout
+  read_spef $flow_dir/5_route_kept.spef
+} else {
+  read_spef $flow_dir/5_route.spef
+}
+eco_report "after the clock and slew changes"
+
+# 3. timing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+read_mode shift
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+read_mode func
+repair_timing -setup -setup_margin $setup_margin -max_passes 3
+eco_report "after repair, before the route (changed nets on placement estimates)"
+if {$dry} {
+  puts "eco: ECO_DRY=1, stopped before the route"
+  exit 0
 }
 
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
 global_connect
+global_route -end_incremental
+
+# a new detailed route along the guides
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed"
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+if {![file exists $report_dir/eco_drc.rpt]} {
+  fail "the ECO's detailed route wrote no violation report"
+}
+set report [open $report_dir/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: $violations violations left"
+puts "eco: [rename_nets_apart] nets renamed apart from their drivers"
+global_connect
+
+eco_extract $flow_dir/5_eco.spef
+eco_report "after the route"
 write_db $flow_dir/5_eco.odb
-eco_report "after threshold swaps"
+if {$violations > 0} {
+  fail "the ECO's detailed route left $violations violations ($report_dir/eco_drc.rpt)"
+}
