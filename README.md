@@ -28,7 +28,7 @@ project's sign-off and is not part of this repository.
 
 `make signoff` builds from a clean checkout to GDS (synthesis, scan, floorplan,
 grid, pins, placement, stitching, clock tree, global and detailed route,
-final database and GDS), then runs the project's own checks and
+ECO stage, final database and GDS), then runs the project's own checks and
 `signoff run signoff/whitecap_cce.toml` whole. The own checks are also
 targets of their own:
 
@@ -42,12 +42,15 @@ targets of their own:
 
 `make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad` run
 the same checks on bad inputs (for the clock report, a clock path slew limit
-of 10 ps) and pass only when the check fails. The ECO stage (`make eco`)
-reports the routed block's slack on its own extraction and repairs setup by
-threshold swaps; it is not part of `make signoff`, since a swapped cell's
-pins need not lie where the wires end (route r4: 12 nets left open by 3
-swaps), and `make final FINAL_SOURCE=5_eco.odb` alone takes the final
-database from it. `make model` runs the Murphi models (needs the `rumur` package).
+of 10 ps) and pass only when the check fails. The ECO stage (`make eco`,
+`flow/eco.tcl`) extracts the detailed route and repairs on those
+parasitics what the global route's estimates could not see (clock tree pins
+over 56 ps, data nets with pins over 270 ps, hold in both modes with a 12 ps
+margin, setup with 10 ps), then destroys every signal wire and routes the
+block again along the stored guides; the final database is taken from it
+(`make final FINAL_SOURCE=5_route.odb` takes it from the first detailed
+route instead). `ECO_DRY=1` stops the stage before its route, for judging a
+repair. `make model` runs the Murphi models (needs the `rumur` package).
 
 `make handoff` writes the views that chip integration reads into
 `build/handoff` from the final database as it stands: GDS, LEF abstract,
