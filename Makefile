@@ -157,11 +157,12 @@ FINAL_SOURCE ?= 5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 $(STAMP_DIR)/final: $(FLOW_DIR)/$(FINAL_SOURCE) FORCE
-	$(call stamp,$< flow/final.tcl flow/stream.py $(OPENROAD_SETUP),$(FINAL_SOURCE))
+	$(call stamp,$< flow/final.tcl flow/wire_patches.py flow/stream.py $(OPENROAD_SETUP),$(FINAL_SOURCE))
 
 $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final
 	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -log $(LOG_DIR)/final.log flow/final.tcl
 	$(call check_stage,$(FLOW_DIR)/6_final.odb,final)
+	openroad -no_init -exit -python flow/wire_patches.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.patches > $(LOG_DIR)/wire_patches.log 2>&1 || { tail $(LOG_DIR)/wire_patches.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(LOG_DIR)/stream.log 2>&1 || { tail $(LOG_DIR)/stream.log; exit 1; }
 
 # own checks on the routed block

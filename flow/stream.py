@@ -27,6 +27,33 @@ if top is None:
     print("stream: no whitecap_cce cell in the DEF")
     sys.exit(1)
 
+# Wire rectangles that the DEF's paths do not carry as the database has them
+# (flow/wire_patches.py), added as they are; the layer numbers are those of
+# the platform's layer map in asap7.lyt.
+layer_numbers = {f"M{level}": (number, 0) for level, number in
+                 ((1, 19), (2, 20), (3, 30), (4, 40), (5, 50), (6, 60), (7, 70), (8, 80), (9, 90))}
+patches = os.path.join(flow_dir, "6_final.patches")
+added = 0
+with open(patches) as handle:
+    scale = None
+    for line in handle:
+        fields = line.split()
+        if line.startswith("# dbu_per_micron"):
+            scale = 1.0 / int(fields[2])
+            continue
+        if not fields or line.startswith("#"):
+            continue
+        if scale is None or len(fields) != 5 or fields[0] not in layer_numbers:
+            print(f"stream: unreadable line in {patches}: {line.strip()}")
+            sys.exit(1)
+        x1, y1, x2, y2 = (int(value) * scale for value in fields[1:])
+        top.shapes(layout.layer(*layer_numbers[fields[0]])).insert(pya.DBox(x1, y1, x2, y2))
+        added += 1
+if added == 0:
+    print(f"stream: no wire rectangles in {patches}")
+    sys.exit(1)
+print(f"stream: {added} wire rectangles added from 6_final.patches")
+
 # cell views from the kit's GDS
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
