@@ -332,10 +332,15 @@ close $report
 puts "eco: $violations violations left"
 puts "eco: [rename_nets_apart] nets renamed apart from their drivers"
 global_connect
+# The database is written before the extraction: OpenRCX re-encodes the
+# wires that it reads as joined paths, and the first ECO of route r5, written
+# after it, streamed to a GDS with 24,467 V1 enclosure and 2,487 corner
+# spacing markers where the same router's database written straight after
+# routing (route r5) had none.
+write_db $flow_dir/5_eco.odb
 
 eco_extract $flow_dir/5_eco.spef
 eco_report "after the route"
-write_db $flow_dir/5_eco.odb
 if {$violations > 0} {
   fail "the ECO's detailed route left $violations violations ($report_dir/eco_drc.rpt)"
 }
