@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco eco2 final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
+.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -150,27 +150,10 @@ $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/eco
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 	$(call check_stage,$@,eco)
 
-# a second round of the same ECO on the first one's route, in a folder of its
-# own: the first round's clock buffer moves changed clock arrivals that its
-# hold repair had only on placement estimates (route r5: +12.0 ps before its
-# route, -7.75 ps after it)
-ECO2_DIR = $(FLOW_DIR)/eco2
-eco2: $(ECO2_DIR)/5_eco.odb
-
-$(STAMP_DIR)/eco2: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/spef_drop.py $(OPENROAD_SETUP) $(CONSTRAINTS),)
-
-$(ECO2_DIR)/5_eco.odb: $(STAMP_DIR)/eco2
-	@mkdir -p $(ECO2_DIR)/logs
-	ln -sf ../5_eco.odb $(ECO2_DIR)/5_route.odb
-	FLOW_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/logs/eco.log flow/eco.tcl
-	$(call check_stage,$@,eco2)
-
 # final database, netlist and GDS
-# The signed-off pass is taken from the second ECO round.
-# FINAL_SOURCE=5_eco.odb takes it from the first round, FINAL_SOURCE=5_route.odb
-# from the first detailed route.
-FINAL_SOURCE ?= eco2/5_eco.odb
+# The signed-off pass is taken from the ECO stage. FINAL_SOURCE=5_route.odb
+# takes it from the first detailed route instead.
+FINAL_SOURCE ?= 5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 $(STAMP_DIR)/final: $(FLOW_DIR)/$(FINAL_SOURCE) FORCE

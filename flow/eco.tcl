@@ -11,9 +11,9 @@ source flow/checks.tcl
 # at FF, where region 1's clock arrived 45 ps after region 3's. This stage
 # reads the detailed route, extracts it, and repairs each class on those
 # parasitics:
-#   1. clock tree pins over the clock slew target: a driver below the top of
-#      the ladder is upsized, and a buffer more than 25 um from its driver
-#      moves towards it until 25 um away;
+#   1. clock tree pins over the clock slew target: a smaller driver of the
+#      ladder is upsized, and a buffer fed by a gate or a buffer at the top
+#      of the ladder moves halfway towards its driver;
 #   2. data nets with a load pin over the slew target are split into groups
 #      of loads by location, each behind a buffer of its own;
 #   3. hold in both modes and setup in functional mode with the resizer;
@@ -46,7 +46,6 @@ if {![grt::have_routes]} {
 # targets, under sign-off's limits by the change that a new route brings
 # (up to 7 ps of slack and a few ps of clock slew)
 set clock_slew_target 56.0
-set clock_reach 25.0
 set data_slew_target 270.0
 set group_size 24
 set hold_margin 12.0
@@ -193,6 +192,7 @@ foreach net [tree_nets] {
   set step [lsearch $ladder [[$driver_inst getMaster] getName]]
   if {$step >= 0 && $step < [llength $ladder] - 1} {
     lappend moves [list upsize $driver_inst [lindex $ladder [expr {$step + 1}]] [llength $over]]
+    continue
   }
   lassign [$driver_inst getLocation] dx dy
   foreach iterm $over {
@@ -200,9 +200,8 @@ foreach net [tree_nets] {
     if {![is_buffer $inst]} continue
     lassign [$inst getLocation] x y
     set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
-    if {$distance <= $clock_reach} continue
-    set share [expr {$clock_reach / $distance}]
-    lappend moves [list move $inst [list [expr {round($dx + $share * ($x - $dx))}] [expr {round($dy + $share * ($y - $dy))}]] \
+    if {$distance < 20.0} continue
+    lappend moves [list move $inst [list [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]] \
       [format "%.1f ps, %.1f um from %s" [pin_slew $iterm] $distance [$driver_inst getName]]]
   }
 }
@@ -219,7 +218,7 @@ foreach move $moves {
     changed [[signal_pin $inst 0] getNet]
     changed [[signal_pin $inst 1] getNet]
     incr moved
-    puts "eco: clock buffer [$inst getName] moved to $::clock_reach um from its driver ($note)"
+    puts "eco: clock buffer [$inst getName] moved halfway to its driver ($note)"
   }
 }
 puts "eco: $upsized clock drivers upsized, $moved clock buffers moved"
