@@ -66,10 +66,22 @@ proc eco_report {label} {
   read_mode func
 }
 
-proc eco_extract {spef} {
+# The session holds the slow and the fast corner. A SPEF read without
+# -corner reaches only the first of them, so that the fast corner is timed
+# without the extracted wires: on route r6, net18283 (94 loads) read 264 ps
+# in this stage and 322 ps at FF at sign-off, which reads one corner a
+# session. The one extraction (the kit's one RC rules file) is read into
+# each corner named.
+proc read_corner_spef {spef {corners {slow fast}}} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_extract {spef {corners {slow fast}}} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  read_corner_spef $spef $corners
 }
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
@@ -160,8 +172,12 @@ proc centroid {iterms} {
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
-eco_extract $flow_dir/5_route.spef
-eco_report "before repair"
+# The clock step judges the slow corner, where the clock path limit binds
+# (the clock report's worst pins are the same at every corner and highest at
+# SS), so the fast corner gets the extraction only after it; every later
+# step judges both corners.
+eco_extract $flow_dir/5_route.spef slow
+eco_report "before repair, slow corner extracted"
 
 # The cells and nets that the first two repairs change get placement
 # estimates; every other net keeps its extracted parasitics.
@@ -223,6 +239,9 @@ foreach move $moves {
 }
 puts "eco: $upsized clock drivers upsized, $moved clock buffers moved"
 
+read_corner_spef $flow_dir/5_route.spef fast
+eco_report "before repair, both corners extracted"
+
 # 2. data slew
 set_max_transition $data_slew_target [current_design]
 sta::redirect_string_begin
@@ -275,9 +294,9 @@ close $handle
 estimate_parasitics -placement
 if {[llength $changed_nets]} {
   exec python3 flow/spef_drop.py $flow_dir/5_route.spef $flow_dir/5_route_kept.spef $names_file >@ stdout
-  read_spef $flow_dir/5_route_kept.spef
+  read_corner_spef $flow_dir/5_route_kept.spef
 } else {
-  read_spef $flow_dir/5_route.spef
+  read_corner_spef $flow_dir/5_route.spef
 }
 eco_report "after the clock and slew changes"
 
