@@ -17,7 +17,8 @@ from region 4 to the ungated flops), a lockup latch (``DLLx1``, transparent
 while its clock is low) clocked like the launching flop sits between the two
 flops. The emu_clk and hclk flops each form one chain in the same band order.
 
-Chains of route r4 (the release run), from the chain file of its stitching:
+Chains of route r6 (the release run), from the chain file of its stitching
+(``build/flow/scan_chains.txt``), the same as those of routes r4 and r5:
 
 =======  ========  =======================  =========================
 chain    clock     flops                    lockup latches
@@ -28,7 +29,7 @@ chain    clock     flops                    lockup latches
 15       hclk      83                       none
 =======  ========  =======================  =========================
 
-Synchronizer stages are left out of the chains (64 flops in routes r1 and r4), with
+Synchronizer stages are left out of the chains (64 flops in routes r1, r4 and r6), with
 SI still joined to D, so that a first stage feeds only its second stage in
 every mode. So are the 14 reset-synchronizer flops (``DFFASRHQN``), which
 have no scan twin.

@@ -264,8 +264,8 @@ another (from one regional gate to the next, or to the ungated flops), a
 lockup latch clocked like the launching flop sits between the two flops. It
 does not invert and adds no shift cycle.
 
-Chains of route r4 (the release run), from the chain file of its
-stitching:
+Chains of route r6 (the release run), from the chain file of its
+stitching, the same as those of routes r4 and r5:
 
 =====================  ========  =====  =======  ==============
 chains                 clock     flops  lockup   ``scan_out``

@@ -246,10 +246,30 @@ for line::
     eco: net net19882 with 113 loads split into 8 groups
     eco: net net24233 with 129 loads split into 8 groups
 
+with 4 resized cells and 337 func and 207 shift hold buffers, as in the
+first ECO. After its route, on the stage's own extraction: setup +5.33 ps,
+hold +4.97 ps; the stream added 146,235 wire rectangles of 12,475 nets.
+Its own checks (``make own-checks`` in the same clone):
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+clock report   fails on 3 tree pins over 60 ps at SS (64.5, 63.4 and
+               60.7 ps at ``clkbuf_4_1_0_clk_r3_root/A``,
+               ``clkbuf_4_0_0_clk_r3_root/A`` and its ``_half`` copy), 2 at
+               TT (worst 61.8 ps) and FF (62.9 ps); insertion 331.7 ps worst,
+               skew 66.2 ps, mean over flops 276.6 ps, clock pin slew
+               52.4 ps at SS, port offsets -35.6 to 28.8 ps, enable slack
+               154.7 ps or more (``clock_report_r5_eco.txt``)
+vt-share       1.99% SLVT of 134,149 cells
+ir-feed        44 points on their straps
+scan-shift     2,846 cycles, pass
+xprop          11 start states, pass
+=============  ==========================================================
+
 Its recorded sign-off run (``make -j 3 signoff SIGNOFF_ARGS=--record
 NUM_CORES=12`` in the same clone) was cut off with its machine after its
 first items (lock, rebuilt, size, structure, design, placement, grid, bench
 17 of 17, coverage, equiv: all passed); the build folder went with it, so
-its figures above (own checks, clock report) are the only ones read on that
-database. The block is built again from a clean checkout of the same flow
-(``rebuild.rst``).
+the figures above are the only ones read on that database. The block is
+built again from a clean checkout of the same flow (``route_r6.rst``).

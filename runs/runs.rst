@@ -32,6 +32,14 @@ route r4 (f)       sign-off     -5.0      -23.4       -10.7   0         0      1
 route r5 947b617   clock tree   +10.3     0           +5.0                     1,072 clock buffers (32 splits)
 route r5 fc494cb   global rte   +20.4     0           +6.4    0                1,582 hold and 8,622 scan hold buffers
 route r5 (g)       sign-off     +11.0     0           -9.0    0         0      133,589 cells before fill
+eco r5   97e1f6b   ECO route    +7.8                  +4.8              0      first ECO, own extraction (h)
+eco r5   (h)       sign-off     met       0           met     0         24,467 timing met; drc, lvs, routing failed
+eco r5   e4dc131   ECO route    +9.1                  -3.0 FF           0      third ECO, clock buffers to 25 um (i)
+eco r5   e36c295   ECO route    +5.3                  +5.0              0      fourth ECO; sign-off cut off (j)
+route r6 05fe1b5   placement    -16.2                 -31.5                    17,486 / 61.56% (126,617 instances)
+route r6 05fe1b5   global rte   +20.4     0           +6.4    0                route r5's figures
+route r6 05fe1b5   ECO route    +5.9                  +2.6              0      own extraction, both corners
+route r6 (k)       sign-off     +5.9      0           +3.6    0         0      134,154 cells; slew 322.3 ps FF
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -64,8 +72,28 @@ SIGNOFF_ARGS=--record`` at ``74903d4``; setup is the own clock report's
 figure at SS (every sign-off setup item passes), hold the sign-off's worst
 over both modes and all corners (FF) (``route_r5.rst``, ``signoff_r5.txt``).
 
+(h) ECO stage on route r5's detailed route, figures after its new route on
+its own extraction; the sign-off at ``7ad8af7`` met setup, hold, slew and
+the clocks check, and failed drc (24,467 V1.M2.EN.2 and corner-spacing
+markers), lvs (17 wires missing from the GDS) and routing, from the
+database written after the closing extraction and from KLayout's joined
+path ends (``eco_r5.rst``).
+
+(i) Hold with the fast corner alone loaded, on two SRAM write pins behind a
+moved clock buffer; drc, lvs and routing passed on its GDS.
+
+(j) The first ECO's repair with both layout fixes; its sign-off run was cut
+off with its machine and its build folder lost (``eco_r5.rst``).
+
+(k) The whole flow from a fresh clone of ``05fe1b5`` with an empty build
+folder at 14 threads, then ``make -j 3 signoff SIGNOFF_ARGS=--record``;
+only electrical failed (10 pins of one net over 320 ps at FF, the ECO
+stage's fast corner having been timed without its extraction)
+(``route_r6.rst``, ``signoff_r6.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
-``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``.
+``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``, ``eco_r5.rst``, ``route_r6.rst``,
+``signoff_r6.txt``, ``handoff_r6.txt``.
