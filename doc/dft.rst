@@ -17,8 +17,9 @@ from region 4 to the ungated flops), a lockup latch (``DLLx1``, transparent
 while its clock is low) clocked like the launching flop sits between the two
 flops. The emu_clk and hclk flops each form one chain in the same band order.
 
-Chains of route r6 (the release run), from the chain file of its stitching
-(``build/flow/scan_chains.txt``), the same as those of routes r4 and r5:
+Chains of route r7 (the release run), from the chain file of its stitching
+(``build/flow/scan_chains.txt``, route r6's stage), the same as those of
+routes r4 and r5:
 
 =======  ========  =======================  =========================
 chain    clock     flops                    lockup latches

@@ -57,7 +57,7 @@ the 650 ps that the link layer has. The mean is taken midway between the early
 and the late arrival, so it carries no derate. The east and north budgets
 count from the means of emu_clk and hclk in the same way.
 
-Clock arrival on the final database of route r4 (release 1.0), in ps:
+Clock arrival on the final database of route r7 (release 1.0), in ps:
 
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 corner  core_clk  port         port register   all core_clk     skew   emu_clk   hclk
@@ -65,19 +65,19 @@ corner  core_clk  port         port register   all core_clk     skew   emu_clk  
                   largest      the mean        arrival
                   offset
 ======  ========  ===========  ==============  ===============  =====  ========  ========
-SS      296.0     27.5         -27.5 to 20.2   272.9 to 353.9   71.8   106.0     93.5
-TT      236.6     20.9         -19.4 to 20.9   214.8 to 291.6   68.2   81.7      70.3
-FF      206.6     22.1         -15.3 to 22.1   184.8 to 261.5   68.4   69.3      58.6
+SS      276.8     36.8         -36.8 to 28.3   257.8 to 333.0   68.4   105.6     93.0
+TT      220.8     26.9         -26.9 to 26.9   203.3 to 270.4   60.9   81.3      69.7
+FF      192.4     26.6         -22.1 to 26.6   174.2 to 239.4   59.4   69.0      57.9
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 
-The means are from the route r4 release sign-off run (its clocks check; the
-same in shift as in func). The largest port register offset at SS is the
-sign-off's (27.5 ps); the offset ranges, the late arrivals over all 19,978
-sinks (SRAM clock pins included) and the skew are from the route r4 clock
-report on the same database (``runs/clock_report_r4.txt``), which takes as
-port registers the 668 flops within six gates of a west port. The skew is
-the spread of the midway arrivals over all sinks, while the late arrivals
-carry the 5% derate; the sign-off's own skew figure is 81.1 ps. The hand-off
+The means are from the route r7 sign-off run (its clocks check; the same in
+shift as in func), whose largest port register offset at SS is 36.8 ps; the
+offset ranges, the late arrivals over all 19,978 sinks (SRAM clock pins
+included) and the skew are from the route r7 clock report on the same
+database (``runs/clock_report_r7.txt``), which takes as port registers the
+714 flops within six gates of a west port. The skew is the spread of the
+midway arrivals over all sinks, while the late arrivals carry the 5%
+derate; the sign-off's own skew figure is 68.4 ps. The hand-off
 shift SDC gives lower core_clk means, because OpenSTA clocks no register
 behind the regional gates there.
 
@@ -227,7 +227,7 @@ Every synchronizer has two flops. Each crossing path is bounded by a maximum
 delay of 1.0 ns without clock latency, in both modes, and has no hold check.
 
 The sign-off crossing check finds every crossing in the final netlist and
-verifies that it has the listed structure. The route r4 sign-off found 2,469
+verifies that it has the listed structure. The route r7 sign-off found 2,469
 crossing paths, each of a listed structure. The check does not judge Gray
 coding, pulse width or the stability of held data, which are left to the
 testbench. In shift mode the resets are held inactive and no crossing is
@@ -264,8 +264,8 @@ another (from one regional gate to the next, or to the ungated flops), a
 lockup latch clocked like the launching flop sits between the two flops. It
 does not invert and adds no shift cycle.
 
-Chains of route r6 (the release run), from the chain file of its
-stitching, the same as those of routes r4 and r5:
+Chains of route r7 (the release run), from the chain file of its
+stitching (route r6's stage), the same as those of routes r4 and r5:
 
 =====================  ========  =====  =======  ==============
 chains                 clock     flops  lockup   ``scan_out``
@@ -287,7 +287,7 @@ for pattern generation.
 The constraints have two modes, func and shift, and no capture mode. Capture
 (a clock edge with ``scan_en`` at 0 and ``test_mode`` at 1) is neither timed
 nor simulated for this block. Shift timing is analysed by the sign-off in
-shift mode, where route r4 still misses hold at FF (README, Targets), and the scan
+shift mode, where route r7 meets setup and hold at every corner, and the scan
 shift simulation checks the connectivity, order and polarity of every chain
 at zero delay.
 
@@ -310,19 +310,19 @@ level and takes the whole 3% itself. The drops of the levels add, so any drop
 of the chip's grid up to the feed points comes on top of the block's figures
 below.
 
-IR drop and power from the route r4 release sign-off run:
+IR drop and power from the route r7 sign-off run:
 
 ================  ===============  ================================================
-figure            route r4         where or on what
+figure            route r7         where or on what
 ================  ===============  ================================================
-IR drop           2.58% (18.1 mV)  worst rail, static, ideal supply at the 44
+IR drop           2.57% (18.0 mV)  worst rail, static, ideal supply at the 44
                                    feed points
-power, total      81.6 mW          bench workload run's activity, func mode,
+power, total      81.7 mW          bench workload run's activity, func mode,
                                    typical corner
 macros            46.1 mW
 clock network     12.0 mW
 sequential        15.3 mW
-combinational     8.2 mW
+combinational     8.4 mW
 leakage           1.6 mW           part of the groups above
 ================  ===============  ================================================
 
@@ -356,7 +356,8 @@ south  36     M5, M7  ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``, the
 =====  =====  ======  ===========================================================
 
 ``make pin-orders`` writes the file (``build/handoff/whitecap_cce.pin_order``)
-from the final database.
+from the final database. The release build's copy is
+``runs/pin_order_r7.txt`` (1,348 ports), the same as route r4's.
 
 Hand-off views
 --------------
@@ -443,7 +444,7 @@ In shift mode OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so the registers behind the regional gates have no
 clock there. The shift SDC leaves those endpoints unconstrained, exactly as
 the source constraints do (27,274 on route r1), so its read-back counts
-unconstrained endpoints with ``scan_en`` released; on route r4 it passes in
+unconstrained endpoints with ``scan_en`` released; on route r7 it passes in
 every corner. The shift models
 carry arcs only for the scan chains outside the gates, and the chains behind
 the gates must be judged by the scan shift simulation (*Design for test*, Shift
@@ -452,10 +453,11 @@ simulation).
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-From ``make handoff handoff-check`` on the final database of route r4
-(``runs/handoff_r4.txt``). Differences are the largest over all ports, in
-ps; the SDC is compared with the source constraints and the model with the
-flat block under the model's constraints (tolerance 10 ps on judged arcs).
+From ``make handoff handoff-check`` on the final database of route r7, the
+release build (``runs/handoff_r7.txt``). Differences are the largest over
+all ports, in ps; the SDC is compared with the source constraints and the
+model with the flat block under the model's constraints (tolerance 10 ps on
+judged arcs).
 
 =====  =======  ==========  ==========  ===============  ===========  ======
 mode   corner   SDC slack   model       model            model        model
@@ -463,16 +465,18 @@ mode   corner   SDC slack   model       model            model        model
                                                          (not         (not
                                                          judged)      judged)
 =====  =======  ==========  ==========  ===============  ===========  ======
-func   slow     0.1         -0.1        -5.0             27.2         286.0
-func   typical  0.1         0.0         -3.2             20.8         233.8
-func   fast     0.1         0.0         -2.0             17.8         204.5
-shift  slow     0.1         -0.1        -5.0             22.4         0.0
-shift  typical  0.1         0.1         -3.2             16.3         0.0
-shift  fast     0.1         -0.1        -2.0             13.4         0.0
+func   slow     0.1         0.0         -7.0             27.4         242.8
+func   typical  0.1         0.0         -4.5             20.3         201.0
+func   fast     0.1         -0.1        -2.9             16.8         176.2
+shift  slow     0.1         0.1         -4.6             20.0         0.0
+shift  typical  0.1         0.1         -3.0             14.7         0.0
+shift  fast     0.1         0.1         -1.9             12.0         0.0
 =====  =======  ==========  ==========  ===============  ===========  ======
 
 The abstract read back with 1,348 signal pins for 1,348 ports on a 157.248 x
-233.820 um outline, and the netlists and GDS with the database's 268,137
-instances (11 SRAM macros). In func mode the hand-off SDC gives the source's
-worst slacks at every corner (setup -5.0, 104.3 and 144.0 ps, hold 19.3, 4.7
-and -10.7 ps at slow, typical and fast).
+233.820 um outline, and the netlists and GDS with the database's 277,333
+instances (fill included; 11 SRAM macros). In func mode the hand-off SDC
+gives the source's worst slacks at every corner (setup 11.3, 127.9 and
+168.4 ps, hold 36.1, 19.1 and 4.4 ps at slow, typical and fast; the source
+read 127.8 ps of setup at typical). ``make handoff-bad`` passed: every
+read-back check failed on its spoiled view.

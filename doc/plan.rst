@@ -522,4 +522,6 @@ the root, trunk and leaf buffers and the regional gates, because a slow edge
 at a buffer input adds delay and spread to every sink below it without
 showing at any one clock pin. The tree is built to meet the limit at the
 slow corner. The clock report (``make clock-report``) measures every pin of
-the routed trees at the slow, typical and fast corners in both modes.
+the routed trees at the slow, typical and fast corners in both modes. On
+the release build (route r7) two region 3 tree buffer inputs miss it at SS
+(worst 63.4 ps), as the README's Known weaknesses say.

@@ -150,4 +150,4 @@ found.
 
 The hand-off views were built and read back on this database (``make
 handoff handoff-check``, all checks passed; ``handoff_r4.txt``), and the pin
-order is ``pin_order_r4.txt``.
+order is ``pin_order_r7.txt`` (unchanged since).

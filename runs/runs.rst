@@ -40,6 +40,8 @@ route r6 05fe1b5   placement    -16.2                 -31.5                    1
 route r6 05fe1b5   global rte   +20.4     0           +6.4    0                route r5's figures
 route r6 05fe1b5   ECO route    +5.9                  +2.6              0      own extraction, both corners
 route r6 (k)       sign-off     +5.9      0           +3.6    0         0      134,154 cells; slew 322.3 ps FF
+route r7 04cccb6   ECO route    +11.3                 +4.4              0      extraction in each corner
+route r7 (l)       sign-off     +11.3     0           +4.4    0         0      134,032 cells; SIGNOFF PASS
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -90,6 +92,12 @@ folder at 14 threads, then ``make -j 3 signoff SIGNOFF_ARGS=--record``;
 only electrical failed (10 pins of one net over 320 ps at FF, the ECO
 stage's fast corner having been timed without its extraction)
 (``route_r6.rst``, ``signoff_r6.txt``).
+
+(l) Route r6's stages up to the detailed route (unchanged inputs) and the
+ECO stage of ``04cccb6``, in a fresh clone; ``make -j 3 signoff
+SIGNOFF_ARGS=--record``: SIGNOFF PASS, the own clock report failing on 2
+tree pins at SS (``route_r7.rst``, ``signoff_r7.txt``, ``clock_report_r7.txt``,
+``handoff_r7.txt``).
 
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
