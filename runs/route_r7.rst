@@ -84,3 +84,13 @@ Setup +11.3 ps (SS, func), hold +4.4 ps (FF, both modes), static IR drop
 2.57%, 81.7 mW on the workload at TT. ``make`` exited 1 on the own clock
 report. ``make handoff`` and ``make handoff-bad`` passed on the same
 database beside it (``handoff_r7.txt``; pin order ``pin_order_r7.txt``).
+
+Release run
+-----------
+
+``signoff run signoff/whitecap_cce.toml --release -j 14 --out
+build/signoff/release`` at ``55e6c77`` (the commit that recorded
+``signoff.csv``; its flow is ``04cccb6``'s) on the same build, 1:08:59
+(``signoff_r7_release.txt``)::
+
+    SIGNOFF PASS whitecap_cce: 30 passed; not applicable: frozen, antenna, levels, faults

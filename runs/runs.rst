@@ -42,6 +42,7 @@ route r6 05fe1b5   ECO route    +5.9                  +2.6              0      o
 route r6 (k)       sign-off     +5.9      0           +3.6    0         0      134,154 cells; slew 322.3 ps FF
 route r7 04cccb6   ECO route    +11.3                 +4.4              0      extraction in each corner
 route r7 (l)       sign-off     +11.3     0           +4.4    0         0      134,032 cells; SIGNOFF PASS
+route r7 55e6c77   release      +11.3     0           +4.4    0         0      --release: SIGNOFF PASS
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -97,7 +98,8 @@ stage's fast corner having been timed without its extraction)
 ECO stage of ``04cccb6``, in a fresh clone; ``make -j 3 signoff
 SIGNOFF_ARGS=--record``: SIGNOFF PASS, the own clock report failing on 2
 tree pins at SS (``route_r7.rst``, ``signoff_r7.txt``, ``clock_report_r7.txt``,
-``handoff_r7.txt``).
+``handoff_r7.txt``); the release run at ``55e6c77`` on the same build is
+``signoff_r7_release.txt``.
 
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,

@@ -107,11 +107,10 @@ ps). Open: 2 clock tree pins over 60 ps at SS in the own clock report.
 
 ## Release
 
-Release 1.0 is the commit that adds route r7's sign-off record
-(`runs/signoff_r7.txt`): its flow is that of `04cccb6`, whose
+Release 1.0 is commit `55e6c77`: its flow is that of `04cccb6`, whose
 `make signoff` from a clean checkout (route r7) ended SIGNOFF PASS, and
 `signoff run signoff/whitecap_cce.toml --release` on the same build is
-recorded in `runs/signoff_r7_release.txt`, which the next commit adds. The hand-off
+recorded in `runs/signoff_r7_release.txt`: SIGNOFF PASS whitecap_cce: 30 passed; not applicable: frozen, antenna, levels, faults. The hand-off
 views were built from route r7's final database by `make handoff` and read
 back clean, and `make handoff-bad` passed (`runs/handoff_r7.txt`,
 `runs/pin_order_r7.txt`). The own clock report's miss above stands with
