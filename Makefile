@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-check handoff-bad pin-orders signoff model bench early clean FORCE
+.PHONY: all synth scan floorplan pins pdn place stitch cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff signoff-1.0 eco1 eco1-checks model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -165,6 +165,28 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final
 	openroad -no_init -exit -python flow/wire_patches.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.patches > $(LOG_DIR)/wire_patches.log 2>&1 || { tail $(LOG_DIR)/wire_patches.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(LOG_DIR)/stream.log 2>&1 || { tail $(LOG_DIR)/stream.log; exit 1; }
 
+# ECO 1 on release 1.0's routed block (flow/eco1.tcl), in a folder of its
+# own; release 1.0's stages and scripts stay as they are
+ECO1_DIR = $(BUILD)/eco1
+ECO1_CONFIG = signoff/whitecap_cce_eco1.toml
+eco1: $(ECO1_DIR)/6_final.gds
+
+# The checks and views of the ECO run make again with FLOW_DIR set to its
+# folder, where these rules would take the ECO's output for its input.
+ifneq ($(FLOW_DIR),$(ECO1_DIR))
+
+$(ECO1_DIR)/stamps/eco1: $(FLOW_DIR)/6_final.gds FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb flow/eco1.tcl flow/spef_drop.py flow/extract.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
+
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/stamps/eco1 $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(ECO1_DIR)/logs
+	ECO_DIR=$(ECO1_DIR) $(OPENROAD) -log $(ECO1_DIR)/logs/eco1.log flow/eco1.tcl
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO1_DIR)/scan_chains.txt
+	DATABASE=$(ECO1_DIR)/6_final.odb STAGE=eco1 $(OPENROAD) -log $(ECO1_DIR)/logs/eco1_check.log flow/check_stage.tcl
+	openroad -no_init -exit -python flow/wire_patches.py $(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.patches > $(ECO1_DIR)/logs/wire_patches.log 2>&1 || { tail $(ECO1_DIR)/logs/wire_patches.log; exit 1; }
+	FLOW_DIR=$(ECO1_DIR) QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(ECO1_DIR)/logs/stream.log 2>&1 || { tail $(ECO1_DIR)/logs/stream.log; exit 1; }
+endif
+
 # own checks on the routed block
 # These read the final database as it stands and never rebuild it, so that
 # a change to a check's script restarts no stage.
@@ -259,10 +281,21 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 case_mode = $(word 1,$(subst _, ,$*))
 case_corner = $(word 2,$(subst _, ,$*))
 
-handoff: $(HANDOFF_VIEWS) pin-orders
+# The views are built from ECO 1's final database; HANDOFF_SOURCE=$(FLOW_DIR)
+# builds them from release 1.0's.
+HANDOFF_SOURCE ?= $(ECO1_DIR)
+handoff: $(if $(filter $(ECO1_DIR),$(HANDOFF_SOURCE)),$(ECO1_DIR)/6_final.gds)
+	$(MAKE) handoff-views FLOW_DIR=$(HANDOFF_SOURCE)
+
+handoff-views: $(HANDOFF_VIEWS) pin-orders
 	$(MAKE) handoff-check
 
-handoff-check: $(HANDOFF_CHECKS)
+handoff-check: $(HANDOFF_CHECKS) pin-order-check
+
+# ECO 1 keeps release 1.0's pin order (runs/pin_order_r7.txt)
+PIN_ORDER_1_0 = runs/pin_order_r7.txt
+pin-order-check:
+	python3 tests/handoff/same_pin_order.py $(PIN_ORDER_1_0) $(HANDOFF_DIR)/whitecap_cce.pin_order
 
 $(HANDOFF_DIR)/whitecap_cce.lef $(HANDOFF_DIR)/whitecap_cce.v $(HANDOFF_DIR)/whitecap_cce_pg.v &: $(FLOW_DIR)/6_final.odb flow/handoff_views.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -315,10 +348,14 @@ handoff-lib-check-%: $(HANDOFF_DIR)/whitecap_cce_%.lib
 # Each read-back check on a spoiled copy of its view must fail: a LEF with
 # one pin gone, a Liberty with one setup arc 50 ps longer, an SDC with a port
 # name misspelt, netlists with one instance and one supply pin gone, a SPEF
-# with one net gone and a GDS with one macro gone.
+# with one net gone, a GDS with one macro gone and a pin order with two ports
+# swapped.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
 handoff-bad:
+	$(MAKE) handoff-bad-views FLOW_DIR=$(HANDOFF_SOURCE)
+
+handoff-bad-views:
 	mkdir -p $(HANDOFF_BAD)/logs
 	python3 tests/handoff/spoil.py lef-pin $(HANDOFF_DIR)/whitecap_cce.lef $(HANDOFF_BAD)/whitecap_cce.lef
 	! LEF=$(HANDOFF_BAD)/whitecap_cce.lef $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_lef.log flow/check_lef.tcl
@@ -340,10 +377,23 @@ handoff-bad:
 	  $(OPENROAD) -log $(HANDOFF_BAD)/logs/check_spef.log flow/check_netlist.tcl
 	python3 tests/handoff/spoil.py gds-macro $(HANDOFF_DIR)/whitecap_cce.gds $(HANDOFF_BAD)/whitecap_cce.gds
 	! GDS=$(HANDOFF_BAD)/whitecap_cce.gds COUNTS=$(HANDOFF_COUNTS) python3 flow/check_gds.py
+	python3 tests/handoff/spoil.py pin-order-swap $(HANDOFF_DIR)/whitecap_cce.pin_order $(HANDOFF_BAD)/whitecap_cce.pin_order
+	! python3 tests/handoff/same_pin_order.py $(PIN_ORDER_1_0) $(HANDOFF_BAD)/whitecap_cce.pin_order
 
-# everything from a clean checkout to GDS, then the whole sign-off run;
+# everything from a clean checkout to release 1.0's GDS, ECO 1 on it, then
+# the own checks and the whole sign-off run on the ECO's database;
 # SIGNOFF_ARGS=--record records its figures in runs/signoff.csv
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(ECO1_DIR)/6_final.gds
+	status=0; \
+	$(MAKE) -k eco1-checks || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+eco1-checks:
+	$(MAKE) -k own-checks FLOW_DIR=$(ECO1_DIR)
+
+# release 1.0's database alone, as it was signed off
+signoff-1.0: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -127,7 +127,7 @@ D2H      0x04    DirtyEvict     yes          request, writes back an owned copy
 D2H      0x08    RspIHitI                    snoop response, was I
 D2H      0x09    RspIHitSE                   snoop response, was S or E, now I
 D2H      0x0A    RspSHitSE                   snoop response, was S or E, now S
-D2H      0x0B    RspIFwdM       yes          snoop response, was E or M, now I
+D2H      0x0B    RspIFwdM       yes          snoop response with data, now I
 H2D      0x01    SnpInv                      snoop, invalidate
 H2D      0x02    SnpData                     snoop, keep at most a shared copy
 H2D      0x08    GO_S           yes          grant, shared
@@ -225,7 +225,7 @@ host         host copy S          MemRdA, MemInv
 host         host copy A          MemWr, MemInv
 device       device copy I        RdShared, RdOwn (D2H)
 device       device copy S        RdOwn, CleanEvict
-device       device copy E or M   CleanEvict, DirtyEvict
+device       device copy E        CleanEvict, DirtyEvict
 ===========  ===================  ==========================================
 
 Cache requests go only to cache lines and memory requests only to memory
@@ -264,8 +264,8 @@ RdShared               GO_S with the line's data
 RdOwn                  GO_E with the line's data
 CleanEvict             GO_I
 DirtyEvict             GO_I
-SnpInv                 RspIHitI from I, RspIHitSE from S or E, RspIFwdM with data from M
-SnpData                RspIHitI from I, RspSHitSE from S or E, RspIFwdM with data from M
+SnpInv                 RspIHitI from I, RspIHitSE from S or E
+SnpData                RspIHitI from I, RspSHitSE from S or E
 MemRdS, MemRdA         MemData with the line's data
 MemWr, MemInv          Cmp
 =====================  ==========================================================
@@ -281,11 +281,23 @@ its open limit can cause, is dropped without a count or a log entry.
 Directory and checks
 --------------------
 
-Each pool line has a directory entry: the device's copy (I, S, E, M), the
+Each pool line has a directory entry: the device's copy (I, S, E), the
 host's copy of device-attached memory (I, S, A), whether a host snoop is open
 and its tag, a held grant (pending flag, grant, peer tag), and the signature of
 the last written data. After the reset sweep every entry is zero: both copies
 I, nothing open, signature 0.
+
+A device that holds a line in E may write it without telling the host, and
+then holds it in M. The host sees the write only as the data of a later
+DirtyEvict or RspIFwdM. The directory therefore has one exclusive state, E,
+for a clean or a modified device copy, and no message sets the device copy
+to M. In the host role the engine accepts DirtyEvict and RspIFwdM from E,
+takes the line's signature from their data, and grants that data to later
+requests. The directory cannot tell a clean copy from a modified one, so a
+device that gives up or keeps a modified copy without sending its data is
+not flagged. In the device role the engine writes a line only with
+DirtyEvict, which carries the new data, so its own copy is never modified
+and it never answers RspIFwdM.
 
 Every received message is checked against its line's entry, in order per
 line, and gets one verdict. A violation is one of four classes:
@@ -340,12 +352,12 @@ message          legal when           effect
 RdShared         device I             device S, answer GO_S; held if a snoop is open
 RdOwn            device I or S        device E, answer GO_E; held if a snoop is open
 CleanEvict       device S or E        device I, answer GO_I; held if a snoop is open
-DirtyEvict       device E or M        device I, signature from data, answer GO_I;
+DirtyEvict       device E             device I, signature from data, answer GO_I;
                                       held if a snoop is open
-RspIHitI         snoop open, not M    device I, snoop closed, held grant released
+RspIHitI         snoop open           device I, snoop closed, held grant released
 RspIHitSE        snoop open, S or E   device I, snoop closed, held grant released
 RspSHitSE        SnpData open, S/E    device S, snoop closed, held grant released
-RspIFwdM         snoop open, E or M   device I, signature from data, snoop closed,
+RspIFwdM         snoop open, E        device I, signature from data, snoop closed,
                                       held grant released
 Cmp              MemWr or MemInv      host copy I; after MemWr the signature is the
                  open, copy S or A    written data's
@@ -359,7 +371,7 @@ Device role, received messages:
 message          legal when           effect
 ===============  ===================  ====================================================
 SnpInv           always               device I, answered as in Responses
-SnpData          always               device S from S or E, I from I or M, answered
+SnpData          always               device S from S or E, I from I, answered
 GO_S             RdShared open        device S; stale data if the signature differs
 GO_E             RdShared or RdOwn    device E; stale data if the signature differs
                  open
@@ -505,48 +517,48 @@ or an access to an unmapped address, gets an ERROR response. An access to a
 core-side register while the core side is in reset, or in its reset sweep,
 gets an ERROR response. Writes to read-only registers are ignored.
 
-========  ===============  ====  ==========================================
-address   name             type  content
-========  ===============  ====  ==========================================
-0x000     ``ID``           RO    0x57C0_0100, hclk side
-0x004     ``CTRL``         RW    bit 0 gen_enable, bit 1 role (1 device),
-                                 bit 2 event_enable; reset 0
-0x008     ``STATUS``       RO    bit 0 sweep running, bits 7:4 region clocks
-                                 running, bits 23:16 ``NUM_BANKS``
-0x00C     ``GATE_CTRL``    RW    bits 3:0 force region 1 to 4 awake; reset 0
-0x010     ``SEED0``        RW    source 0 seed; reset 0x1
-0x014     ``SEED1``        RW    source 1 seed; reset 0x2
-0x018     ``SEED2``        RW    source 2 seed; reset 0x3
-0x01C     ``SEED3``        RW    source 3 seed; reset 0x4
-0x020     ``GEN_MIX``      RW    bits 3:0 source enables (reset 0xF), bit 8
-                                 snoops allowed (reset 1), bit 9 memory
-                                 requests allowed (reset 1)
-0x024     ``TIMEOUT_TICK`` RW    bits 15:0; reset 256
-0x040     ``TX_FLITS``     RO    flits sent
-0x044     ``RX_FLITS``     RO    flits received with ``rx_valid``
-0x048     ``DIR_UPDATES``  RO    directory entries written by checks: every
-                                 request, snoop issue and matching
-                                 completion, and every completion or
-                                 timeout that closes a snoop
-0x04C     ``VIOL_ILLEGAL`` RO    class 0 violations
-0x050     ``VIOL_STALE``   RO    class 1 violations
-0x054     ``VIOL_LOST``    RO    class 2 violations
-0x058     ``VIOL_POOL``    RO    class 3 violations
-0x05C     ``LOG_DROPS``    RO    violations not logged
-0x060     ``EVT_DROPS``    RO    events dropped
-0x064     ``BANK_HOLDS``   RO    cycles in which a slot waited for a bank or
-                                 a table half
-0x068     ``LOG_COUNT``    RO    records in the log
-0x06C     ``OPEN_TAGS``    RO    tags open now; a tag declared lost is
-                                 not counted
-0x070     ``LOG_CTRL``     RW    bits 7:0 record to read; writing it loads the
-                                 record into ``LOG_DATA``; bit 31 written as 1
-                                 clears the log and the log count
-0x080     ``LOG_DATA0``    RO    record word 0 (bits 31:0)
-0x084     ``LOG_DATA1``    RO    record word 1
-0x088     ``LOG_DATA2``    RO    record word 2
-0x08C     ``LOG_DATA3``    RO    record word 3
-========  ===============  ====  ==========================================
+========  ================  ====  ==========================================
+address   name              type  content
+========  ================  ====  ==========================================
+0x000     ``ID``            RO    0x57C0_0100, hclk side
+0x004     ``CTRL``          RW    bit 0 gen_enable, bit 1 role (1 device),
+                                  bit 2 event_enable; reset 0
+0x008     ``STATUS``        RO    bit 0 sweep running, bits 7:4 region clocks
+                                  running, bits 23:16 ``NUM_BANKS``
+0x00C     ``GATE_CTRL``     RW    bits 3:0 force region 1 to 4 awake; reset 0
+0x010     ``SEED0``         RW    source 0 seed; reset 0x1
+0x014     ``SEED1``         RW    source 1 seed; reset 0x2
+0x018     ``SEED2``         RW    source 2 seed; reset 0x3
+0x01C     ``SEED3``         RW    source 3 seed; reset 0x4
+0x020     ``GEN_MIX``       RW    bits 3:0 source enables (reset 0xF), bit 8
+                                  snoops allowed (reset 1), bit 9 memory
+                                  requests allowed (reset 1)
+0x024     ``TIMEOUT_TICK``  RW    bits 15:0; reset 256
+0x040     ``TX_FLITS``      RO    flits sent
+0x044     ``RX_FLITS``      RO    flits received with ``rx_valid``
+0x048     ``DIR_UPDATES``   RO    directory entries written by checks: every
+                                  request, snoop issue and matching
+                                  completion, and every completion or
+                                  timeout that closes a snoop
+0x04C     ``VIOL_ILLEGAL``  RO    class 0 violations
+0x050     ``VIOL_STALE``    RO    class 1 violations
+0x054     ``VIOL_LOST``     RO    class 2 violations
+0x058     ``VIOL_POOL``     RO    class 3 violations
+0x05C     ``LOG_DROPS``     RO    violations not logged
+0x060     ``EVT_DROPS``     RO    events dropped
+0x064     ``BANK_HOLDS``    RO    cycles in which a slot waited for a bank or
+                                  a table half
+0x068     ``LOG_COUNT``     RO    records in the log
+0x06C     ``OPEN_TAGS``     RO    tags open now; a tag declared lost is
+                                  not counted
+0x070     ``LOG_CTRL``      RW    bits 7:0 record to read; writing it loads the
+                                  record into ``LOG_DATA``; bit 31 written as 1
+                                  clears the log and the log count
+0x080     ``LOG_DATA0``     RO    record word 0 (bits 31:0)
+0x084     ``LOG_DATA1``     RO    record word 1
+0x088     ``LOG_DATA2``     RO    record word 2
+0x08C     ``LOG_DATA3``     RO    record word 3
+========  ================  ====  ==========================================
 
 Counters are 32 bits, wrap, and clear on a core reset. All registers except
 ``ID`` are on the core side.
@@ -601,12 +613,18 @@ generator is enabled or a response is due.
 
 After ``emu_rst_n`` or ``core_rst_n``, ``emu_cmd_ready`` rises within 8
 emu_clk edges of the later release, and never while either side is in
-reset. After ``hrst_n``, the slave takes its first address phase at the fifth
-hclk rising edge that samples ``hrst_n`` high.
+reset. When ``emu_rst_n`` is released while the core is out of reset, count
+emu_clk edges from the first rising edge that samples ``emu_rst_n`` high as
+edge 1. ``emu_cmd_ready`` then rises at edge 5, so edge 6 is the first that
+can take a command. After ``hrst_n``, the slave takes its first address
+phase at the fifth hclk rising edge that samples ``hrst_n`` high.
 
 With ``test_mode`` high each reset bypasses its synchronizer and acts from
 the pin, so every domain leaves reset two edges sooner than the counts above
-give, and a reset is no longer released synchronously. Test mode is meant for
+give, and a reset is no longer released synchronously. ``emu_cmd_ready``
+rises at edge 3 provided that ``emu_rst_n`` rises more than one core_clk
+cycle before edge 1, because the core side of the emulator bridge comes up
+only at the first core_clk edge after the release. Test mode is meant for
 scan and for reset control by a tester.
 
 Clock gating

@@ -24,7 +24,7 @@ msg_grant_at_request_EXPECT = invariant "ownership
 
 msg_shared_lines_SOURCE = cce_msg.m
 msg_shared_lines_EDIT = -e 's/SPLIT_FLOWS: true/SPLIT_FLOWS: false/'
-msg_shared_lines_EXPECT = stale grant data at the device
+msg_shared_lines_EXPECT = stale MemData at the engine
 
 msg_tag_reuse_SOURCE = cce_msg.m
 msg_tag_reuse_EDIT = -e 's/TIMEOUT: false/TIMEOUT: true/' -e 's/DEPTH: 2/DEPTH: 3/' -e 's/RETIRE_LATE_TAGS: true/RETIRE_LATE_TAGS: false/'

@@ -1,17 +1,19 @@
 -- The engine in host role against a peer that behaves as the engine in device
--- role. Every message carries a ghost epoch of the tag that it answers, so that
--- an answer taken for a later use of its tag is caught.
+-- role, except that the peer also writes an exclusive copy without telling the
+-- host (E to M), as any device may. The engine's directory has no M. It keeps
+-- E for a clean or a modified copy and learns of a write only from the data of
+-- RspIFwdM or DirtyEvict. Every message carries a ghost epoch of the tag that it
+-- answers, so that an answer taken for a later use of its tag is caught.
 --
 -- Left out: flits, credits and slot packing (a channel is a queue per line, which
--- is all the ordering the engine promises), the peer limit of 32 (two lines stay
--- far below it), the verdict log, dirty data written by the device itself (the
--- engine in device role never holds M, so RspIFwdM is legal here but never
--- sent), the engine's own requests in device role (the peer's requests stand
--- for them), and cycle timing (each check is one atomic step, and a snoop is
--- recorded in the directory in the same step that opens its tag). MemWr is
--- limited to two per line. After the single timeout of a run, ownership and
--- data are no longer checked on that line, because a timeout leaves the entry
--- as it was while the device may already have acted on the snoop.
+-- is all the ordering the engine promises), the peer limit of 48 (two lines stay
+-- far below it), the verdict log, the engine's own requests in device role (the
+-- peer's requests stand for them), and cycle timing (each check is one atomic
+-- step, and a snoop is recorded in the directory in the same step that opens
+-- its tag). MemWr and the device's own writes are limited to two per line.
+-- After the single timeout of a run, ownership and data are no longer checked
+-- on that line, because a timeout leaves the entry as it was while the device
+-- may already have acted on the snoop.
 
 const
   LINES: 2;
@@ -576,7 +578,8 @@ ruleset l: line_t; op: op_t do
     cache_line(l) & !peer[l].pending
     & ((peer[l].dev = DEV_I & (op = RD_SHARED | op = RD_OWN))
      | (peer[l].dev = DEV_S & (op = RD_OWN | op = CLEAN_EVICT))
-     | ((peer[l].dev = DEV_E | peer[l].dev = DEV_M) & is_evict(op)))
+     | (peer[l].dev = DEV_E & is_evict(op))
+     | (peer[l].dev = DEV_M & op = DIRTY_EVICT))
   ==>
   var m: message_t;
   begin
@@ -588,6 +591,19 @@ ruleset l: line_t; op: op_t do
     peer[l].pending := true;
     peer[l].pending_op := op;
     send(D2H, l, m);
+  end;
+end;
+
+-- device writes
+ruleset l: line_t do
+  rule "device writes its exclusive copy"
+    cache_line(l) & (peer[l].dev = DEV_E | peer[l].dev = DEV_M) & !peer[l].pending
+    & written[l] < VALUES - 1
+  ==>
+  begin
+    written[l] := written[l] + 1;
+    peer[l].sig := written[l];
+    peer[l].dev := DEV_M;
   end;
 end;
 
@@ -628,9 +644,15 @@ invariant "ownership: directory matches the device once a line is quiet"
        & dir[l].host = peer[l].host)
   end;
 
+-- a modified copy is newer than the directory until its data comes back
 invariant "data: both signatures agree once a line is quiet"
   forall l: line_t do
-    (quiescent(l) & !timed_out[l]) -> dir[l].sig = peer[l].sig
+    (quiescent(l) & !timed_out[l] & peer[l].dev != DEV_M) -> dir[l].sig = peer[l].sig
+  end;
+
+invariant "exclusive: the directory never records M"
+  forall l: line_t do
+    dir[l].dev != DEV_M
   end;
 
 invariant "single owner: the directory records every exclusive copy until its evict"

@@ -12,7 +12,9 @@ SNP_INV, SNP_DATA, GO_S, GO_E, GO_I = 1, 2, 8, 9, 10
 MEM_RD_S, MEM_RD_A, MEM_WR, MEM_INV = 1, 2, 3, 4
 CMP, MEM_DATA = 1, 2
 
-DEV_I, DEV_S, DEV_E, DEV_M = 0, 1, 2, 3
+# A device may write its E copy without telling the host, so the directory
+# keeps one exclusive state for a clean or a modified copy and never holds M.
+DEV_I, DEV_S, DEV_E = 0, 1, 2
 HOST_I, HOST_S, HOST_A, HOST_S_OR_A = 0, 1, 2, 3
 
 ILLEGAL, STALE, LOST, POOL = 0, 1, 2, 3
@@ -182,7 +184,7 @@ class Checker:
             legal = {RD_SHARED: e.dev == DEV_I,
                      RD_OWN: e.dev in (DEV_I, DEV_S),
                      CLEAN_EVICT: e.dev in (DEV_S, DEV_E),
-                     DIRTY_EVICT: e.dev in (DEV_E, DEV_M)}[msg.op]
+                     DIRTY_EVICT: e.dev == DEV_E}[msg.op]
             e.dev = {RD_SHARED: DEV_S, RD_OWN: DEV_E}.get(msg.op, DEV_I)
             if msg.op == DIRTY_EVICT:
                 e.sig = signature(msg.data)
@@ -219,7 +221,7 @@ class Checker:
             if v:
                 return v
             e = self.entry(key)
-            if msg.op == SNP_INV or e.dev in (DEV_I, DEV_M):
+            if msg.op == SNP_INV or e.dev == DEV_I:
                 e.dev = DEV_I
             else:
                 e.dev = DEV_S

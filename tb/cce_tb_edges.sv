@@ -83,6 +83,7 @@ module cce_tb_edges
   // register access
 
   localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_GEN_MIX = 12'h020;
   localparam logic [11:0] A_TIMEOUT_TICK = 12'h024;
   localparam logic [11:0] A_VIOL_ILLEGAL = 12'h04C;
   localparam logic [11:0] A_VIOL_STALE = 12'h050;
@@ -223,6 +224,12 @@ module cce_tb_edges
 
   int fate [256];
   int fate_count [4];
+
+  // fate 7 leaves a run of consecutive requests unanswered and answers the rest
+  // long after the burst, so that the burst takes its tags in table order;
+  // never_first counts requests since power-on
+  int never_first = 0;
+  int never_count = 0;
 
   function automatic bit is_snoop(logic [1:0] chan);
     return chan == CH_H2D;
@@ -499,6 +506,8 @@ module cce_tb_edges
 
   function automatic void engine_request(int t, logic [1:0] chan, logic [4:0] op, logic [15:0] line, logic [63:0] data);
           requests_seen++;
+          if (requests_seen == burst_base + 1)
+            burst_first_at = cycle;
           if (trace)
             $display("%0d tx chan %0d op %h tag %0d line %h", cycle, chan, op, t, line);
           requests_chan[chan]++;
@@ -543,14 +552,19 @@ module cce_tb_edges
         f = $urandom_range(0, 3) < 2 ? FATE_NEVER : $urandom_range(FATE_EARLY, FATE_LATE);
       else if (fate_mode == 3)
         f = $urandom_range(0, 4) < 3 ? FATE_NEVER : FATE_LATE;
+      else if (fate_mode == 7)
+        f = requests_seen > never_first && requests_seen <= never_first + never_count ? FATE_NEVER : FATE_ANSWER;
       else
         f = $urandom_range(FATE_EARLY, FATE_LATE);
       case (f)
+        FATE_ANSWER: answer_at[t] = cycle + $urandom_range(answer_min, answer_max);
         FATE_EARLY: answer_at[t] = cycle + 3 * tick - early_margin;
         FATE_LATE: answer_at[t] = cycle + 4 * tick + 3 + 120;
         default: answer_at[t] = NEVER;
       endcase
-      if (f != FATE_EARLY) begin
+      if (f == FATE_ANSWER) begin
+        line_free_at[t] = NEVER;
+      end else if (f != FATE_EARLY) begin
         expect_violation(VIOL_LOST, req_chan[t], req_op[t], 8'(t), req_line[t], cycle + 3 * tick - 4,
                          cycle + 4 * tick + 3 + 250);
         // the timeout closes the request, and the line may be requested again
@@ -570,6 +584,25 @@ module cce_tb_edges
           line_busy[req_line[t]] = 1'b0;
           req_lost[t] = 1'b1;
         end
+
+  // Ages rise together, so no request is declared lost after one that opened
+  // later. With memory requests alone a tag opens in the cycle in which its
+  // request takes slot 0, so send order is open order. Losses of one tick
+  // reach the event port one per emu_clk cycle, which order_slack allows for.
+  int order_slack = 0;
+  bit timeout_seen [256];
+  longint timeout_seen_at [256];
+  longint timeout_sent [256];
+
+  function automatic void timeout_order(int t);
+    for (int u = 0; u < 256; u++)
+      if (timeout_seen[u] && timeout_sent[u] > req_sent[t] && cycle - timeout_seen_at[u] > order_slack)
+        fail($sformatf("request tag %0d sent at %0d declared lost %0d cycles after tag %0d, sent later at %0d",
+                       t, req_sent[t], cycle - timeout_seen_at[u], u, timeout_sent[u]));
+    timeout_seen[t] = 1'b1;
+    timeout_seen_at[t] = cycle;
+    timeout_sent[t] = req_sent[t];
+  endfunction
 
   // events
   // the emulator takes no event while its own reset is asserted: at the first
@@ -594,6 +627,9 @@ module cce_tb_edges
             && expected[i].op == word[26:22] && expected[i].line == word[13:0]) begin
           if (cycle < expected[i].earliest)
             fail($sformatf("violation %h %0d cycles early", word, expected[i].earliest - cycle));
+          // a timeout carries the request's own channel, a late answer the answer's
+          if (order_slack > 0 && word[30:29] == VIOL_LOST && word[28:27] == req_chan[word[21:14]])
+            timeout_order(int'(word[21:14]));
           expected.delete(i);
           found = 1'b1;
           break;
@@ -724,10 +760,14 @@ module cce_tb_edges
   // tests
 
   // the generator runs with plenty of credit, in bursts that stop on a register write
+  int burst_base = 0;
+  longint burst_first_at = 0;
+
   task automatic burst(int mode, int count);
     int base;
     fate_mode = mode;
     base = requests_seen;
+    burst_base = base;
     reg_write(A_CTRL, 32'h5);
     wait_requests(base + count, 2000);
     reg_write(A_CTRL, 32'h4);
@@ -742,10 +782,36 @@ module cce_tb_edges
     return n;
   endfunction
 
+  task automatic long_tick_pass();
+    int answered;
+    never_first = requests_seen + 168;
+    never_count = 28;
+    order_slack = tick / 2;
+    timeout_seen = '{default: 1'b0};
+    burst(7, 200);
+    wait_quiet(4 * tick + 1000);
+    order_slack = 0;
+    answered = 0;
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && answer_at[t] < 0) begin
+        if (t < 167 || t > 168 + never_count)
+          fail($sformatf("long tick: unanswered request on tag %0d, outside the run from tag 168", t));
+        answer_at[t] = cycle + 5 + 6 * answered;
+        answered++;
+      end
+    if (answered != never_count)
+      fail($sformatf("long tick: %0d requests unanswered, expected %0d", answered, never_count));
+    wait_cycles(300 + 6 * answered);
+    wait_quiet(2000);
+    reg_expect(A_OPEN_TAGS, 32'h0, "open tags after the long tick");
+  endtask
+
   task automatic test_timeout();
     int answered;
     int bursts;
     logic [31:0] value;
+    longint first;
+    longint lead;
     power_on();
     reg_write(A_TIMEOUT_TICK, 32'(tick));
     tx_mode = TX_PLENTY;
@@ -819,6 +885,28 @@ module cce_tb_edges
       end
     wait_cycles(300 + 6 * answered);
     wait_quiet(2000);
+
+    // a long tick, with a run of memory requests in the upper half of the
+    // table left unanswered; the second pass starts half a tick later in the
+    // tick's phase, so that a tick falls inside the run in at most one pass
+    tick = 512;
+    reg_write(A_TIMEOUT_TICK, 32'(tick));
+    reg_write(A_GEN_MIX, 32'h20F);
+    answer_min = 1000;
+    answer_max = 1100;
+    first = 0;
+    lead = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint called;
+      if (pass == 1)
+        while ((cycle + lead - first) % tick != tick / 2)
+          wait_cycles(1);
+      called = cycle;
+      long_tick_pass();
+      lead = burst_first_at - called;
+      first = burst_first_at;
+    end
+    reg_write(A_GEN_MIX, 32'h30F);
 
     // a short tick
     tick = 6;

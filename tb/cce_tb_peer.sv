@@ -98,6 +98,7 @@ class cce_tb_peer;
   int sweep_stream = 0;
   bit snoop_held_lines = 1'b0;
   int sweep_next = 0;
+  int write_rate = 500;
 
   // time
   longint cycle = 0;
@@ -129,6 +130,16 @@ class cce_tb_peer;
   int engine_tag_of [LINES];
   int held_tag [LINES];
   logic [1:0] held_dev [LINES];
+
+  // As host the engine records E for the device's exclusive copy, which the
+  // device may write without telling it. The written copy is kept here until
+  // RspIFwdM or DirtyEvict carries it to the engine.
+  bit copy_modified [LINES];
+  logic [63:0] copy_data [LINES];
+  int silent_writes = 0;
+  int forwarded_writes = 0;
+  int evicted_writes = 0;
+  int exclusive_snoops = 0;
 
   // engine requests, by engine tag; a lost tag stays allocated until its late answer
   bit eng_open [256];
@@ -287,6 +298,7 @@ class cce_tb_peer;
       peer_open_line[l] = 0;
       engine_tag_of[l] = -1;
       held_tag[l] = -1;
+      copy_modified[l] = 1'b0;
     end
     for (int t = 0; t < 256; t++) begin
       eng_open[t] = 1'b0;
@@ -420,8 +432,7 @@ class cce_tb_peer;
   endfunction
 
   function logic [63:0] answer_data(int l, logic [1:0] chan, logic [4:0] op);
-    if ((chan == CH_H2D && (op == OP_GO_S || op == OP_GO_E)) || (chan == CH_S2M && op == OP_MEM_DATA)
-        || (chan == CH_D2H && op == OP_RSP_I_FWD_M))
+    if ((chan == CH_H2D && (op == OP_GO_S || op == OP_GO_E)) || (chan == CH_S2M && op == OP_MEM_DATA))
       return {32'h0, view_sig[l]};
     return 64'h0;
   endfunction
@@ -485,7 +496,7 @@ class cce_tb_peer;
         OP_RD_SHARED: begin legal = dev == DEV_I; answer = OP_GO_S; after = DEV_S; end
         OP_RD_OWN: begin legal = dev == DEV_I || dev == DEV_S; answer = OP_GO_E; after = DEV_E; end
         OP_CLEAN_EVICT: begin legal = dev == DEV_S || dev == DEV_E; answer = OP_GO_I; after = DEV_I; end
-        default: begin legal = dev == DEV_E || dev == DEV_M; answer = OP_GO_I; after = DEV_I; end
+        default: begin legal = dev == DEV_E; answer = OP_GO_I; after = DEV_I; end
       endcase
       if (snoop_pending(l) && held_tag[l] >= 0)
         legal = 1'b0;
@@ -518,10 +529,10 @@ class cce_tb_peer;
       eng_alloc[tag] = 1'b0;
       if (chan == CH_D2H) begin
         case (op)
-          OP_RSP_I_HIT_I: legal = dev != DEV_M;
+          OP_RSP_I_HIT_I: legal = 1'b1;
           OP_RSP_I_HIT_SE: legal = dev == DEV_S || dev == DEV_E;
           OP_RSP_S_HIT_SE: legal = dev == DEV_S || dev == DEV_E;
-          default: legal = dev == DEV_E || dev == DEV_M;
+          default: legal = dev == DEV_E;
         endcase
         if (!legal)
           expect_violation(VIOL_ILLEGAL, chan, op, tag, int'(eng_line[tag]), 1'b1);
@@ -573,8 +584,6 @@ class cce_tb_peer;
       if (chan == CH_H2D) begin
         if (dev == DEV_I)
           answer = OP_RSP_I_HIT_I;
-        else if (dev == DEV_M)
-          answer = OP_RSP_I_FWD_M;
         else
           answer = op == OP_SNP_INV ? OP_RSP_I_HIT_SE : OP_RSP_S_HIT_SE;
         peer_request_open(tag, l, op, CH_D2H, answer, answer_data(l, CH_D2H, answer), 1'b0, dev);
@@ -649,6 +658,29 @@ class cce_tb_peer;
     return -1;
   endfunction
 
+  // the device's own copy in the host role
+
+  function bit may_write(int l);
+    return !role && view_dev[l] == DEV_E && peer_open_line[l] == 0 && held_tag[l] < 0 && engine_tag_of[l] < 0
+           && !snoop_pending(l);
+  endfunction
+
+  function void silent_write(int l);
+    copy_modified[l] = 1'b1;
+    copy_data[l] = data_with_signature(random_word());
+    silent_writes++;
+  endfunction
+
+  // DirtyEvict of an exclusive copy carries the written data, of a clean one
+  // a write made just before it
+  function logic [63:0] evict_data(int l);
+    if (!copy_modified[l])
+      silent_write(l);
+    copy_modified[l] = 1'b0;
+    evicted_writes++;
+    return copy_data[l];
+  endfunction
+
   // answers of the peer to the engine's requests
 
   function void peer_answer(int t);
@@ -676,11 +708,16 @@ class cce_tb_peer;
           op = chance(wrong_answer_rate) ? OP_RSP_I_HIT_SE : OP_RSP_I_HIT_I;
         else if (view_dev[l] == DEV_S)
           op = eng_op[t] == OP_SNP_INV ? OP_RSP_I_HIT_SE : OP_RSP_S_HIT_SE;
-        else if (chance(400)) begin
-          op = OP_RSP_I_FWD_M;
-          data = data_with_signature(random_word());
-        end else
-          op = eng_op[t] == OP_SNP_INV ? OP_RSP_I_HIT_SE : OP_RSP_S_HIT_SE;
+        else begin
+          exclusive_snoops++;
+          if (copy_modified[l]) begin
+            op = OP_RSP_I_FWD_M;
+            data = copy_data[l];
+            copy_modified[l] = 1'b0;
+            forwarded_writes++;
+          end else
+            op = eng_op[t] == OP_SNP_INV ? OP_RSP_I_HIT_SE : OP_RSP_S_HIT_SE;
+        end
         s = make_slot(CH_D2H, op, 8'(t), 16'h0, data);
       end else begin
         if (eng_op[t] == OP_MEM_RD_S || eng_op[t] == OP_MEM_RD_A) begin
@@ -748,7 +785,8 @@ class cce_tb_peer;
       case (view_dev[l])
         DEV_I: op = bad ? (chance(500) ? OP_CLEAN_EVICT : OP_DIRTY_EVICT) : (chance(500) ? OP_RD_SHARED : OP_RD_OWN);
         DEV_S: op = bad ? (chance(500) ? OP_RD_SHARED : OP_DIRTY_EVICT) : (chance(500) ? OP_RD_OWN : OP_CLEAN_EVICT);
-        default: op = bad ? (chance(500) ? OP_RD_SHARED : OP_RD_OWN) : (chance(500) ? OP_CLEAN_EVICT : OP_DIRTY_EVICT);
+        default: op = bad ? (chance(500) ? OP_RD_SHARED : OP_RD_OWN)
+                          : ((copy_modified[l] || chance(500)) ? OP_DIRTY_EVICT : OP_CLEAN_EVICT);
       endcase
     end else if (!line[4]) begin
       chan = CH_H2D;
@@ -761,8 +799,13 @@ class cce_tb_peer;
         default: op = bad ? (chance(500) ? OP_MEM_RD_S : OP_MEM_RD_A) : (chance(500) ? OP_MEM_WR : OP_MEM_INV);
       endcase
     end
-    if ((chan == CH_D2H && op == OP_DIRTY_EVICT) || (chan == CH_M2S && op == OP_MEM_WR))
+    if (chan == CH_D2H && op == OP_DIRTY_EVICT && view_dev[l] == DEV_E)
+      data = evict_data(l);
+    else if ((chan == CH_D2H && op == OP_DIRTY_EVICT) || (chan == CH_M2S && op == OP_MEM_WR))
       data = data_with_signature(random_word());
+    // an illegal RdShared or RdOwn from E gives up the written copy
+    if (!role)
+      copy_modified[l] = 1'b0;
     peer_send(make_slot(chan, op, 8'(tag), line, data), 1'b0);
     return 1'b1;
   endfunction
@@ -874,7 +917,7 @@ class cce_tb_peer;
       OP_RD_SHARED: return dev == DEV_I;
       OP_RD_OWN: return dev == DEV_I || dev == DEV_S;
       OP_CLEAN_EVICT: return dev != DEV_I;
-      OP_DIRTY_EVICT: return dev == DEV_E || dev == DEV_M;
+      OP_DIRTY_EVICT: return dev == DEV_E;
       default: return 1'b0;
     endcase
   endfunction
@@ -1038,7 +1081,7 @@ class cce_tb_peer;
           case (view_dev[l])
             DEV_I: peer_send(make_slot(CH_D2H, chance(500) ? OP_RD_SHARED : OP_RD_OWN, 8'(p_tag), line, 64'h0), 1'b0);
             DEV_S: peer_send(make_slot(CH_D2H, chance(500) ? OP_RD_OWN : OP_CLEAN_EVICT, 8'(p_tag), line, 64'h0), 1'b0);
-            default: peer_send(make_slot(CH_D2H, OP_DIRTY_EVICT, 8'(p_tag), line, data_with_signature(random_word())), 1'b0);
+            default: peer_send(make_slot(CH_D2H, OP_DIRTY_EVICT, 8'(p_tag), line, evict_data(l)), 1'b0);
           endcase
           crossings++;
           if (eng_due[t] < cycle + 2)
@@ -1087,11 +1130,13 @@ class cce_tb_peer;
     peer_open[t] = 1'b0;
     peer_open_line[l]--;
     peer_total--;
+    if (op == OP_GO_E && may_write(l) && chance(write_rate))
+      silent_write(l);
     // a write-back right after a grant that waited for a snoop must be legal
     if (!role && peer_held[t] && op == OP_GO_E && peer_open_line[l] == 0 && traffic_on && !snoop_pending(l)) begin
       p_tag = peer_tag_alloc();
       if (p_tag >= 0 && view_dev[l] == DEV_E) begin
-        peer_send(make_slot(CH_D2H, OP_DIRTY_EVICT, 8'(p_tag), 16'(l), data_with_signature(random_word())), 1'b0);
+        peer_send(make_slot(CH_D2H, OP_DIRTY_EVICT, 8'(p_tag), 16'(l), evict_data(l)), 1'b0);
         crossing_writebacks++;
       end
     end
@@ -1260,6 +1305,8 @@ class cce_tb_peer;
   function void role_changed();
     regrant_waiting = 1'b1;
     regrant_edge = -1;
+    for (int l = 0; l < LINES; l++)
+      copy_modified[l] = 1'b0;
     for (int c = 0; c < 4; c++) begin
       if (!receives(c))
         rx_credits[c] = 0;
@@ -1766,6 +1813,10 @@ class cce_tb_peer;
                    engine_requests, released_at_timeout, uncredited));
     note($sformatf("%0d snoops declared lost in the response queue, %0d of them sent later", lost_in_queue,
                    sent_after_lost));
+    note($sformatf("%0d silent writes of exclusive copies, %0d forwarded by RspIFwdM, %0d written back by DirtyEvict",
+                   silent_writes, forwarded_writes, evicted_writes));
+    if (exclusive_snoops >= 20 && forwarded_writes == 0)
+      fail($sformatf("bench: %0d snoops of exclusive copies and no modified data forwarded", exclusive_snoops));
     if (answers_seen > 0)
       note($sformatf("%0d answers to the peer, %0d.%0d cycles from request to answer on average", answers_seen,
                      answer_latency_sum / answers_seen, (answer_latency_sum * 10 / answers_seen) % 10));

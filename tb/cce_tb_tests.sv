@@ -1222,8 +1222,8 @@
     if (bypass_hclk != functional_hclk - 2)
       peer.fail($sformatf("hrst_n releases at hclk edge %0d in test mode and %0d in functional mode",
                           bypass_hclk, functional_hclk));
-    if (bypass_emu != functional_emu - 2)
-      peer.fail($sformatf("emu_cmd_ready rises at emu_clk edge %0d in test mode and %0d in functional mode",
+    if (bypass_emu != 4 || functional_emu != 6)
+      peer.fail($sformatf("emu_cmd_ready first sampled high at emu_clk edge %0d in test mode and %0d in functional mode, not 4 and 6",
                           bypass_emu, functional_emu));
 
     // the core reset, whose grant the peer checks at its edge

@@ -35,6 +35,16 @@ def spef_net(text):
     return text[:match.start()] + text[match.end():]
 
 
+def pin_order_swap(text):
+    # the first two ports of the west edge change places
+    lines = text.split("\n")
+    rows = [index for index, line in enumerate(lines) if line.startswith("west ")][:2]
+    first, second = (lines[index].split() for index in rows)
+    first[2], second[2] = second[2], first[2]
+    lines[rows[0]], lines[rows[1]] = " ".join(first), " ".join(second)
+    return "\n".join(lines)
+
+
 def gds_macro(source, target):
     import klayout.db as db
 
@@ -53,7 +63,7 @@ if kind == "gds-macro":
     gds_macro(source, target)
 else:
     spoil = {"lef-pin": lef_pin, "lib-arc": lib_arc, "sdc-port": sdc_port, "netlist-instance": netlist_instance,
-             "netlist-supply": netlist_supply, "spef-net": spef_net}[kind]
+             "netlist-supply": netlist_supply, "spef-net": spef_net, "pin-order-swap": pin_order_swap}[kind]
     text = open(source).read()
     spoiled = spoil(text)
     if spoiled == text:

@@ -16,22 +16,47 @@ regions.
 
     bash .ci/run
 
-CI runs the bench, coverage and mutants through the sign-off command, builds
-the flow through scan stitching with its own checks, runs `signoff run
---early` on the stitched database, the floorplan check, and the scan shift and
-reset simulations, each of the project's checks also on the bad input that it
-must fail. It needs the tools of the ASAP7 flow machine (Yosys, OpenROAD,
-OpenSTA, Verilator, Icarus Verilog) and the `signoff` command, which is the
-project's sign-off and is not part of this repository: only its SIGNOFF
-PASS signs the block off. The last CI run passed in 3,410 s, about an hour
-against the 20-minute aim, most of it the flow's placement.
+CI runs the design, bench, coverage and mutants checks of the sign-off
+command beside the flow through global placement (`make place`, whose place
+stage ends with the floorplan check). On the placed database it then runs the
+floorplan check, which must also fail on a copy with one SRAM moved and two
+flit pins swapped, and `signoff run --early`. Scan stitching, the scan shift
+and reset simulations and the rest of the flow belong to `make signoff`.
+`CI_JOBS` sets the thread count (by default the machine's cores, at most 14).
+CI installs make, a C++ compiler and the utilities that it calls from Debian,
+and needs the tools of the ASAP7 flow machine (Yosys, OpenROAD, Verilator)
+and the `signoff` command, which is the project's sign-off and is not part of
+this repository: only its SIGNOFF PASS signs the block off.
+
+From a fresh clone with an empty HOME at `CI_JOBS=8`, CI took 3,214 s
+(54 min) against the 20-minute aim: the flow 3,097 s (synthesis 309 s, the
+place stage 2,084 s, most of it the timing-driven global placement, which
+runs on one thread for long stretches) beside the function checks' 1,190 s
+(the mutants check about 13 minutes of it), then the early sign-off 105 s.
+That run had an empty flow cache that this script no longer keeps, so its
+steps are the ones that run now. The place stage is release 1.0's and stays
+as it is, so CI stays bound by it; the aim is not met.
 
 ## Build and sign-off
 
-`make signoff` builds from a clean checkout to GDS (synthesis, scan, floorplan,
-grid, pins, placement, stitching, clock tree, global and detailed route,
-ECO stage, final database and GDS), then runs the project's own checks and
-`signoff run signoff/whitecap_cce.toml` whole. The own checks are also
+`make signoff` builds from a clean checkout to release 1.0's GDS (synthesis,
+scan, floorplan, grid, pins, placement, stitching, clock tree, global and
+detailed route, ECO stage, final database and GDS), applies ECO 1 to that
+database (`make eco1`, `flow/eco1.tcl`, into `build/eco1`), then runs the
+project's own checks on the ECO's database and `signoff run
+signoff/whitecap_cce_eco1.toml` whole, and exits 0 only when all of them
+pass. `make signoff-1.0` runs the own checks and `signoff run
+signoff/whitecap_cce.toml` on release 1.0's database alone. The two
+configurations share `signoff/whitecap_cce.common.toml` and differ in their
+files and in ECO 1's `[frozen]` table.
+
+A clean-checkout run of `0c156d3` (`make signoff NUM_CORES=14`, as a new
+user would run it) took 4 h 13 min, of which the flow to release 1.0's GDS
+was about 2 h 40 min (route r6 at 14 threads: 2 h 36 min) and the own
+checks and sign-off run the rest. ECO 1 adds its stage, 47 minutes at 10
+threads (`runs/eco1_r1.rst`), and its own checks and sign-off replace
+release 1.0's, so a clean `make signoff NUM_CORES=14` of release 1.1 takes
+about 5 hours (an estimate from these parts). The own checks are also
 targets of their own:
 
 | target | checks | fails on |
@@ -53,14 +78,17 @@ margin, setup with 10 ps), then destroys every signal wire and routes the
 block again along the stored guides; the final database is taken from it
 (`make final FINAL_SOURCE=5_route.odb` takes it from the first detailed
 route instead). `ECO_DRY=1` stops the stage before its route, for judging a
-repair. `make model` runs the Murphi models (needs the `rumur` package).
+repair. `make model` runs the Murphi models (needs the `rumur` package). `make
+eco1-checks` runs the own checks on ECO 1's database.
 
 `make handoff` writes the views that chip integration reads into
-`build/handoff` from the final database as it stands: GDS, LEF abstract,
+`build/handoff` from ECO 1's final database as it stands
+(`HANDOFF_SOURCE=build/flow` takes release 1.0's): GDS, LEF abstract,
 netlists with and without supplies, SPEF, plain SDC and Liberty timing
 models for each mode at the slow, typical and fast corners, and the pin
 order of every edge (`make pin-orders` alone). Each view is read back and
-checked (`make handoff-check`), and `make handoff-bad` passes only when every
+checked (`make handoff-check`), the pin order is compared with release 1.0's
+(`runs/pin_order_r7.txt`), and `make handoff-bad` passes only when every
 check fails on a spoiled copy of its view. OpenSTA passes no clock edge
 through an ICG whose test enable is held, so the shift SDC's check counts
 unconstrained endpoints with `scan_en` released. `doc/integration.rst` describes the views, the limits
@@ -83,39 +111,42 @@ Changes since the freeze, each with its reason:
 
 ## Status
 
-The block's sign-off passes: route r7's `make signoff` ended SIGNOFF PASS at
-`whitecap_cce` (`runs/signoff_r7.txt`, `runs/signoff.csv`). One of the
-project's own checks fails: the clock report finds 2 clock tree pins over
-the 60 ps clock path limit at SS (worst 63.4 ps), 1 at TT and 2 at FF, a
-miss that three attempts did not close (Known weaknesses), so `make
-signoff` exits non-zero on it.
+Release 1.0 is not signed off. The specification counts a block as signed
+off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS
+and the project's scripts pass, so release 1.0 is not signed off: its `make
+signoff` (route r7) ended SIGNOFF PASS at `whitecap_cce`, but the project's
+clock report found 2 clock tree pins over the SDC's 60 ps clock path limit
+at SS (63.4 ps at `clkbuf_4_1_0_clk_r3_root/A`, 62.3 ps at
+`clkbuf_4_0_0_clk_r3_root/A`), 1 at TT and 2 at FF, and make exited
+non-zero.
 
-Route r7 (`runs/route_r7.rst`) is the whole flow built from a clean
-checkout: route r6 (`runs/route_r6.rst`) ran every stage from synthesis in a
-fresh clone of `05fe1b5` with an empty build folder at 14 threads; route r7
-is a fresh clone of `04cccb6` whose build folder took route r6's stages up
-to the detailed route, whose inputs had not changed (content stamps), and
-ran the ECO stage and the final stage again; then `make -j 3 signoff
-SIGNOFF_ARGS=--record NUM_CORES=11` there.
-
-Closed on route r7: hold at every corner and mode (+4.4 ps at FF;
-route r5 -9.0 ps), slew (route r5: 32 pins over 320 ps at SS; route r6: 10
-pins at FF, from the ECO stage timing the fast corner without its
-extraction), setup (+11.3 ps at SS), the 335 ps insertion aim (333.0
-ps). Open: 2 clock tree pins over 60 ps at SS in the own clock report.
-`signoff/pending` lists it with its figure.
+ECO 1 closes that miss on release 1.0's routed database (Release 1.1
+below). `make signoff` now builds release 1.0's database, applies ECO 1 and
+runs the sign-off and every project script on the ECO's database.
+At this commit that run had not been made; the stage's own figures are in
+`runs/eco1_r1.rst`.
 
 ## Release
+
+### Release 1.1
+
+Release 1.1 is ECO 1 on release 1.0's routed database. Its sign-off and
+release runs had not been made at this commit.
+
+### Release 1.0
 
 Release 1.0 is commit `55e6c77`: its flow is that of `04cccb6`, whose
 `make signoff` from a clean checkout (route r7) ended SIGNOFF PASS, and
 `signoff run signoff/whitecap_cce.toml --release` on the same build is
-recorded in `runs/signoff_r7_release.txt`: SIGNOFF PASS whitecap_cce: 30 passed; not applicable: frozen, antenna, levels, faults. The hand-off
-views were built from route r7's final database by `make handoff` and read
-back clean, and `make handoff-bad` passed (`runs/handoff_r7.txt`,
-`runs/pin_order_r7.txt`). The own clock report's miss above stands with
-it. An earlier candidate, `40eb871` (route r4), failed its release run
-(`runs/signoff_r4.txt`) and is superseded.
+recorded in `runs/signoff_r7_release.txt`: SIGNOFF PASS whitecap_cce: 30
+passed; not applicable: frozen, antenna, levels, faults. Its own clock
+report failed on the 2 pins above, so release 1.0 is not signed off. The
+hand-off views were built from route r7's final database by `make handoff`
+and read back clean, and `make handoff-bad` passed (`runs/handoff_r7.txt`,
+`runs/pin_order_r7.txt`). Release 1.0 stays buildable from its frozen RTL
+and scripts: `make signoff-1.0` signs off its database alone with
+`signoff/whitecap_cce.toml`. An earlier candidate, `40eb871` (route r4),
+failed its release run (`runs/signoff_r4.txt`) and is superseded.
 
 ## Targets
 
@@ -154,21 +185,11 @@ Figures from route r7's recorded sign-off run (`runs/signoff_r7.txt`,
 
 ## Known weaknesses
 
-- Clock path slew: 2 tree pins at SS (1 at TT, 2 at FF) are over the 60 ps
-  clock path limit, worst 63.4 ps at `clkbuf_4_1_0_clk_r3_root/A`; the two
-  region 3 buffers hang 44 to 52 um below their BUFx24 driver. Three
-  attempts did not close it: the tree split at a 45 ps target on estimates
-  (route r5), the ECO stage upsizing their driver (route r5, 65.9 to
-  64.5 ps), and the ECO stage moving them to 25 um from it, which met these
-  pins but took the leaf buffers below them to 79.8 ps and hold to -3.0 ps
-  (`runs/eco_r5.rst`). The sign-off's clocks and electrical checks pass;
-  the miss is found by the project's clock report, which reads the SDC's
-  clock path limit at every tree pin.
-- Hold and slew on the routed block rest on the ECO stage, which repairs on
-  the detailed route's extraction and then routes every signal net again
-  (`runs/eco_r5.rst`, `runs/route_r7.rst`). An incremental detailed route
-  that keeps the untouched wires ran into 3.8 million markers and crashed
-  twice (`runs/eco_r2.rst`), so each ECO costs a whole detailed route.
+- Hold and slew on release 1.0's routed block rest on its ECO stage, which
+  repairs on the detailed route's extraction and then routes every signal
+  net again (`runs/eco_r5.rst`, `runs/route_r7.rst`). ECO 1 kept every other
+  wire and routed one net, but the router still passed over the whole block
+  four times (25 minutes at 10 threads, `runs/eco1_r1.rst`).
 - The scan hold buffers are put in by database calls after the last setup
   repair, since the resizer's own insertion did not finish and the next
   repair stopped on inconsistent parasitics after them (`runs/route_r5.rst`).
@@ -183,12 +204,26 @@ Figures from route r7's recorded sign-off run (`runs/signoff_r7.txt`,
   only with the stray completions sent into the one bank as well: with the
   requests alone the peer's 48 open requests hold the count near one, and
   seeds 2, 4, 5 and 8 sent none.
-- Six mutants survive the main bench (`runs/signoff.csv`); no test yet
-  reaches them.
-- The interface lists a snoop answer RspIFwdM from a device copy in M, but no
-  message sets the device copy to M, so that case is excluded from coverage.
-- CI takes about an hour (the last run 3,410 s), most of it the flow's
-  placement through stitching; the 20-minute aim is not met.
+- Two mutants of the all draw survive the main bench (22 and 98, both in
+  `cce_txn_table`) and are not shown equivalent: each changes only timing
+  that the interface leaves free (the tick phase after a `TIMEOUT_TICK`
+  write, and the grouping of messages behind a bank hold)
+  (`runs/mutants_r7.rst`).
+- The reference model (`model/cce_ref.py`) has no rule for the host-role
+  snoop answers, since no directed case reaches them; RspIFwdM from a
+  silently written E copy is checked by the bench's peer alone.
+- Reading the transaction table's lines for mutant 98 showed a sequence
+  that no run has reproduced: a duplicate timeout offer taken after its
+  tag's late answer freed the tag and a new request reopened it would
+  declare the new request lost at once. It needs a bank hold across a tick
+  and another right after it. It rests on reading alone.
+- The bench's credit_timeout test can misjudge a snoop declared lost while
+  it waits in the response queue and is sent just before its lost-snoop
+  event arrives: the peer then marks the reused tag as lost before it was
+  sent. The RTL follows the interface there; the committed seeds do not
+  reach it, but a change to the random stream can.
+- CI takes about 54 minutes at 8 jobs (3,214 s), bound by release 1.0's
+  place stage; the 20-minute aim is not met.
 
 ## Documents
 
