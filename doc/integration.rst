@@ -57,7 +57,7 @@ the 650 ps that the link layer has. The mean is taken midway between the early
 and the late arrival, so it carries no derate. The east and north budgets
 count from the means of emu_clk and hclk in the same way.
 
-Clock arrival on the final database of route r7 (release 1.0), in ps:
+Clock arrival on the final database of ECO 1 (release 1.1), in ps:
 
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 corner  core_clk  port         port register   all core_clk     skew   emu_clk   hclk
@@ -65,21 +65,23 @@ corner  core_clk  port         port register   all core_clk     skew   emu_clk  
                   largest      the mean        arrival
                   offset
 ======  ========  ===========  ==============  ===============  =====  ========  ========
-SS      276.8     36.8         -36.8 to 28.3   257.8 to 333.0   68.4   105.6     93.0
-TT      220.8     26.9         -26.9 to 26.9   203.3 to 270.4   60.9   81.3      69.7
-FF      192.4     26.6         -22.1 to 26.6   174.2 to 239.4   59.4   69.0      57.9
+SS      276.1     36.1         -36.1 to 27.8   257.8 to 331.7   67.2   105.6     93.0
+TT      220.2     26.4         -26.3 to 26.4   203.3 to 269.3   59.8   81.3      69.7
+FF      191.8     26.2         -21.5 to 26.2   174.2 to 238.4   58.4   69.0      57.9
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 
-The means are from the route r7 sign-off run (its clocks check; the same in
-shift as in func), whose largest port register offset at SS is 36.8 ps; the
+The means are from the ECO 1 sign-off run (its clocks check; the same in
+shift as in func), whose largest port register offset at SS is 36.1 ps; the
 offset ranges, the late arrivals over all 19,978 sinks (SRAM clock pins
-included) and the skew are from the route r7 clock report on the same
-database (``runs/clock_report_r7.txt``), which takes as port registers the
-714 flops within six gates of a west port. The skew is the spread of the
+included) and the skew are from the ECO 1 clock report on the same database
+(``runs/clock_report_eco1.txt``), which takes as port registers the 714
+flops within six gates of a west port. The skew is the spread of the
 midway arrivals over all sinks, while the late arrivals carry the 5%
-derate; the sign-off's own skew figure is 68.4 ps. The hand-off
-shift SDC gives lower core_clk means, because OpenSTA clocks no register
-behind the regional gates there.
+derate; the sign-off's own skew figure is 67.2 ps. ECO 1 moved only the
+sinks below ``clknet_2_0_0_clk_r3_root`` in region 3, by up to 5 ps
+earlier; release 1.0 read 276.8, 220.8 and 192.4 ps as the means and 333.0
+ps as the latest sink. The hand-off shift SDC gives lower core_clk means,
+because OpenSTA clocks no register behind the regional gates there.
 
 Port budgets
 ------------
@@ -227,7 +229,7 @@ Every synchronizer has two flops. Each crossing path is bounded by a maximum
 delay of 1.0 ns without clock latency, in both modes, and has no hold check.
 
 The sign-off crossing check finds every crossing in the final netlist and
-verifies that it has the listed structure. The route r7 sign-off found 2,469
+verifies that it has the listed structure. The route r7 and ECO 1 sign-offs found 2,469
 crossing paths, each of a listed structure. The check does not judge Gray
 coding, pulse width or the stability of held data, which are left to the
 testbench. In shift mode the resets are held inactive and no crossing is
@@ -310,21 +312,27 @@ level and takes the whole 3% itself. The drops of the levels add, so any drop
 of the chip's grid up to the feed points comes on top of the block's figures
 below.
 
-IR drop and power from the route r7 sign-off run:
+IR drop and power from the ECO 1 sign-off run:
 
 ================  ===============  ================================================
-figure            route r7         where or on what
+figure            ECO 1            where or on what
 ================  ===============  ================================================
-IR drop           2.57% (18.0 mV)  worst rail, static, ideal supply at the 44
+IR drop           2.76% (19.3 mV)  worst rail, static, ideal supply at the 44
                                    feed points
-power, total      81.7 mW          bench workload run's activity, func mode,
+power, total      87.2 mW          bench workload run's activity, func mode,
                                    typical corner
-macros            46.1 mW
-clock network     12.0 mW
-sequential        15.3 mW
-combinational     8.4 mW
+macros            48.6 mW
+clock network     12.9 mW
+sequential        16.6 mW
+combinational     9.1 mW
 leakage           1.6 mW           part of the groups above
 ================  ===============  ================================================
+
+Release 1.0 read 2.57% and 81.7 mW on the workload run of its bench. The
+layout is the same but for one clock net, so the difference comes from the
+workload's activity, which changed with the bench's peer: it now writes its
+exclusive copies without telling the engine and gives them back with
+DirtyEvict or RspIFwdM.
 
 The drop is static, at the workload run's power. The power figures and the
 drop that rests on them are estimates, because the SRAM macros have a
@@ -444,7 +452,7 @@ In shift mode OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so the registers behind the regional gates have no
 clock there. The shift SDC leaves those endpoints unconstrained, exactly as
 the source constraints do (27,274 on route r1), so its read-back counts
-unconstrained endpoints with ``scan_en`` released; on route r7 it passes in
+unconstrained endpoints with ``scan_en`` released; on route r7 and ECO 1 it passes in
 every corner. The shift models
 carry arcs only for the scan chains outside the gates, and the chains behind
 the gates must be judged by the scan shift simulation (*Design for test*, Shift
@@ -453,8 +461,8 @@ simulation).
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-From ``make handoff handoff-check`` on the final database of route r7, the
-release build (``runs/handoff_r7.txt``). Differences are the largest over
+From ``make handoff handoff-check`` on the final database of ECO 1
+(``runs/handoff_eco1.txt``); route r7's are in ``runs/handoff_r7.txt``. Differences are the largest over
 all ports, in ps; the SDC is compared with the source constraints and the
 model with the flat block under the model's constraints (tolerance 10 ps on
 judged arcs).
@@ -465,9 +473,9 @@ mode   corner   SDC slack   model       model            model        model
                                                          (not         (not
                                                          judged)      judged)
 =====  =======  ==========  ==========  ===============  ===========  ======
-func   slow     0.1         0.0         -7.0             27.4         242.8
+func   slow     0.1         -0.1        -7.0             27.4         242.9
 func   typical  0.1         0.0         -4.5             20.3         201.0
-func   fast     0.1         -0.1        -2.9             16.8         176.2
+func   fast     0.1         0.0         -2.9             16.8         176.2
 shift  slow     0.1         0.1         -4.6             20.0         0.0
 shift  typical  0.1         0.1         -3.0             14.7         0.0
 shift  fast     0.1         0.1         -1.9             12.0         0.0
@@ -476,7 +484,8 @@ shift  fast     0.1         0.1         -1.9             12.0         0.0
 The abstract read back with 1,348 signal pins for 1,348 ports on a 157.248 x
 233.820 um outline, and the netlists and GDS with the database's 277,333
 instances (fill included; 11 SRAM macros). In func mode the hand-off SDC
-gives the source's worst slacks at every corner (setup 11.3, 127.9 and
-168.4 ps, hold 36.1, 19.1 and 4.4 ps at slow, typical and fast; the source
-read 127.8 ps of setup at typical). ``make handoff-bad`` passed: every
+gives the source's worst slacks at every corner (setup 11.3, 128.9 and
+168.7 ps, hold 36.1, 19.1 and 5.4 ps at slow, typical and fast; the source
+read 168.6 ps of setup at fast). The pin order equals release 1.0's
+(``runs/pin_order_r7.txt``, 1,348 ports). ``make handoff-bad`` passed: every
 read-back check failed on its spoiled view.

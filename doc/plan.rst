@@ -523,5 +523,8 @@ at a buffer input adds delay and spread to every sink below it without
 showing at any one clock pin. The tree is built to meet the limit at the
 slow corner. The clock report (``make clock-report``) measures every pin of
 the routed trees at the slow, typical and fast corners in both modes. On
-the release build (route r7) two region 3 tree buffer inputs miss it at SS
-(worst 63.4 ps), as the README's Known weaknesses say.
+release 1.0 (route r7) two region 3 tree buffer inputs missed it at SS
+(worst 63.4 ps), because the trunk rule of the clock tree stage (double width
+and spacing) is cleared before the detailed route: 0.048 um is not in the
+width tables of M4 and M5. ECO 1 routes that net again on M6 and M7 at
+0.16 um, which their width tables allow (``runs/eco1_r1.rst``).

@@ -128,3 +128,35 @@ by 1.1 ps, and no setup or hold path fell under the 3 ps floors, so the
 stage made no repair. The worst tree pin left over 56 ps is the hclk
 port's buffer ``hclk_root/A`` at 59.0 ps, which the change did not touch
 (release 1.0 had it at the same figure).
+
+Sign-off
+--------
+
+``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12`` in a fresh clone of
+``d3f8122`` whose build folder was a copy of the one above: release 1.0's
+stages and ECO 1's stage had unchanged inputs, so make ran none of them and
+went on to the own checks on ``build/eco1`` and ``signoff run
+signoff/whitecap_cce_eco1.toml`` (77 minutes in all; ``signoff_eco1.txt``).
+
+==================  ==========================================================
+check               result
+==================  ==========================================================
+clock report        passes at SS, TT and FF in both modes: no tree pin over
+                    60 ps (worst 59.0 ps SS at ``hclk_root/A``, 53.6 ps TT,
+                    55.6 ps FF), insertion 331.7 ps, skew 67.2 ps
+                    (``clock_report_eco1.txt``)
+vt-share            1.99% SLVT of 134,032 cells
+ir-feed             44 points on their straps, none farther than 40 um
+scan-shift          16 chains, 20,095 flops, pass
+xprop               11 start states, pass
+sign-off            29 checks pass, frozen 7 of 7 (0 cells added, removed,
+                    resized or moved, 3 nets rerouted), drc and lvs clean,
+                    setup +11.3 ps, hold +5.4 ps; SIGNOFF FAIL on goals:
+                    ``bench_rx_flits_per_kcycle: 999 (at least 1000)``
+==================  ==========================================================
+
+The goal that failed is the bench workload run's, whose traffic changed with
+the bench in the same commit (the peer now writes its exclusive copies
+without telling the engine); the database is the one above. Power on that
+workload read 87.2 mW at TT (release 1.0: 81.7 mW on the earlier workload)
+and the IR drop 2.76%. The release run was not made.

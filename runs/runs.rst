@@ -43,6 +43,8 @@ route r6 (k)       sign-off     +5.9      0           +3.6    0         0      1
 route r7 04cccb6   ECO route    +11.3                 +4.4              0      extraction in each corner
 route r7 (l)       sign-off     +11.3     0           +4.4    0         0      134,032 cells; SIGNOFF PASS
 route r7 55e6c77   release      +11.3     0           +4.4    0         0      --release: SIGNOFF PASS
+eco1 r1  d3f8122   ECO route    +11.3                 +5.4              0      one clock net on M6/M7, no cell changed
+eco1 r1  (m)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; goals: RX 999
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -101,9 +103,16 @@ tree pins at SS (``route_r7.rst``, ``signoff_r7.txt``, ``clock_report_r7.txt``,
 ``handoff_r7.txt``); the release run at ``55e6c77`` on the same build is
 ``signoff_r7_release.txt``.
 
+(m) ECO 1 on route r7's final database, in a fresh clone of ``d3f8122``
+whose build folder took route r7's stages and the ECO stage (unchanged
+inputs); ``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12``: every
+own check passed, the sign-off failed on the bench workload's RX rate goal
+alone (``eco1_r1.rst``, ``signoff_eco1.txt``, ``clock_report_eco1.txt``,
+``handoff_eco1.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
 ``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``, ``eco_r5.rst``, ``route_r6.rst``,
-``signoff_r6.txt``, ``handoff_r6.txt``.
+``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``.

@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![routed layout, route r7](runs/layout_final.png)
+![routed layout, ECO 1 on release 1.0](runs/layout_final.png)
 
 ## Test
 
@@ -120,18 +120,58 @@ at SS (63.4 ps at `clkbuf_4_1_0_clk_r3_root/A`, 62.3 ps at
 `clkbuf_4_0_0_clk_r3_root/A`), 1 at TT and 2 at FF, and make exited
 non-zero.
 
-ECO 1 closes that miss on release 1.0's routed database (Release 1.1
-below). `make signoff` now builds release 1.0's database, applies ECO 1 and
-runs the sign-off and every project script on the ECO's database.
-At this commit that run had not been made; the stage's own figures are in
-`runs/eco1_r1.rst`.
+ECO 1 closes that miss on release 1.0's routed database, but release 1.1 is
+not signed off either. Its `make signoff` (`d3f8122`, `runs/signoff_eco1.txt`)
+ran in a fresh clone whose build folder held release 1.0's stages and ECO
+1's stage from an earlier build with the same inputs, so make ran neither
+again (content stamps), and ran every project script and the sign-off
+command on the ECO's database. The clock report, vt-share,
+ir-feed, scan-shift and xprop all passed, with no clock tree pin over 60 ps
+at any corner or mode. The sign-off command ended SIGNOFF FAIL on one goal,
+29 checks passing: the bench workload run's RX rate was 999 flits per
+kcycle against the specification's 1,000. The RTL and the layout did not
+change for it; the workload run's traffic changed when the bench's peer
+began to write its exclusive copies silently (the device copy in M, in
+`doc/interface.rst`), and the rate fell with it (Known weaknesses).
+`signoff/pending` lists the goal with its figure; with that row the
+command reads SIGNOFF OPEN, which is not signed off. The release run of
+release 1.1 has not been made.
 
 ## Release
 
 ### Release 1.1
 
-Release 1.1 is ECO 1 on release 1.0's routed database. Its sign-off and
-release runs had not been made at this commit.
+Release 1.1 is ECO 1 on release 1.0's routed database (`flow/eco1.tcl`,
+`runs/eco1_r1.rst`), at `d3f8122`. It is not released: its `make signoff`
+failed on the RX rate goal above, and `signoff run
+signoff/whitecap_cce_eco1.toml --release` was not run.
+
+ECO 1 changed one net and no cell. The clock net
+`clknet_2_0_0_clk_r3_root`, which release 1.0 routed on minimum-width M4
+and M5 (the clock tree stage's double-width rule is cleared before the
+detailed route, since M4 and M5 do not allow that width), was routed again
+on M6 and M7 at 0.16 um under a rule of its own, with every other wire kept.
+The sign-off's frozen check counts 3 nets rerouted, this one among them: the
+router also mended wires next to the new ones.
+
+| ECO 1 target | limit | measured | status |
+|---|---|---|---|
+| clock tree pins over the clock path limit, every corner and mode | none over 60 ps | none; the ECO's net 51.1 ps SS (release 1.0 63.4 ps), worst tree pin 59.0 ps SS (`hclk_root/A`, unchanged) | met |
+| insertion at every flop and SRAM clock pin | 335 ps (aim), 350 ps | 331.7 ps SS | met |
+| skew | 80 ps | 67.2 ps | met |
+| setup and hold, both modes, every corner | 0 ps | +11.3 ps setup (SS), +5.4 ps hold (FF) | met |
+| frozen figures | recorded | 0 cells added, removed, resized or moved; 3 nets rerouted; ports, pins, pin order, outline, logic, base layers and clock tree kept | met |
+
+The hand-off views were built from ECO 1's database by `make handoff` in the
+same build and read back clean, with the pin order equal to release 1.0's
+(`runs/handoff_eco1.txt`). Layout picture: `runs/layout_final.png` (ECO 1's
+database); clock report excerpt: `runs/clock_report_eco1.txt`.
+
+Closed by release 1.1's work: the clock path slew miss (ECO 1), mutants 31
+and 95 (new checks in the edge bench and the test-mode run), the device copy
+in M (settled in `doc/interface.rst`, the models, the bench and the
+coverage exclusion), CI reduced to what the specification puts in it. Open:
+the RX rate goal, mutants 22 and 98, the CI time, the release run.
 
 ### Release 1.0
 
@@ -150,41 +190,50 @@ failed its release run (`runs/signoff_r4.txt`) and is superseded.
 
 ## Targets
 
-Figures from route r7's recorded sign-off run (`runs/signoff_r7.txt`,
-`runs/signoff.csv`), its own checks and clock report (`runs/route_r7.rst`,
-`runs/clock_report_r7.txt`), built at commit `04cccb6`.
+Figures from ECO 1's sign-off run in `make signoff` at `d3f8122`
+(`runs/signoff_eco1.txt`, `runs/signoff.csv` rows `whitecap_cce_eco1`), its
+own checks and clock report (`runs/clock_report_eco1.txt`) and its stage
+(`runs/eco1_r1.rst`). Release 1.0's figures are in `runs/signoff_r7.txt`
+and `runs/clock_report_r7.txt`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | +11.3 ps worst (SS, func) | route r7 sign-off | met |
-| hold, func and shift, routed | 0 ps | +4.4 ps worst (FF, both modes); +19.1 TT, +36.1 SS | route r7 sign-off | met |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 333.0 ps worst (region 1), 276.8 ps mean over flops (SS, extracted) | route r7 clock report | met, aim of 335 ps met |
-| core_clk skew | 80 ps | 68.4 ps over all sinks at SS (clock report); 68.4 ps as the sign-off's figure | route r7 | met |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | route r7 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 153.9 ps worst (SS) | route r7 clock report | met |
-| clock-pin slew | 60 ps | 49.9 ps (sign-off), 52.5 ps SS (clock report) | route r7 | met |
-| clock path slew at every clock tree pin, every corner | 60 ps (SDC) | 63.4 ps SS at `clkbuf_4_1_0_clk_r3_root/A`; 2 pins over at SS, 1 at TT, 2 at FF | route r7 clock report | missed |
-| port registers near the mean clock arrival | 50 ps | 36.8 ps (sign-off); -36.8 to 28.3 ps (clock report, SS) | route r7 | met |
-| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r7 sign-off | met |
-| placed cells, against the plan as corrected after the first synthesis (about 95,000 synthesized at `NUM_BANKS` = 6), grown by the rate change | | 118,180 synthesized, 134,032 placed cells (sign-off's count) | route r7 sign-off | recorded |
-| SLVT share | 28% of cells | 1.99% of 134,032 | `vt-share` on route r7 | met |
-| static IR drop | 3% per rail | 2.57% (18.0 mV) | route r7 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7 | route r7 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r7 sign-off | met |
-| electrical | Liberty and SDC limits | no pin over at any corner or mode | route r7 sign-off | met |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes | `scan-shift` on route r7 | met |
-| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on route r7 | met |
-| crossings, structure, equivalence, RTL against the final database | clean | pass (2469 crossings; rtl proved) | route r7 sign-off | met |
-| gate simulation | all runs, random starts | 24 of 24 | route r7 sign-off | met |
-| power, workload | | 81.7 mW at TT (46.1 mW macros), estimate | route r7 sign-off | recorded |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | route r7 sign-off | met |
-| directory updates per kcycle | 4,000 | 4,133.0 | route r7 sign-off | met |
-| bench runs | all pass | 17 of 17 items | route r7 sign-off | met |
-| coverage | 90% lines and branches | 99.60% lines, 99.32% branches (points left out listed by the coverage check) | route r7 sign-off | met |
-| mutants, main bench alone | 26 of 30, 14 of 20 | 27 of 30 (90%), 17 of 20 (85%) | route r7 sign-off | met |
+| setup, func and shift, SS/TT/FF, routed | 0 ps | +11.3 ps worst (SS, func) | ECO 1 sign-off | met |
+| hold, func and shift, routed | 0 ps | +5.4 ps worst (FF, both modes); +19.1 TT, +36.1 SS | ECO 1 sign-off | met |
+| core_clk insertion at every flop and SRAM clock pin | 350 ps | 331.7 ps worst (region 1), 276.1 ps mean over flops (SS, extracted) | ECO 1 clock report | met, aim of 335 ps met |
+| core_clk skew | 80 ps | 67.2 ps over all sinks at SS (clock report); 67.2 ps as the sign-off's figure | ECO 1 | met |
+| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | ECO 1 clock report | met |
+| gate enables meet setup at the gate | 0 ps | 153.5 ps worst (SS) | ECO 1 clock report | met |
+| clock-pin slew | 60 ps | 49.9 ps (sign-off), 52.5 ps SS (clock report) | ECO 1 | met |
+| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 59.0 ps SS at `hclk_root/A`, 53.6 ps TT, 55.6 ps FF; the ECO's net 51.1 ps SS (release 1.0: 63.4 ps) | ECO 1 clock report | met |
+| port registers near the mean clock arrival | 50 ps | 36.1 ps (sign-off); -36.1 to 27.8 ps (clock report, SS) | ECO 1 | met |
+| ECO 1 frozen: ports, pins, pin order, outline, logic, base layers, clock tree | unchanged | 7 of 7 kept; 0 cells added, removed, resized or moved, 3 nets rerouted | ECO 1 sign-off (frozen) | met |
+| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | ECO 1 sign-off | met |
+| placed cells | | 118,180 synthesized, 134,032 placed cells (sign-off's count) | ECO 1 sign-off | recorded |
+| SLVT share | 28% of cells | 1.99% of 134,032 | `vt-share` on ECO 1 | met |
+| static IR drop | 3% per rail | 2.76% (19.3 mV) | ECO 1 sign-off | met |
+| signal layers | M1 to M7 | M2 to M7 | ECO 1 sign-off | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | ECO 1 sign-off | met |
+| electrical | Liberty and SDC limits | no pin over at any corner or mode | ECO 1 sign-off | met |
+| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes | `scan-shift` on ECO 1 | met |
+| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on ECO 1 | met |
+| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl proved) | ECO 1 sign-off | met |
+| gate simulation | all runs, random starts | 24 of 24 | ECO 1 sign-off | met |
+| power, workload | | 87.2 mW at TT (48.6 mW macros), estimate; release 1.0 read 81.7 mW on the bench of its time | ECO 1 sign-off | recorded |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 999 | ECO 1 sign-off | missed (RX) |
+| directory updates per kcycle | 4,000 | 4,144 | ECO 1 sign-off | met |
+| bench runs | all pass | 17 of 17 items | ECO 1 sign-off | met |
+| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | ECO 1 sign-off | met |
+| mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | ECO 1 sign-off | met |
 
 ## Known weaknesses
 
+- The bench workload run's RX rate is 999 flits per kcycle against the
+  specification's 1,000 (ECO 1 sign-off; release 1.0's bench read 1,000 on
+  the same RTL). The rate fell when the bench's peer began to write its
+  exclusive copies silently and give them back with data, which changed the
+  workload's traffic; in a cycle without an RX flit the peer either had no
+  message queued or no credit for the first one. Which of the two, and why, is not yet known.
 - Hold and slew on release 1.0's routed block rest on its ECO stage, which
   repairs on the detailed route's extraction and then routes every signal
   net again (`runs/eco_r5.rst`, `runs/route_r7.rst`). ECO 1 kept every other
