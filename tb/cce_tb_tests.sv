@@ -398,8 +398,10 @@
     configure(1'b0, 256, 32'h30F);
     random_traffic_settings();
     // the peer's own limit of open requests sets the peak load, and every cycle carries a flit
+    // Eight request attempts a cycle keep the send queue from running dry. With four, the
+    // silent writes' traffic left one cycle of the window with nothing queued (999 per kcycle).
     peer.peer_max = cce_tb_peer::OPEN_LIMIT;
-    peer.request_attempts = 4;
+    peer.request_attempts = 8;
     peer.answer_delay_max = 0;
     peer.credit_reserve = 2;
     if ($value$plusargs("peer_max=%d", peer.peer_max))
