@@ -160,3 +160,29 @@ the bench in the same commit (the peer now writes its exclusive copies
 without telling the engine); the database is the one above. Power on that
 workload read 87.2 mW at TT (release 1.0: 81.7 mW on the earlier workload)
 and the IR drop 2.76%. The release run was not made.
+
+The RX rate goal
+----------------
+
+The bench's workload run printed ``FIGURE rx_flits_per_kcycle 999`` over a
+window of 4,309 cycles (release 1.0's bench: 1,000 over 5,709). A copy of
+the bench with a print at each early return of the peer's flit sender,
+built as the sign-off builds it and run on the same seed, gave the same
+figures and one cycle without an RX flit::
+
+    WINDOW start cycle=1163
+    RXIDLE cycle=2784 reason=    empty queue=0 peer_total=46 credits=11/0/0/15
+    WINDOW end cycle=5472
+    FIGURE rx_flits_per_kcycle 999
+
+The send queue was empty, with credit on both of the peer's channels (D2H
+11, S2M 15) and 46 of its 48 requests open, so the stimulus had nothing to
+offer in that cycle: the engine held no credit back. The figure truncates
+4,308 flits in 4,309 cycles to 999. The silent writes changed the random
+traffic and the window's length, which let such a cycle occur. A run with
+``+attempts=8`` gave 1,000 with the bench passing; one with the silent
+writes off gave 1,000 too but fails the bench's own check that modified
+data is forwarded. The workload run now makes eight request attempts a
+cycle (``d01c70b``); the function checks alone then read 1,000 TX and
+1,000 RX flits per kcycle (``signoff_benchfix.txt``). The whole ``make
+signoff`` at that commit has not been run.

@@ -45,6 +45,7 @@ route r7 (l)       sign-off     +11.3     0           +4.4    0         0      1
 route r7 55e6c77   release      +11.3     0           +4.4    0         0      --release: SIGNOFF PASS
 eco1 r1  d3f8122   ECO route    +11.3                 +5.4              0      one clock net on M6/M7, no cell changed
 eco1 r1  (m)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; goals: RX 999
+bench    d01c70b   function                                                    RX 1,000; function checks only (n)
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -109,6 +110,10 @@ inputs); ``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12``: every
 own check passed, the sign-off failed on the bench workload's RX rate goal
 alone (``eco1_r1.rst``, ``signoff_eco1.txt``, ``clock_report_eco1.txt``,
 ``handoff_eco1.txt``).
+
+(n) The workload run with eight request attempts a cycle; ``signoff run
+--only lock,design,bench,coverage,mutants,goals`` on ECO 1's configuration
+(``signoff_benchfix.txt``, ``eco1_r1.rst``). No layout check ran.
 
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,

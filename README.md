@@ -125,26 +125,34 @@ not signed off either. Its `make signoff` (`d3f8122`, `runs/signoff_eco1.txt`)
 ran in a fresh clone whose build folder held release 1.0's stages and ECO
 1's stage from an earlier build with the same inputs, so make ran neither
 again (content stamps), and ran every project script and the sign-off
-command on the ECO's database. The clock report, vt-share,
-ir-feed, scan-shift and xprop all passed, with no clock tree pin over 60 ps
+command on the ECO's database. The clock report, vt-share, ir-feed,
+scan-shift and xprop all passed, with no clock tree pin over 60 ps
 at any corner or mode. The sign-off command ended SIGNOFF FAIL on one goal,
 29 checks passing: the bench workload run's RX rate was 999 flits per
 kcycle against the specification's 1,000. The RTL and the layout did not
 change for it; the workload run's traffic changed when the bench's peer
 began to write its exclusive copies silently (the device copy in M, in
-`doc/interface.rst`), and the rate fell with it (Known weaknesses).
-`signoff/pending` lists the goal with its figure; with that row the
-command reads SIGNOFF OPEN, which is not signed off. The release run of
-release 1.1 has not been made.
+`doc/interface.rst`), and the rate fell with it. The cause was the bench's
+stimulus: in one cycle of the workload window the peer had nothing queued
+(Known weaknesses). The workload run now makes
+eight request attempts a cycle, and at `d01c70b` a sign-off run of the
+function checks alone (`signoff run signoff/whitecap_cce_eco1.toml --only
+lock,design,bench,coverage,mutants,goals`) read 1,000 TX and 1,000 RX flits
+per kcycle, 4,161 directory updates per kcycle, 17 of 17 bench items,
+coverage 99.60% and 99.32%, mutants 28 of 30 and 18 of 20; its goals check
+could not judge the die area without the layout checks. The whole `make
+signoff` at that commit, and the release run after it, have not been made,
+so release 1.1 is not signed off.
 
 ## Release
 
 ### Release 1.1
 
 Release 1.1 is ECO 1 on release 1.0's routed database (`flow/eco1.tcl`,
-`runs/eco1_r1.rst`), at `d3f8122`. It is not released: its `make signoff`
-failed on the RX rate goal above, and `signoff run
-signoff/whitecap_cce_eco1.toml --release` was not run.
+`runs/eco1_r1.rst`). It is not released: its `make signoff` at `d3f8122`
+failed on the RX rate goal above, the bench fix for it has passed the
+function checks only, and `signoff run signoff/whitecap_cce_eco1.toml
+--release` was not run.
 
 ECO 1 changed one net and no cell. The clock net
 `clknet_2_0_0_clk_r3_root`, which release 1.0 routed on minimum-width M4
@@ -171,7 +179,8 @@ Closed by release 1.1's work: the clock path slew miss (ECO 1), mutants 31
 and 95 (new checks in the edge bench and the test-mode run), the device copy
 in M (settled in `doc/interface.rst`, the models, the bench and the
 coverage exclusion), CI reduced to what the specification puts in it. Open:
-the RX rate goal, mutants 22 and 98, the CI time, the release run.
+the whole `make signoff` with the workload run's fix, the release run,
+mutants 22 and 98, the CI time.
 
 ### Release 1.0
 
@@ -220,20 +229,24 @@ and `runs/clock_report_r7.txt`.
 | crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl proved) | ECO 1 sign-off | met |
 | gate simulation | all runs, random starts | 24 of 24 | ECO 1 sign-off | met |
 | power, workload | | 87.2 mW at TT (48.6 mW macros), estimate; release 1.0 read 81.7 mW on the bench of its time | ECO 1 sign-off | recorded |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 999 | ECO 1 sign-off | missed (RX) |
-| directory updates per kcycle | 4,000 | 4,144 | ECO 1 sign-off | met |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 999; 1,000 and 1,000 with the workload run's eight request attempts | ECO 1 sign-off; function-only run at `d01c70b` | missed in the whole run, met in the function-only run |
+| directory updates per kcycle | 4,000 | 4,144; 4,161 | ECO 1 sign-off; function-only run at `d01c70b` | met |
 | bench runs | all pass | 17 of 17 items | ECO 1 sign-off | met |
 | coverage | 90% lines and branches | 99.60% lines, 99.32% branches | ECO 1 sign-off | met |
 | mutants, main bench alone | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | ECO 1 sign-off | met |
 
 ## Known weaknesses
 
-- The bench workload run's RX rate is 999 flits per kcycle against the
-  specification's 1,000 (ECO 1 sign-off; release 1.0's bench read 1,000 on
-  the same RTL). The rate fell when the bench's peer began to write its
-  exclusive copies silently and give them back with data, which changed the
-  workload's traffic; in a cycle without an RX flit the peer either had no
-  message queued or no credit for the first one. Which of the two, and why, is not yet known.
+- The bench workload run's RX rate read 999 flits per kcycle in ECO 1's
+  sign-off at `d3f8122`, against the specification's 1,000 (release 1.0's
+  bench read 1,000 on the same RTL). In one cycle of the 4,309-cycle window
+  (cycle 2784) the peer had nothing queued, with credit on both of its
+  channels and 46 of its 48 requests open, so the loss was the stimulus's,
+  not the engine's; one idle cycle truncates the figure to 999. The silent
+  writes had changed the random traffic and lengthened the window. The
+  workload run now makes eight request attempts a cycle instead of four,
+  and a sign-off run of the bench alone read 1,000 (below); the whole `make
+  signoff` at that commit has not been run.
 - Hold and slew on release 1.0's routed block rest on its ECO stage, which
   repairs on the detailed route's extraction and then routes every signal
   net again (`runs/eco_r5.rst`, `runs/route_r7.rst`). ECO 1 kept every other
@@ -253,10 +266,11 @@ and `runs/clock_report_r7.txt`.
   only with the stray completions sent into the one bank as well: with the
   requests alone the peer's 48 open requests hold the count near one, and
   seeds 2, 4, 5 and 8 sent none.
-- Two mutants of the all draw survive the main bench (22 and 98, both in
-  `cce_txn_table`) and are not shown equivalent: each changes only timing
-  that the interface leaves free (the tick phase after a `TIMEOUT_TICK`
-  write, and the grouping of messages behind a bank hold)
+- Mutants 22 (all draw) and 98 (control draw), both in `cce_txn_table`,
+  survive the main bench and are not shown equivalent: each changes only
+  timing that the interface leaves free (the tick phase after a
+  `TIMEOUT_TICK` write, and the grouping of messages behind a bank hold).
+  Survivors 4 and 97 are equivalent by reasoning on their lines
   (`runs/mutants_r7.rst`).
 - The reference model (`model/cce_ref.py`) has no rule for the host-role
   snoop answers, since no directed case reaches them; RspIFwdM from a
