@@ -410,6 +410,12 @@ declared lost, the snoop is still sent once credit returns, and its answer
 is a late answer as above. This needs H2D credit held back for nearly
 three ticks.
 
+A tick comes in the first cycle in which at least ``TIMEOUT_TICK`` cycles
+have passed since the last tick. A write that sets ``TIMEOUT_TICK`` at or
+below the cycles already passed therefore gives a tick in the first cycle
+with the new value, and while ``TIMEOUT_TICK`` is 0 the count restarts in
+every cycle.
+
 Ordering
 --------
 

@@ -221,9 +221,10 @@ module cce_tb_edges
   localparam int FATE_EARLY = 1;
   localparam int FATE_LATE = 2;
   localparam int FATE_NEVER = 3;
+  localparam int FATE_WATCH = 4;
 
   int fate [256];
-  int fate_count [4];
+  int fate_count [5];
 
   // fate 7 leaves a run of consecutive requests unanswered and answers the rest
   // long after the burst, so that the burst takes its tags in table order;
@@ -554,6 +555,8 @@ module cce_tb_edges
         f = $urandom_range(0, 4) < 3 ? FATE_NEVER : FATE_LATE;
       else if (fate_mode == 7)
         f = requests_seen > never_first && requests_seen <= never_first + never_count ? FATE_NEVER : FATE_ANSWER;
+      else if (fate_mode == 8)
+        f = cycle >= watch_from && cycle < watch_to ? FATE_WATCH : FATE_ANSWER;
       else
         f = $urandom_range(FATE_EARLY, FATE_LATE);
       case (f)
@@ -562,7 +565,7 @@ module cce_tb_edges
         FATE_LATE: answer_at[t] = cycle + 4 * tick + 3 + 120;
         default: answer_at[t] = NEVER;
       endcase
-      if (f == FATE_ANSWER) begin
+      if (f == FATE_ANSWER || f == FATE_WATCH) begin
         line_free_at[t] = NEVER;
       end else if (f != FATE_EARLY) begin
         expect_violation(VIOL_LOST, req_chan[t], req_op[t], 8'(t), req_line[t], cycle + 3 * tick - 4,
@@ -622,6 +625,10 @@ module cce_tb_edges
       found = 1'b0;
       if (emu_evt_data[63:56] != 8'h01 || !word[31])
         fail($sformatf("event %h is not a violation", emu_evt_data));
+      if (fate[word[21:14]] == FATE_WATCH) begin
+        watch_event(word);
+        disable event_check;
+      end
       for (int i = 0; i < expected.size(); i++)
         if (expected[i].kind == word[30:29] && expected[i].tag == word[21:14] && expected[i].chan == word[28:27]
             && expected[i].op == word[26:22] && expected[i].line == word[13:0]) begin
@@ -806,6 +813,149 @@ module cce_tb_edges
     reg_expect(A_OPEN_TAGS, 32'h0, "open tags after the long tick");
   endtask
 
+  // tick phase across a write of TIMEOUT_TICK
+  longint watch_from = 0;
+  longint watch_to = 0;
+  bit watch_lost [256];
+  longint watch_lost_first = 0;
+  int watch_late = 0;
+
+  function automatic void watch_event(logic [31:0] word);
+    int t;
+    t = int'(word[21:14]);
+    if (word[30:29] == VIOL_LOST && word[28:27] == req_chan[t] && !watch_lost[t]) begin
+      if (watch_lost_first == 0)
+        watch_lost_first = cycle;
+      watch_lost[t] = 1'b1;
+    end else if (word[30:29] == VIOL_ILLEGAL && word[28:27] == CH_S2M && watch_lost[t]) begin
+      watch_late++;
+    end else begin
+      fail($sformatf("violation %h for a watched request, tag %0d sent at %0d", word, t, req_sent[t]));
+    end
+  endfunction
+
+  // A request that opens before a tick has aged one tick more than one that
+  // opens in the tick's cycle or later, so the watched requests fall into two
+  // groups declared lost one tick apart. They are answered between the two
+  // losses. The tick then lies after the send cycle of the last request lost
+  // and at or before that of the first request kept, both seen at tx_flit.
+  task automatic tick_phase_pass(int offset, output int value, output longint after, output longint by);
+    longint written;
+    longint spacing;
+    int lost;
+    int watched;
+    int answered;
+
+    // same phase of all three clocks in every pass
+    @(posedge core_clk);
+    while ($rtoi($realtime) % 20 != 0)
+      @(posedge core_clk);
+    power_on();
+    tx_mode = TX_PLENTY;
+    answer_min = 12;
+    answer_max = 12;
+    fate = '{default: FATE_ANSWER};
+    watch_lost = '{default: 1'b0};
+    watch_lost_first = 0;
+    watch_late = 0;
+    reg_write(A_GEN_MIX, 32'h20F);
+    reg_write(A_TIMEOUT_TICK, 32'h0);
+    fate_mode = 8;
+    watch_from = NEVER;
+    watch_to = NEVER;
+    reg_write(A_CTRL, 32'h5);
+    written = cycle;
+
+    // The count runs from this write, and the next write lands one write
+    // spacing later, when the count is past the new value for the lower offsets.
+    // The watch is placed from the register's write times, which puts that
+    // landing near its middle.
+    reg_write(A_TIMEOUT_TICK, 32'hFFFF);
+    spacing = cycle - written;
+    value = int'(spacing) + offset;
+    watch_from = cycle + spacing / 2 - watch_lead;
+    watch_to = cycle + spacing / 2 + watch_lead;
+    reg_write(A_TIMEOUT_TICK, 32'(value));
+    tick = 96;
+    reg_write(A_TIMEOUT_TICK, 32'(tick));
+    reg_write(A_CTRL, 32'h4);
+
+    // Requests still open after the first loss are answered at once, the lost
+    // ones 6 cycles apart. The late answers of consecutive cycles would
+    // otherwise fill the log's event queue, which drops an event though the
+    // event FIFO has room.
+    while (watch_lost_first == 0 && cycle < watch_from + 4 * tick + 400)
+      wait_cycles(1);
+    if (watch_lost_first == 0)
+      fail("tick phase: no watched request declared lost");
+    wait_cycles(tick / 2);
+    answered = 0;
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && fate[t] == FATE_WATCH && !watch_lost[t]) begin
+        answer_at[t] = cycle + 2 + answered / 4;
+        answered++;
+      end
+    answered = 0;
+    for (int t = 0; t < 256; t++)
+      if (tag_busy[t] && fate[t] == FATE_WATCH && watch_lost[t]) begin
+        answer_at[t] = cycle + 20 + 6 * answered;
+        answered++;
+      end
+    wait_cycles(40 + 6 * answered);
+    wait_quiet(1000);
+    wait_cycles(100);
+
+    after = NEVER;
+    by = NEVER;
+    lost = 0;
+    watched = 0;
+    for (int t = 0; t < 256; t++)
+      if (fate[t] == FATE_WATCH) begin
+        watched++;
+        if (watch_lost[t]) begin
+          lost++;
+          if (req_sent[t] > after)
+            after = req_sent[t];
+        end else if (by == NEVER || req_sent[t] < by) begin
+          by = req_sent[t];
+        end
+      end
+    if (watch_late != lost)
+      fail($sformatf("tick phase: %0d late answers for %0d lost requests", watch_late, lost));
+    if (lost == 0 || by == NEVER)
+      fail($sformatf("tick phase: %0d of %0d watched requests lost, so no tick falls inside the watch", lost, watched));
+    else if (after > by)
+      fail($sformatf("tick phase: request sent at %0d lost and one sent earlier at %0d kept", after, by));
+    fate_mode = 0;
+    $display("tick phase: TIMEOUT_TICK %0d written %0d cycles after the last write, tick after %0d and by %0d, %0d of %0d watched requests lost",
+             value, spacing, after, by, lost, watched);
+  endtask
+
+  // The count since the last tick passes the new value before it lands for the
+  // lowest offsets, so those ticks come in the first cycle with the new value.
+  // From the first offset at which it does not, the tick moves one cycle later
+  // for every step of the value.
+  int watch_lead = 10;
+
+  task automatic test_tick_phase();
+    int value [5];
+    longint after [5];
+    longint by [5];
+    for (int k = 0; k < 5; k++) begin
+      tick_phase_pass(k - 2, value[k], after[k], by[k]);
+      if (k == 0)
+        continue;
+      if (by[k] <= after[k - 1])
+        fail($sformatf("tick phase: tick by %0d with TIMEOUT_TICK %0d, after %0d with %0d", by[k], value[k],
+                       after[k - 1], value[k - 1]));
+      if (after[k] > by[k - 1])
+        fail($sformatf("tick phase: tick after %0d with TIMEOUT_TICK %0d, by %0d with %0d", after[k], value[k],
+                       by[k - 1], value[k - 1]));
+    end
+    if (after[4] < by[0])
+      fail("tick phase: the tick does not move, so no write landed after the count passed its value");
+  endtask
+
   task automatic test_timeout();
     int answered;
     int bursts;
@@ -923,6 +1073,8 @@ module cce_tb_edges
     $display("requests %0d, early %0d, late %0d, never %0d, events %0d, lost %0d, held %0d, top tag %0d, tag 80 %0d",
              requests_seen, fate_count[FATE_EARLY], fate_count[FATE_LATE], fate_count[FATE_NEVER], events_seen,
              value, held_tags(), top_tag, fate[80]);
+
+    test_tick_phase();
   endtask
 
   task automatic check_clean(string what);
