@@ -21,8 +21,10 @@ number  draw     module             line  change
 
 The mutated netlist of that run (``mutated.v``) names the single bit that
 each change reaches, which is quoted below. Mutants 31 and 95 are now
-caught. Mutants 4 and 97 are equivalent. Mutants 22 and 98 change only
-timing that the interface specification leaves free, and stay survivors.
+caught, and so is mutant 22 since the interface specification states the
+tick that follows a ``TIMEOUT_TICK`` write. Mutants 4 and 97 are
+equivalent. Mutant 98 changes only timing that the specification leaves
+free, and stays a survivor.
 
 Mutant 31: a lost request declared a tick late
 ----------------------------------------------
@@ -124,26 +126,80 @@ proved them equal in 55 s, and the same setup failed at step 5 with
 ``recent_valid`` loaded from ``s6_valid`` instead. The tool's own proofs of
 both mutants run on the whole design and ran out of time.
 
-Mutants 22 and 98: timing that the specification leaves free
+Mutant 22: a tick one cycle late after a lowered TIMEOUT_TICK
 -------------------------------------------------------------
 
 Mutant 22 changes the least significant term of the tick compare
 ``tick_count >= TIMEOUT_TICK``. It differs only when ``tick_count`` is one
 above an even ``TIMEOUT_TICK``. The counter restarts at 1 on every tick
 and never passes ``TIMEOUT_TICK`` unless the register is written with a
-lower value. The mutant then ticks one cycle later, once. The
-specification gives only the 3 to 4 tick window of a loss and no tick phase
-across a write, so no port check follows from it.
+lower value. The mutant then ticks one cycle later, once, and every later
+tick keeps that delay.
 
-The RTL's behaviour is simple to state. A write that sets ``TIMEOUT_TICK``
-at or below the number of cycles since the last tick gives a tick in the
-first cycle with the new value, and the ticks run from there. The rule is
-not added to the specification, because it needs that cycle, and a
-register write reaches the core through the register crossing, whose
-latency the specification does not give to the cycle. A check would also
-need a port event tied to the tick to the cycle, over a sweep of write
-phases, so that one write lands on the count one above the new value. It
-was not attempted.
+The specification gave no tick phase across a write. It now states the
+RTL's rule (Whitecap-CCE interface, Timeout). A tick comes in the first
+cycle in which at least ``TIMEOUT_TICK`` cycles have passed since the last
+tick, so a write at or below the cycles already passed gives a tick in the
+first cycle with the new value, and while the register is 0 the count
+restarts in every cycle.
+
+The register crossing has no latency given to the cycle, so the test
+compares passes that differ only in the value written. The edge link's
+timeout test (run ``test=violations``) ends with a tick phase of five
+passes, each from its own power-on at the same phase of the three clocks.
+In each pass ``GEN_MIX`` allows memory requests only, ``TIMEOUT_TICK`` is
+written 0, the generator is started, and ``TIMEOUT_TICK`` is written
+0xFFFF, which starts the count. The next write, one write spacing (28
+cycles) later, sets the swept value of 26 to 30, and then 96 follows and
+the generator stops. By the rule, the first tick after that write comes in
+the same cycle for every value up to the count at the landing, and one
+cycle later for every step above it.
+
+The tick is placed from the ports. A request that opens before the tick
+has aged one tick more than one that opens in the tick's cycle or later,
+so the two groups are declared lost 96 cycles apart. Requests sent within
+10 cycles of the middle of the write spacing are left unanswered. Once the
+first of them is declared lost, the others are answered at once and the
+lost ones 6 cycles apart. The tick then lies after the send cycle of the
+last request lost and at or before that of the first request kept. The
+test fails when a higher value gives a tick that is surely earlier, when
+one step of the value surely moves the tick by more than a cycle, and when
+the tick never moves across the sweep. On the RTL::
+
+    tick phase: TIMEOUT_TICK 26 written 28 cycles after the last write, tick after 275 and by 277, 6 of 9 watched requests lost
+    tick phase: TIMEOUT_TICK 27 written 28 cycles after the last write, tick after 275 and by 277, 6 of 9 watched requests lost
+    tick phase: TIMEOUT_TICK 28 written 28 cycles after the last write, tick after 275 and by 277, 6 of 9 watched requests lost
+    tick phase: TIMEOUT_TICK 29 written 28 cycles after the last write, tick after 275 and by 277, 6 of 9 watched requests lost
+    tick phase: TIMEOUT_TICK 30 written 28 cycles after the last write, tick after 277 and by 279, 7 of 9 watched requests lost
+
+The write lands at cycle 277 in these coordinates, when the count is 29.
+With the value 28 the mutant ticks at 278, so the request sent at 277 is
+lost, and the pass with 29 then ticks earlier than the pass with 28.
+The sign-off run below gives (``mutants/runs/22.log``)::
+
+    tick phase: TIMEOUT_TICK 28 written 28 cycles after the last write, tick after 277 and by 279, 7 of 9 watched requests lost
+    tick phase: TIMEOUT_TICK 29 written 28 cycles after the last write, tick after 275 and by 277, 6 of 9 watched requests lost
+    ERROR at 104913.637 ns, edge cycle 822: tick phase: tick by 277 with TIMEOUT_TICK 29, after 277 with 28
+    BENCH FAIL: 1 errors, the first: edge test timeout: 1 errors
+
+In these passes the watched requests go out in every second cycle at
+most, so each tick is placed within two cycles. The mutant is caught
+because one was sent in the cycle of the landing. A change of the
+generator's request stream could move that request and lose the mutant,
+while the RTL would still pass.
+
+A first version of the phase answered all watched requests in consecutive
+flits. The log then dropped the event of one late answer (``EVT_DROPS``
+1 after 16 violations, with the event FIFO nearly empty), because
+``cce_log`` keeps two
+groups of violations waiting for the event FIFO and drops a third that
+arrives while both wait. The specification gives only a full event FIFO
+(64 entries) as a cause of a dropped event. The phase now spaces the late
+answers as the rest of the timeout test does. The difference between the
+specification and the RTL stays open, and no test covers it.
+
+Mutant 98: a second timeout offer that is not made
+--------------------------------------------------
 
 Mutant 98 raises the age of tag 78 when its timeout is taken, from 3 to
 0, where the RTL keeps it at 3. The age of a taken tag matters only if a
@@ -154,6 +210,10 @@ tag. The mutant does not make that second offer. The only difference at
 the ports is the group position in E2 that the dropped timeout takes
 behind a bank hold, and the verdict latency that the specification states
 does not apply under a bank conflict.
+
+A test would have to predict that group position to the cycle, which
+needs a cycle-exact model of the crossbar and bank pipeline. It was not
+attempted, and mutant 98 survives.
 
 Runs
 ----
@@ -178,17 +238,35 @@ run                                           result
 The long-tick phase adds about 6,000 cycles to ``test=violations``
 (``$finish`` at 102 us, 96 us before).
 
+The tick phase was run the same way on the RTL, and on ``mutated.v`` by the
+sign-off run below, which builds the bench with its own options:
+
+==================================================  ===========================
+run                                                 result
+==================================================  ===========================
+``test=violations``, RTL, ``-O0``                   BENCH PASS
+``test=violations``, RTL, sign-off bench            BENCH PASS
+``test=violations``, ``mutated.v``, none            BENCH PASS, twice
+``test=violations``, ``mutated.v``, 22              BENCH FAIL (1 error)
+``test=violations``, ``mutated.v``, 98              BENCH PASS
+==================================================  ===========================
+
+Every run that passes prints the five tick phase lines quoted above. The
+phase adds about 4,000 cycles to ``test=violations`` (``$finish`` at 106
+us, 102 us before).
+
 ``signoff run signoff/whitecap_cce.toml -j 6 --only
 lock,design,bench,mutants`` (signoff 1.6d) passed lock, design, bench (12
 runs, 128 s) and mutants (612 s). The draw is the release run's, and every
 mutant keeps its number:
 
-=======  ====================  ====================  ====================
-draw     release 1.0           long-tick phase       exact ready edge
-=======  ====================  ====================  ====================
-all      27 of 30 (90%)        28 of 30 (93.3%)      28 of 30 (93.3%)
-control  17 of 20 (85%)        17 of 20 (85%)        18 of 20 (90%)
-=======  ====================  ====================  ====================
+=======  ===============  ===============  ================  ================
+draw     release 1.0      long-tick phase  exact ready edge  tick phase
+=======  ===============  ===============  ================  ================
+all      27 of 30 (90%)   28 of 30         28 of 30          29 of 30
+                          (93.3%)          (93.3%)           (96.7%)
+control  17 of 20 (85%)   17 of 20 (85%)   18 of 20 (90%)    18 of 20 (90%)
+=======  ===============  ===============  ================  ================
 
 In the long-tick run, mutant 31 is caught by ``test=violations``, and 4,
 22, 95, 97 and 98 survive. That run compiled the bench before a last edit
@@ -208,6 +286,20 @@ Mutants 4, 22, 97 and 98 survive, and the tool proved two mutants of each
 draw equivalent, as before. ``test=test_mode`` on the RTL prints edges 4
 and 6 and ends BENCH PASS in that run.
 
+The same command at ``-j 3``, with the tick phase, passed lock (2 items),
+design (14 items), bench (17 items, 644 s) and mutants (1,459 s)::
+
+    PASS  mutants      2 of 2 items passed, 1459 s
+            note: survivor 4 (all): rtl/cce_rx_port.sv:162: bit 0 of 'credit[c]' stuck at 0, in the logic of u_rx_port.above_option (Yosys's $memrd_v2, pin DATA, bit 0 of 6)
+            note: survivor 97 (control): rtl/cce_dir_bank.sv:486: g_bank[3].u_dir_bank.s6_checked stuck at 1 as the condition of 'if (s6_checked) begin', in the logic of g_bank[3].u_dir_bank.recent_entry
+            note: survivor 98 (control): rtl/cce_txn_table.sv:249: bit 0 of a constant inverted in 'lost_bits[t] <= 1'b0;', in the logic of u_txn_table.age
+    figures: bench_tx_flits_per_kcycle=1000 bench_rx_flits_per_kcycle=1000 bench_dir_updates_per_kcycle=4161 bench_bank_holds_per_kcycle=47 bench_cycles=13023
+
+Its ``mutants.csv`` lists mutant 22 as caught by ``test=violations``, and
+the tool proved two mutants of each draw equivalent, as before. The
+workload run still reads 1,000 TX and 1,000 RX flits per kcycle.
+
 Not run: coverage, gate-level simulation and the rest of the sign-off. The
 edge test changes no stimulus outside ``test=violations``, and the exact
-ready edge changes no stimulus at all.
+ready edge changes no stimulus at all. The tick phase runs after every
+other part of the timeout test, from its own power-on.
