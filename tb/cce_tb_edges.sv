@@ -816,6 +816,7 @@ module cce_tb_edges
   // tick phase across a write of TIMEOUT_TICK
   longint watch_from = 0;
   longint watch_to = 0;
+  int watch_lead = 10;
   bit watch_lost [256];
   longint watch_lost_first = 0;
   int watch_late = 0;
@@ -935,8 +936,6 @@ module cce_tb_edges
   // lowest offsets, so those ticks come in the first cycle with the new value.
   // From the first offset at which it does not, the tick moves one cycle later
   // for every step of the value.
-  int watch_lead = 10;
-
   task automatic test_tick_phase();
     int value [5];
     longint after [5];
