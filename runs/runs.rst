@@ -46,6 +46,8 @@ route r7 55e6c77   release      +11.3     0           +4.4    0         0      -
 eco1 r1  d3f8122   ECO route    +11.3                 +5.4              0      one clock net on M6/M7, no cell changed
 eco1 r1  (m)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; goals: RX 999
 bench    d01c70b   function                                                    RX 1,000; function checks only (n)
+eco1 r1  (o)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
+bench    1d3fc6b   function                                                    mutants 29 of 30, 18 of 20 (p)
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -115,9 +117,19 @@ alone (``eco1_r1.rst``, ``signoff_eco1.txt``, ``clock_report_eco1.txt``,
 --only lock,design,bench,coverage,mutants,goals`` on ECO 1's configuration
 (``signoff_benchfix.txt``, ``eco1_r1.rst``). No layout check ran.
 
+(o) The same build as (m), in a fresh clone of ``f51f682`` (the workload
+run's fix); ``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12``:
+every own check passed and SIGNOFF PASS with 30 checks, make exited 0
+after 92 minutes (``signoff_eco1_r2.txt``).
+
+(p) The tick phase test added to ``test=violations``; ``signoff run --only
+lock,design,bench,mutants`` on release 1.0's configuration at 3 jobs
+(``mutants_r7.rst``). No layout check, coverage or gate simulation ran.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
 ``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``, ``eco_r5.rst``, ``route_r6.rst``,
-``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``.
+``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``,
+``signoff_eco1_r2.txt``.

@@ -17,10 +17,10 @@ whitecap_cce,setup_slack_ns,0.011297
 whitecap_cce,synth_cells,118180
 whitecap_cce,timed_endpoints,83219
 whitecap_cce,wire_length_um,867032
-whitecap_cce_eco1,bench_bank_holds_per_kcycle,52
-whitecap_cce_eco1,bench_cycles,13619
-whitecap_cce_eco1,bench_dir_updates_per_kcycle,4144
-whitecap_cce_eco1,bench_rx_flits_per_kcycle,999
+whitecap_cce_eco1,bench_bank_holds_per_kcycle,47
+whitecap_cce_eco1,bench_cycles,13023
+whitecap_cce_eco1,bench_dir_updates_per_kcycle,4161
+whitecap_cce_eco1,bench_rx_flits_per_kcycle,1000
 whitecap_cce_eco1,bench_tx_flits_per_kcycle,1000
 whitecap_cce_eco1,cell_area_um2,18633.1
 whitecap_cce_eco1,core_area_um2,35097
@@ -30,7 +30,7 @@ whitecap_cce_eco1,exceptions,25
 whitecap_cce_eco1,hold_slack_ns,0.005417
 whitecap_cce_eco1,max_delays_ns,1
 whitecap_cce_eco1,period_ns,1
-whitecap_cce_eco1,power_mw,87.2494
+whitecap_cce_eco1,power_mw,82.6253
 whitecap_cce_eco1,setup_slack_ns,0.011298
 whitecap_cce_eco1,synth_cells,118180
 whitecap_cce_eco1,timed_endpoints,83219
