@@ -48,6 +48,7 @@ eco1 r1  (m)       sign-off     +11.3     0           +5.4    0         0      1
 bench    d01c70b   function                                                    RX 1,000; function checks only (n)
 eco1 r1  (o)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
 bench    1d3fc6b   function                                                    mutants 29 of 30, 18 of 20 (p)
+eco1 r1  (q)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -126,10 +127,15 @@ after 92 minutes (``signoff_eco1_r2.txt``).
 lock,design,bench,mutants`` on release 1.0's configuration at 3 jobs
 (``mutants_r7.rst``). No layout check, coverage or gate simulation ran.
 
+(q) The same build as (m), in a fresh clone of ``5027773`` (the tick phase
+test); ``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12``: every own
+check passed and SIGNOFF PASS with 30 checks, mutants 29 of 30 and 18 of
+20, make exited 0 after 79 minutes (``signoff_eco1_r3.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
 ``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``, ``eco_r5.rst``, ``route_r6.rst``,
 ``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``,
-``signoff_eco1_r2.txt``.
+``signoff_eco1_r2.txt``, ``signoff_eco1_r3.txt``.
