@@ -312,19 +312,19 @@ level and takes the whole 3% itself. The drops of the levels add, so any drop
 of the chip's grid up to the feed points comes on top of the block's figures
 below.
 
-IR drop and power from the ECO 1 sign-off run:
+IR drop and power from the ECO 1 sign-off run of release 1.1:
 
 ================  ===============  ================================================
 figure            ECO 1            where or on what
 ================  ===============  ================================================
-IR drop           2.76% (19.3 mV)  worst rail, static, ideal supply at the 44
-                                   feed points
-power, total      87.2 mW          bench workload run's activity, func mode,
+IR drop           2.60% (18.2 mV)  worst rail (VSS), static, ideal supply at the
+                                   44 feed points
+power, total      82.6 mW          bench workload run's activity, func mode,
                                    typical corner
-macros            48.6 mW
-clock network     12.9 mW
-sequential        16.6 mW
-combinational     9.1 mW
+macros            46.7 mW
+clock network     12.2 mW
+sequential        15.5 mW
+combinational     8.3 mW
 leakage           1.6 mW           part of the groups above
 ================  ===============  ================================================
 
@@ -332,7 +332,8 @@ Release 1.0 read 2.57% and 81.7 mW on the workload run of its bench. The
 layout is the same but for one clock net, so the difference comes from the
 workload's activity, which changed with the bench's peer: it now writes its
 exclusive copies without telling the engine and gives them back with
-DirtyEvict or RspIFwdM.
+DirtyEvict or RspIFwdM. The first ECO 1 run, before the workload run made
+eight request attempts a cycle, read 2.76% and 87.2 mW.
 
 The drop is static, at the workload run's power. The power figures and the
 drop that rests on them are estimates, because the SRAM macros have a

@@ -49,6 +49,7 @@ bench    d01c70b   function                                                    R
 eco1 r1  (o)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
 bench    1d3fc6b   function                                                    mutants 29 of 30, 18 of 20 (p)
 eco1 r1  (q)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
+eco1 r1  f962bcf   release      +11.3     0           +5.4    0         0      --release: SIGNOFF PASS (s)
 =======  ========  ===========  ========  ==========  ======  ========  =====  =====================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -132,10 +133,14 @@ test); ``make -j 3 signoff SIGNOFF_ARGS=--record NUM_CORES=12``: every own
 check passed and SIGNOFF PASS with 30 checks, mutants 29 of 30 and 18 of
 20, make exited 0 after 79 minutes (``signoff_eco1_r3.txt``).
 
+(s) Release 1.1: ``signoff run signoff/whitecap_cce_eco1.toml --release
+-j 12`` on the build of (q), 31 checks, record 20 of 20, 63 minutes
+(``signoff_eco1_release.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
 ``cts_r2.rst``, ``route_r2.rst``, ``route_r3.rst``, ``signoff_r2.txt``,
 ``eco_r2.rst``, ``route_r4.rst``, ``signoff_r4.txt``, ``route_r5.rst``, ``signoff_r5.txt``, ``eco_r5.rst``, ``route_r6.rst``,
 ``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``,
-``signoff_eco1_r2.txt``, ``signoff_eco1_r3.txt``.
+``signoff_eco1_r2.txt``, ``signoff_eco1_r3.txt``, ``signoff_eco1_release.txt``.
