@@ -490,8 +490,17 @@ counts records written to the SRAM, not those still in the buffer, and a
 record read at or above ``LOG_COUNT`` reads as zero.
 
 While ``CTRL.event_enable`` is 1, every violation also becomes an event:
-``{8'h01, 24'h0, violation word}``. An event that finds the event FIFO (64
-entries) full is dropped and counted in ``EVT_DROPS``.
+``{8'h01, 24'h0, violation word}``.
+
+The violations of at most two core_clk cycles wait for the event FIFO, and
+those of the older cycle are written one a cycle, lowest bank first, except
+in a cycle in which a marker is written. The violations of a cycle that
+arrive while two cycles' violations still wait after that cycle's event are
+all dropped, and an event that finds the event FIFO (64 entries) full is
+dropped. Each violation whose event is dropped adds one to ``EVT_DROPS``, so
+violations at one a cycle lose no event while the FIFO has room and no
+marker is written, but several a cycle can lose events with the FIFO nearly
+empty.
 
 Emulator commands and events
 ----------------------------
@@ -551,7 +560,7 @@ address   name              type  content
 0x054     ``VIOL_LOST``     RO    class 2 violations
 0x058     ``VIOL_POOL``     RO    class 3 violations
 0x05C     ``LOG_DROPS``     RO    violations not logged
-0x060     ``EVT_DROPS``     RO    events dropped
+0x060     ``EVT_DROPS``     RO    violations whose event was dropped
 0x064     ``BANK_HOLDS``    RO    cycles in which a slot waited for a bank or
                                   a table half
 0x068     ``LOG_COUNT``     RO    records in the log

@@ -263,8 +263,11 @@ module cce_tb_edges
     end
     sent_credited[m.chan]++;
     t = m.tag;
-    if (m.chan == peer_chan() && m.op < 5'h08)
+    if (m.chan == peer_chan() && m.op < 5'h08) begin
+      if (queue_test)
+        queue_flit[m.tag] = cycle;
       return;
+    end
     if (m.chan == CH_S2M && probe_mode)
       return;
     // an answer to an engine request
@@ -349,6 +352,12 @@ module cce_tb_edges
         $display("%0d credit %h", cycle, rx_credit);
       if (rx_credit != 16'h0)
         link_up = 1'b1;
+
+      // flits of the event queue test
+      while (script.size() > 0 && script_at[0] <= cycle) begin
+        pending.push_back(script.pop_front());
+        void'(script_at.pop_front());
+      end
 
       // answers that are due
       for (int t = 0; t < 256; t++)
@@ -607,6 +616,13 @@ module cce_tb_edges
     timeout_sent[t] = req_sent[t];
   endfunction
 
+  // event queue test
+  bit queue_test = 1'b0;
+  message_t script [$];
+  longint script_at [$];
+  longint queue_flit [256];
+  logic [31:0] queue_seen [$];
+
   // events
   // the emulator takes no event while its own reset is asserted: at the first
   // emu_clk edge that samples a reset the output still shows its power-up
@@ -625,6 +641,10 @@ module cce_tb_edges
       found = 1'b0;
       if (emu_evt_data[63:56] != 8'h01 || !word[31])
         fail($sformatf("event %h is not a violation", emu_evt_data));
+      if (queue_test) begin
+        queue_seen.push_back(word);
+        disable event_check;
+      end
       if (fate[word[21:14]] == FATE_WATCH) begin
         watch_event(word);
         disable event_check;
@@ -955,6 +975,171 @@ module cce_tb_edges
       fail("tick phase: the tick does not move, so no write landed after the count passed its value");
   endtask
 
+  // event queue
+
+  int queue_banks = 6;
+  int queue_tag = 0;
+
+  // a D2H request on a device-attached memory line is an illegal transition that changes no entry and gets no answer
+  function automatic logic [31:0] queue_message(int bank, longint at);
+    message_t m;
+    m.chan = CH_D2H;
+    m.op = OP_RD_SHARED;
+    m.tag = 8'(queue_tag);
+    m.line = 16'({7'($urandom_range(0, 63) * 2 + 1), 4'(bank)});
+    m.data = 64'h0;
+    m.over = 1'b0;
+    script.push_back(m);
+    script_at.push_back(at);
+    queue_tag = (queue_tag + 1) % 256;
+    return {1'b1, VIOL_ILLEGAL, m.chan, m.op, m.tag, m.line[13:0]};
+  endfunction
+
+  // Each size is the number of messages, in distinct banks, of one flit, and
+  // the flits go in consecutive cycles. The groups are then taken from the
+  // cycles in which the messages left, so a flit held back for credit still
+  // gives the right groups.
+  task automatic queue_burst(string what, int sizes [$], output int dropped);
+    logic [31:0] word [256];
+    int bank [256];
+    int tags [$];
+    int total;
+    longint start;
+    longint first;
+    longint last;
+    int waiting [$];
+    int group [$];
+    logic [31:0] order [$];
+    logic [31:0] evt_before;
+    logic [31:0] illegal_before;
+    logic [31:0] value;
+    int n;
+
+    reg_read(A_EVT_DROPS, evt_before);
+    reg_read(A_VIOL_ILLEGAL, illegal_before);
+    queue_seen.delete();
+    start = cycle + 2;
+    foreach (sizes[k]) begin
+      int banks [$];
+      for (int b = 0; b < queue_banks; b++)
+        banks.push_back(b);
+      banks.shuffle();
+      for (int s = 0; s < sizes[k]; s++) begin
+        int t;
+        t = queue_tag;
+        tags.push_back(t);
+        bank[t] = banks[s];
+        word[t] = queue_message(banks[s], start + k);
+      end
+    end
+    total = tags.size();
+    while (script.size() > 0 || pending.size() > 0)
+      wait_cycles(1);
+
+    // two groups wait, the head gives one event a cycle, and a group that
+    // finds both places taken after that cycle's event is dropped whole
+    first = queue_flit[tags[0]];
+    last = queue_flit[tags[total - 1]];
+    dropped = 0;
+    for (longint c = first; c <= last; c++) begin
+      if (waiting.size() > 0) begin
+        waiting[0]--;
+        if (waiting[0] == 0)
+          void'(waiting.pop_front());
+      end
+      group.delete();
+      foreach (tags[i])
+        if (queue_flit[tags[i]] == c)
+          group.push_back(tags[i]);
+      if (group.size() == 0)
+        continue;
+      if (waiting.size() == 2) begin
+        dropped += group.size();
+        continue;
+      end
+      waiting.push_back(group.size());
+      group.sort() with (bank[item]);
+      foreach (group[i])
+        order.push_back(word[group[i]]);
+    end
+
+    n = 0;
+    while (queue_seen.size() < order.size() && n < 2000) begin
+      wait_cycles(10);
+      n += 10;
+    end
+    wait_cycles(100);
+    for (int i = 0; i < order.size() || i < queue_seen.size(); i++) begin
+      if (i >= queue_seen.size()) begin
+        fail($sformatf("event queue, %s: event %0d of %0d (%h) not seen", what, i, order.size(), order[i]));
+        break;
+      end
+      if (i >= order.size()) begin
+        fail($sformatf("event queue, %s: event %h beyond the %0d expected", what, queue_seen[i], order.size()));
+        break;
+      end
+      if (queue_seen[i] != order[i]) begin
+        fail($sformatf("event queue, %s: event %0d is %h, expected %h", what, i, queue_seen[i], order[i]));
+        break;
+      end
+    end
+    reg_read(A_EVT_DROPS, value);
+    if (value - evt_before != 32'(dropped))
+      fail($sformatf("event queue, %s: EVT_DROPS rose by %0d, expected %0d", what, value - evt_before, dropped));
+    reg_read(A_VIOL_ILLEGAL, value);
+    if (value - illegal_before != 32'(total))
+      fail($sformatf("event queue, %s: %0d illegal transitions counted for %0d sent", what, value - illegal_before, total));
+    $display("event queue, %s: %0d violations in %0d cycles, %0d events, %0d dropped", what, total,
+             last - first + 1, queue_seen.size(), dropped);
+  endtask
+
+  // At most 60 events are written between bursts, and each burst waits until
+  // the event port has taken them, so the 64-entry FIFO never fills.
+  task automatic test_event_queue();
+    int sizes [$];
+    int dropped;
+    logic [31:0] status;
+
+    power_on();
+    reg_read(12'h008, status);
+    queue_banks = int'(status[23:16]);
+    reg_write(A_CTRL, 32'h4);
+    queue_tag = 0;
+    queue_test = 1'b1;
+
+    // one violation a cycle
+    sizes.delete();
+    repeat (60)
+      sizes.push_back(1);
+    queue_burst("one a cycle", sizes, dropped);
+    if (dropped != 0)
+      fail("event queue: the rule drops a violation at one a cycle");
+
+    // four a cycle
+    sizes.delete();
+    repeat (8)
+      sizes.push_back(4);
+    queue_burst("four a cycle", sizes, dropped);
+    if (dropped == 0)
+      fail("event queue: no group dropped at four a cycle");
+
+    // two a cycle, then random flits
+    sizes.delete();
+    repeat (12)
+      sizes.push_back(2);
+    queue_burst("two a cycle", sizes, dropped);
+    for (int pass = 0; pass < 4; pass++) begin
+      sizes.delete();
+      repeat (15)
+        sizes.push_back($urandom_range(0, 4));
+      sizes[0] = 3;
+      queue_burst($sformatf("random flits %0d", pass), sizes, dropped);
+    end
+
+    queue_test = 1'b0;
+    reg_expect(A_LOG_DROPS, 32'h0, "event queue: log drops");
+  endtask
+
   task automatic test_timeout();
     int answered;
     int bursts;
@@ -1074,6 +1259,7 @@ module cce_tb_edges
              value, held_tags(), top_tag, fate[80]);
 
     test_tick_phase();
+    test_event_queue();
   endtask
 
   task automatic check_clean(string what);
