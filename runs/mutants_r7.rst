@@ -195,8 +195,9 @@ flits. The log then dropped the event of one late answer (``EVT_DROPS``
 groups of violations waiting for the event FIFO and drops a third that
 arrives while both wait. The specification gives only a full event FIFO
 (64 entries) as a cause of a dropped event. The phase now spaces the late
-answers as the rest of the timeout test does. The difference between the
-specification and the RTL stays open, and no test covers it.
+answers as the rest of the timeout test does. The interface has since
+stated the queue's rule, and the event queue phase of the same test checks
+it (``event_drops.rst``).
 
 Mutant 98: a second timeout offer that is not made
 --------------------------------------------------

@@ -275,13 +275,18 @@ Release 1.0's figures are in `runs/signoff_r7.txt` and
   can lose the mutant while the RTL still passes. The test compares passes
   that begin at the same phase of the three clocks, so it holds only with
   hclk at exactly four core_clk periods, as the sign-off's bench runs it.
-- `cce_log` keeps two groups of violations waiting for the event FIFO and
-  drops a third that arrives while both wait, counting it in `EVT_DROPS`,
-  even when the event FIFO has room. The interface gives only a full event
-  FIFO as a cause of a dropped event. A first version of the tick phase test
-  showed it (one event dropped after 16 violations with the FIFO nearly
-  empty); the test now spaces its late answers, and no test covers the
-  difference, which stays open between the RTL and the interface.
+- `cce_log` keeps the violations of two core_clk cycles waiting for the
+  event FIFO and drops the violations of a third cycle together, each
+  counted in `EVT_DROPS`, even when the FIFO has room, so a burst of late
+  answers or illegal messages can lose events with the FIFO nearly empty.
+  After release 1.1, the interface states this rule (Verdict log and
+  events), and the event queue phase of `test=violations` checks it from
+  the ports: no drop at one violation a cycle, and every event word and the
+  `EVT_DROPS` rise in bursts of two to four a cycle (`runs/event_drops.rst`). Not covered:
+  a marker written during a burst, a FIFO-full drop in the same burst, and
+  more than four violations in one cycle. The main bench's random runs
+  check that the events seen and `EVT_DROPS` add up to the violations, not
+  which violations the rule may drop.
 - The reference model (`model/cce_ref.py`) has no rule for the host-role
   snoop answers, since no directed case reaches them; RspIFwdM from a
   silently written E copy is checked by the bench's peer alone.
