@@ -440,14 +440,14 @@ Derived sizes
 
 Macro area is fixed by the platform's abstracts:
 
-=======================  =====  ============  ==========
-macro                    count  size (um)     area (um2)
-=======================  =====  ============  ==========
-``fakeregfile_128x64``   10     8.36 x 33.60  2,809.0
-``fakeram_256x128``      1      16.72 x 84.00 1,404.5
-``fakeregfile_64x64``    2      8.36 x 28.00  468.2
-total                    13                   4,681.6
-=======================  =====  ============  ==========
+=======================  =====  =============  ==========
+macro                    count  size (um)      area (um2)
+=======================  =====  =============  ==========
+``fakeregfile_128x64``   10     8.36 x 33.60   2,809.0
+``fakeram_256x128``      1      16.72 x 84.00  1,404.5
+``fakeregfile_64x64``    2      8.36 x 28.00   468.2
+total                    13                    4,681.6
+=======================  =====  =============  ==========
 
 With the first estimate of 6,500 um2 of standard cells, 52% utilization
 needs a core of (6,500 + 4,682) / 0.52 = 21,504 um2, which at 1.5:1 is about
@@ -465,12 +465,12 @@ Bank count
 flops not yet inserted, by counting cells at the values that the plan allows
 (Yosys with ABC mapped for delay at the slow corner):
 
-==========  ==========  =====  ==================  ===============
-NUM_BANKS   cells       flops  cell area (um2)     SRAMs
-==========  ==========  =====  ==================  ===============
-8           110,440     19,425 14,288              13
-6           94,867      16,853 12,269              11
-==========  ==========  =====  ==================  ===============
+==========  ==========  ======  ==================  ===============
+NUM_BANKS   cells       flops   cell area (um2)     SRAMs
+==========  ==========  ======  ==================  ===============
+8           110,440     19,425  14,288              13
+6           94,867      16,853  12,269              11
+==========  ==========  ======  ==================  ===============
 
 Both are well above the planned 50,000 cells: the line marks, the response
 queue and the transaction table's per-tag state are flops, and together they

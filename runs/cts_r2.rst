@@ -15,24 +15,24 @@ placement estimates, before the branch padding unless a row says otherwise.
 Attempts
 --------
 
-=====  =================================================  ===========  ========  ========  ==========
-build  change from the one before                         r1 mean/max  r3 max    r4 max    worst net
-=====  =================================================  ===========  ========  ========  ==========
-cts r1 route r1: one root net to five branch buffers       320 / 335    339       341       109 ps
-       halfway, gates at their regions' centres,
-       clusters of 16 within 30 um
-a      branch buffers a third of the way, clusters of 12   318 / 348    364       355       97 ps
-       within 20 um, slew repair that resizes and splits
-       nets; after padding the worst sink read 375 ps
-b      one root buffer per branch at the pin, a tree       349 / 383    371       362       86 ps
-       buffer every 60 um
-c      b without the forced buffer distance, clusters      362 / 378    382       376       84 ps
-       of 16 within 30 um
-d      one root buffer; branch buffers near the pin;       332 / 347    349       347       83 ps
-       gates halfway to their regions with the kit's
-       strongest ICG; a head buffer at 80% of the way
-e      d with clusters of 24 within 35 um                  311 / 327    346       328       82 ps
-=====  =================================================  ===========  ========  ========  ==========
+======  =================================================  ===========  ========  ========  ==========
+build   change from the one before                         r1 mean/max  r3 max    r4 max    worst net
+======  =================================================  ===========  ========  ========  ==========
+cts r1  route r1: one root net to five branch buffers      320 / 335    339       341       109 ps
+        halfway, gates at their regions' centres,
+        clusters of 16 within 30 um
+a       branch buffers a third of the way, clusters of 12  318 / 348    364       355       97 ps
+        within 20 um, slew repair that resizes and splits
+        nets; after padding the worst sink read 375 ps
+b       one root buffer per branch at the pin, a tree      349 / 383    371       362       86 ps
+        buffer every 60 um
+c       b without the forced buffer distance, clusters     362 / 378    382       376       84 ps
+        of 16 within 30 um
+d       one root buffer; branch buffers near the pin;      332 / 347    349       347       83 ps
+        gates halfway to their regions with the kit's
+        strongest ICG; a head buffer at 80% of the way
+e       d with clusters of 24 within 35 um                 311 / 327    346       328       82 ps
+======  =================================================  ===========  ========  ========  ==========
 
 What each showed:
 

@@ -1,5 +1,5 @@
 Route r5: clock tree splits, margins at global route, bench corrections
-======================================================================
+=======================================================================
 
 Route r5 rebuilds route r4's block from its stitched database (same RTL,
 synthesis, placement and stitching; the stages up to stitching were not

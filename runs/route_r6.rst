@@ -1,5 +1,5 @@
 Route r6: the whole flow again from a clean checkout, with the ECO stage
-=======================================================================
+========================================================================
 
 The fourth ECO of route r5 (``eco_r5.rst``) was built in a clone whose
 build folder held route r4's stages up to stitching and route r5's clock

@@ -1,5 +1,5 @@
 Route r7: the ECO stage with its extraction in each corner
-=========================================================
+==========================================================
 
 Route r6 (``route_r6.rst``) failed sign-off only on slew at FF, on the
 loads of one net that the ECO stage had judged without the routed wires at

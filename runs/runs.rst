@@ -5,53 +5,53 @@ One row per run that decided something. WNS and TNS are setup at the slow
 corner; hold is at the slow corner with ideal clocks until a clock tree is
 built. Overflow and DRC are blank until global and detailed routing run.
 
-========  ========  ===========  ========  ==========  ======  ========  =====  =====================================
-run       commit    stage        WNS (ps)  TNS (ps)    hold    overflow  DRC    area (um2, cells and taps / core %)
-========  ========  ===========  ========  ==========  ======  ========  =====  =====================================
-synth     314890d   synthesis                                                   20,427 chip (127,503 cells, 8 banks)
-place r1  d9f9b97   detailed pl  -236.4    -99,537     -31.5                    14,048 / 53.18% (no setup repair)
-place r1  d9f9b97   detailed pl  -31.9     -661        -31.5                    14,058 / 53.21%
-place r2  4ccda98   detailed pl  +21.4     0           -31.4                    14,364 / 52.43%
-cts r1    4ccda98   clock tree   +10.3     0           +4.8 FF                  105,022 instances
-place     5c1dbcb   detailed pl  +20.8     0           -31.5                    14,304 / 52.49%
-route r1  5c1dbcb   clock tree   +8.4      0           +5.0                     1,246 hold buffers
-route r1  5c1dbcb   global rte   -18.6     -236        +4.5    0                after repair and fill
-route r1  (a)       sign-off     -12.7     -57.8       -25.2   0         0      14,726 / 54.17% (99,439 cells)
-eco r1    fa579bc   ECO repair   +5.7                  +5.0                     stopped in the reroute, no database
-cts r2    0592e50   clock tree   (b)                                            five builds, see cts_r2.rst
-route r2  dd5418f   clock tree   +11.0     0           +5.0                     928 clock buffers
-route r2  dd5418f   global rte   +1.1      0           +4.1    0                1,509 hold buffers, both modes
-route r2  (c)       sign-off     -9.5      -31.6       -22.5   0         0      103,073 placed instances
-route r3  (d)       global rte   -1.7      -2.0        +4.0    0                127,909 placed instances (grown outline)
-route r4  034e19f   placement    -16.2                 -31.5                    17,486 / 61.56% (126,617 instances)
-route r4  034e19f   clock tree   +8.7      0           +5.0                     1,044 clock buffers, 1,489 hold buffers
-route r4  034e19f   global rte   -21.2     -231        +3.4    0                1,876 hold buffers, both modes
-route r4  034e19f   detailed rt  -5.0      -23.4       -7.7            0        own extraction (ECO stage report)
-eco r4    241edbe   ECO repair   -4.9      -17.0       -7.7                     3 threshold swaps; 12 nets open (e)
-route r4  (f)       sign-off     -5.0      -23.4       -10.7   0         0      17,969 / 63.41% (125,732 cells)
-route r5  947b617   clock tree   +10.3     0           +5.0                     1,072 clock buffers (32 splits)
-route r5  fc494cb   global rte   +20.4     0           +6.4    0                1,582 hold and 8,622 scan hold buffers
-route r5  (g)       sign-off     +11.0     0           -9.0    0         0      133,589 cells before fill
-eco r5    97e1f6b   ECO route    +7.8                  +4.8              0      first ECO, own extraction (h)
-eco r5    (h)       sign-off     met       0           met     0         24,467 timing met; drc, lvs, routing failed
-eco r5    e4dc131   ECO route    +9.1                  -3.0 FF           0      third ECO, clock buffers to 25 um (i)
-eco r5    e36c295   ECO route    +5.3                  +5.0              0      fourth ECO; sign-off cut off (j)
-route r6  05fe1b5   placement    -16.2                 -31.5                    17,486 / 61.56% (126,617 instances)
-route r6  05fe1b5   global rte   +20.4     0           +6.4    0                route r5's figures
-route r6  05fe1b5   ECO route    +5.9                  +2.6              0      own extraction, both corners
-route r6  (k)       sign-off     +5.9      0           +3.6    0         0      134,154 cells; slew 322.3 ps FF
-route r7  04cccb6   ECO route    +11.3                 +4.4              0      extraction in each corner
-route r7  (l)       sign-off     +11.3     0           +4.4    0         0      134,032 cells; SIGNOFF PASS
-route r7  55e6c77   release      +11.3     0           +4.4    0         0      --release: SIGNOFF PASS
-eco1 r1   d3f8122   ECO route    +11.3                 +5.4              0      one clock net on M6/M7, no cell changed
-eco1 r1   (m)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; goals: RX 999
-bench     d01c70b   function                                                    RX 1,000; function checks only (n)
-eco1 r1   (o)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
-bench     1d3fc6b   function                                                    mutants 29 of 30, 18 of 20 (p)
-eco1 r1   (q)       sign-off     +11.3     0           +5.4    0         0      134,032 cells; SIGNOFF PASS
-bench     ea0879a   function                                                    mutants 29 of 30, 18 of 20 (r)
-eco1 r1   f962bcf   release      +11.3     0           +5.4    0         0      --release: SIGNOFF PASS (s)
-========  ========  ===========  ========  ==========  ======  ========  =====  =====================================
+========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
+run       commit    stage        WNS (ps)  TNS (ps)    hold     overflow  DRC     area (um2, cells and taps / core %)
+========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
+synth     314890d   synthesis                                                     20,427 chip (127,503 cells, 8 banks)
+place r1  d9f9b97   detailed pl  -236.4    -99,537     -31.5                      14,048 / 53.18% (no setup repair)
+place r1  d9f9b97   detailed pl  -31.9     -661        -31.5                      14,058 / 53.21%
+place r2  4ccda98   detailed pl  +21.4     0           -31.4                      14,364 / 52.43%
+cts r1    4ccda98   clock tree   +10.3     0           +4.8 FF                    105,022 instances
+place     5c1dbcb   detailed pl  +20.8     0           -31.5                      14,304 / 52.49%
+route r1  5c1dbcb   clock tree   +8.4      0           +5.0                       1,246 hold buffers
+route r1  5c1dbcb   global rte   -18.6     -236        +4.5     0                 after repair and fill
+route r1  (a)       sign-off     -12.7     -57.8       -25.2    0         0       14,726 / 54.17% (99,439 cells)
+eco r1    fa579bc   ECO repair   +5.7                  +5.0                       stopped in the reroute, no database
+cts r2    0592e50   clock tree   (b)                                              five builds, see cts_r2.rst
+route r2  dd5418f   clock tree   +11.0     0           +5.0                       928 clock buffers
+route r2  dd5418f   global rte   +1.1      0           +4.1     0                 1,509 hold buffers, both modes
+route r2  (c)       sign-off     -9.5      -31.6       -22.5    0         0       103,073 placed instances
+route r3  (d)       global rte   -1.7      -2.0        +4.0     0                 127,909 placed instances (grown outline)
+route r4  034e19f   placement    -16.2                 -31.5                      17,486 / 61.56% (126,617 instances)
+route r4  034e19f   clock tree   +8.7      0           +5.0                       1,044 clock buffers, 1,489 hold buffers
+route r4  034e19f   global rte   -21.2     -231        +3.4     0                 1,876 hold buffers, both modes
+route r4  034e19f   detailed rt  -5.0      -23.4       -7.7     0                 own extraction (ECO stage report)
+eco r4    241edbe   ECO repair   -4.9      -17.0       -7.7                       3 threshold swaps; 12 nets open (e)
+route r4  (f)       sign-off     -5.0      -23.4       -10.7    0         0       17,969 / 63.41% (125,732 cells)
+route r5  947b617   clock tree   +10.3     0           +5.0                       1,072 clock buffers (32 splits)
+route r5  fc494cb   global rte   +20.4     0           +6.4     0                 1,582 hold and 8,622 scan hold buffers
+route r5  (g)       sign-off     +11.0     0           -9.0     0         0       133,589 cells before fill
+eco r5    97e1f6b   ECO route    +7.8                  +4.8               0       first ECO, own extraction (h)
+eco r5    (h)       sign-off     met       0           met      0         24,467  timing met; drc, lvs, routing failed
+eco r5    e4dc131   ECO route    +9.1                  -3.0 FF            0       third ECO, clock buffers to 25 um (i)
+eco r5    e36c295   ECO route    +5.3                  +5.0               0       fourth ECO; sign-off cut off (j)
+route r6  05fe1b5   placement    -16.2                 -31.5                      17,486 / 61.56% (126,617 instances)
+route r6  05fe1b5   global rte   +20.4     0           +6.4     0                 route r5's figures
+route r6  05fe1b5   ECO route    +5.9                  +2.6               0       own extraction, both corners
+route r6  (k)       sign-off     +5.9      0           +3.6     0         0       134,154 cells; slew 322.3 ps FF
+route r7  04cccb6   ECO route    +11.3                 +4.4               0       extraction in each corner
+route r7  (l)       sign-off     +11.3     0           +4.4     0         0       134,032 cells; SIGNOFF PASS
+route r7  55e6c77   release      +11.3     0           +4.4     0         0       --release: SIGNOFF PASS
+eco1 r1   d3f8122   ECO route    +11.3                 +5.4               0       one clock net on M6/M7, no cell changed
+eco1 r1   (m)       sign-off     +11.3     0           +5.4     0         0       134,032 cells; goals: RX 999
+bench     d01c70b   function                                                      RX 1,000; function checks only (n)
+eco1 r1   (o)       sign-off     +11.3     0           +5.4     0         0       134,032 cells; SIGNOFF PASS
+bench     1d3fc6b   function                                                      mutants 29 of 30, 18 of 20 (p)
+eco1 r1   (q)       sign-off     +11.3     0           +5.4     0         0       134,032 cells; SIGNOFF PASS
+bench     ea0879a   function                                                      mutants 29 of 30, 18 of 20 (r)
+eco1 r1   f962bcf   release      +11.3     0           +5.4     0         0       --release: SIGNOFF PASS (s)
+========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
 sign-off row is the whole ``signoff run`` on the GDS of the detailed route;
