@@ -152,6 +152,10 @@ signoff/whitecap_cce_eco1.toml --release -j 12` at `f962bcf`, on the build
 of that `make signoff`, ended SIGNOFF PASS whitecap_cce_eco1: 31 passed
 (record 20 of 20 against `runs/signoff.csv`), not applicable: antenna,
 levels, faults, in 63 minutes (`runs/signoff_eco1_release.txt`).
+The commits after it change only the bench (the event queue phase of
+`test=violations`), the interface's event queue rule and documents. The
+function checks (lock, design, bench, coverage, mutants) pass on them
+(`runs/event_drops.rst`); `make signoff` has not been run on them.
 
 ECO 1 changed one net and no cell. The clock net
 `clknet_2_0_0_clk_r3_root`, which release 1.0 routed on minimum-width M4
