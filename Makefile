@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn legal place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -62,7 +62,13 @@ $(STAMP_DIR)/floorplan: $(FLOW_DIR)/1_scan.odb FORCE
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	NETLIST=$(FLOW_DIR)/1_scan.v $(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
-	$(call check_stage,$@,floorplan)
+
+# The checks of the stages up to the legal placement run beside the next
+# stage (make -j): a stage reads its predecessor's database, not its check,
+# and the place stage waits for all four.
+$(STAMP_DIR)/floorplan.checked: $(FLOW_DIR)/2_floorplan.odb
+	$(call check_stage,$<,floorplan)
+	touch $@
 
 # power grid
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -72,7 +78,10 @@ $(STAMP_DIR)/pdn: $(FLOW_DIR)/2_floorplan.odb FORCE
 
 $(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn
 	$(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl
-	$(call check_stage,$@,pdn)
+
+$(STAMP_DIR)/pdn.checked: $(FLOW_DIR)/2_pdn.odb
+	$(call check_stage,$<,pdn)
+	touch $@
 
 # pins
 pins: $(FLOW_DIR)/2_pins.odb
@@ -82,24 +91,35 @@ $(STAMP_DIR)/pins: $(FLOW_DIR)/2_pdn.odb FORCE
 
 $(FLOW_DIR)/2_pins.odb: $(STAMP_DIR)/pins
 	$(OPENROAD) -log $(LOG_DIR)/pins.log flow/pins.tcl
-	$(call check_stage,$@,pins)
+
+$(STAMP_DIR)/pins.checked: $(FLOW_DIR)/2_pins.odb
+	$(call check_stage,$<,pins)
+	touch $@
 
 # global placement and legalisation, the checkpoint that CI stops at
 # The placement checks (constraints, macros, supplies) run on it as on the
 # repaired database.
-legal: $(FLOW_DIR)/3_legal.odb
+EARLY_CHECKS = $(addprefix $(STAMP_DIR)/,floorplan.checked pdn.checked pins.checked)
+legal: $(FLOW_DIR)/3_legal.odb $(EARLY_CHECKS) $(STAMP_DIR)/legal.checked
+
+# the legal placement and the checks before it, without its own check, which
+# CI runs beside the early sign-off
+legal-db: $(FLOW_DIR)/3_legal.odb $(EARLY_CHECKS)
 
 $(STAMP_DIR)/legal: $(FLOW_DIR)/2_pins.odb FORCE
 	$(call stamp,$< flow/global_place.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
 
 $(FLOW_DIR)/3_legal.odb: $(STAMP_DIR)/legal
 	$(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl
-	DATABASE=$@ STAGE=place $(OPENROAD) -log $(LOG_DIR)/legal_check.log flow/check_stage.tcl
+
+$(STAMP_DIR)/legal.checked: $(FLOW_DIR)/3_legal.odb
+	DATABASE=$< STAGE=place $(OPENROAD) -log $(LOG_DIR)/legal_check.log flow/check_stage.tcl
+	touch $@
 
 # setup repair
 place: $(FLOW_DIR)/3_place.odb
 
-$(STAMP_DIR)/place: $(FLOW_DIR)/3_legal.odb FORCE
+$(STAMP_DIR)/place: $(FLOW_DIR)/3_legal.odb $(EARLY_CHECKS) $(STAMP_DIR)/legal.checked FORCE
 	$(call stamp,$< flow/place.tcl flow/check_floorplan.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
 
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place
@@ -403,12 +423,15 @@ early: $(FLOW_DIR)/3_place.odb
 clean:
 	rm -rf $(FLOW_DIR) $(SIGNOFF_DIR)
 
-# layout picture for the run records; needs the GUI build of OpenROAD, run offscreen
-image: $(FLOW_DIR)/3_place.odb
-	IMAGE_DB=$< IMAGE_FILE=$(FLOW_DIR)/layout_place_full.png QT_QPA_PLATFORM=offscreen \
+# the README's floorplan picture: macros, flops and the clock trunk of the
+# final database (flow/layout_image.tcl)
+image:
+	IMAGE_DB=$(FLOW_DIR)/6_final.odb IMAGE_FILE=$(FLOW_DIR)/layout_floorplan_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
-	convert $(FLOW_DIR)/layout_place_full.png -resize 50% -colors 16 runs/layout_place.png
+	convert $(FLOW_DIR)/layout_floorplan_full.png -resize 50% -colors 32 runs/layout_floorplan.png
 
+# the routed picture, every wire on M2 to M7; both need the GUI build of
+# OpenROAD, run offscreen
 image-final:
 	IMAGE_DB=$(FLOW_DIR)/6_final.odb IMAGE_WIRES=1 IMAGE_FILE=$(FLOW_DIR)/layout_final_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
