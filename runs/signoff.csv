@@ -1,22 +1,22 @@
 name,figure,value
-whitecap_cce,bench_bank_holds_per_kcycle,56
-whitecap_cce,bench_cycles,17539
-whitecap_cce,bench_dir_updates_per_kcycle,4133
+whitecap_cce,bench_bank_holds_per_kcycle,47
+whitecap_cce,bench_cycles,13023
+whitecap_cce,bench_dir_updates_per_kcycle,4161
 whitecap_cce,bench_rx_flits_per_kcycle,1000
 whitecap_cce,bench_tx_flits_per_kcycle,1000
-whitecap_cce,cell_area_um2,18633.1
+whitecap_cce,cell_area_um2,17960.3
 whitecap_cce,core_area_um2,35097
 whitecap_cce,die_area_um2,36767.7
 whitecap_cce,excepted_endpoints,1230
 whitecap_cce,exceptions,25
-whitecap_cce,hold_slack_ns,0.004356
+whitecap_cce,hold_slack_ns,0.010875
 whitecap_cce,max_delays_ns,1
 whitecap_cce,period_ns,1
-whitecap_cce,power_mw,81.7487
-whitecap_cce,setup_slack_ns,0.011297
+whitecap_cce,power_mw,82.1769
+whitecap_cce,setup_slack_ns,0.007489
 whitecap_cce,synth_cells,118180
 whitecap_cce,timed_endpoints,83219
-whitecap_cce,wire_length_um,867032
+whitecap_cce,wire_length_um,832752
 whitecap_cce_eco1,bench_bank_holds_per_kcycle,47
 whitecap_cce_eco1,bench_cycles,13023
 whitecap_cce_eco1,bench_dir_updates_per_kcycle,4161
