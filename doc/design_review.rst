@@ -311,9 +311,11 @@ The U-cases are its findings.
      - ``flow/scan_hold_cause.tcl`` on release 1.2's final database against
        ``reports/scan_hops.txt``; shift hold at FF in sign-off; skew and port
        offsets in the clock report
-     - partly run: on route r8's detailed route the 877 scan paths moved by
-       -0.8 ps on average from estimate to extraction (worst -15.2 ps); the
-       ECO stage has not run
+     - run: on route r8's detailed route the 877 scan paths moved by
+       -0.8 ps on average from estimate to extraction (worst -15.2 ps); on
+       release 1.2's clean run (route r11) the ECO stage added 124 hold
+       buffers in shift on the extraction, after which shift hold read
+       +10.9 ps, and the sign-off's shift hold at FF passed
    * - U2
      - ``doc/dft.rst`` described a 4 ps window on the cluster order that the code did
        not implement, and named 18,898 scan paths where the chains hold 20,075
@@ -337,7 +339,7 @@ The U-cases are its findings.
      - ``BUFx6f`` is the foot of the clock buffer ladders of the clock tree and ECO
        stages.
      - clock report at SS, emu_clk and hclk tree buffer rows
-     - open: route r8
+     - passed on route r11: emu_clk tree buffers 27.2 ps, hclk 28.9 ps at SS
    * - U5
      - The 56 ps limit above the leaf level failed the clock report at every corner,
        where the target is set at SS only.
@@ -346,7 +348,8 @@ The U-cases are its findings.
        figure.
      - ``make clock-report`` on release 1.2's final database; ``make clock-report-
        bad``
-     - fixed in the check; the figure is open
+     - fixed in the check; route r11 passes it at every corner and mode
+       (46.4 ps at SS)
    * - U6
      - The trunk rule's double spacing (0.064 um) is below the 0.072 um that the kit's
        spacing table asks next to a 0.16 um wire, and the final global route
@@ -356,10 +359,13 @@ The U-cases are its findings.
        about 4% of their tracks in signals, and the detailed route is judged
        for markers near the west M6 pins.
      - detailed route marker count of route r8; trunk widths in the final database
-     - partly run: route r8's detailed route ended with 0 markers, but 4 of
-       the 35 nets with the rule were routed mostly on M4 and M5, where it
-       sets no width; M6 and M7 now keep their whole capacity in the global
-       route, judged on a global route only
+     - run: route r11's detailed route and ECO route ended with 0
+       markers and the sign-off's DRC passed. Of the 30 nets with the rule
+       that the wire comparison read on the first detailed route, 28 run
+       mostly on M6 and M7 (88% of their length), and 2 mostly below,
+       where the rule sets no width (``clknet_0_clk_r3_root``, 71 of 72
+       um; ``clknet_2_0_0_clock_free_root``, 40 of 64 um); every pin above
+       the leaf level reads 46.4 ps or less at SS
    * - U7
      - The ECO stage moved clock buffers and routed them incrementally with the rule
        attached, the condition in which the global router drops rules, and
@@ -368,7 +374,8 @@ The U-cases are its findings.
      - The trunk procedures are shared (``flow/trunk.tcl``); the ECO stage takes the
        rule off around its incremental route and recomputes the set after it.
      - ECO log for GRT-0273; clock nets over 50 um without the rule in ``5_eco.odb``
-     - fixed in the flow; not yet run
+     - run on route r11: no GRT-0273 in the ECO log, the rule on the same
+       39 nets after the ECO stage as after the route stage
    * - U8
      - The two emulator FIFO write-clock nets and the SRAM clock buffer nets drive no
        register clock pin in the global router's sense, so they route on M6 and
@@ -377,7 +384,8 @@ The U-cases are its findings.
      - ``doc/plan.rst`` states it; the nets keep minimum width.
      - layer lengths of those nets in the final database; hold at the FIFO write pins
        at FF
-     - open: route r8
+     - partly run: the sign-off's hold at FF passed on route r11; the
+       layer lengths have not been read
    * - U9
      - The hand-off clock figures in ``doc/integration.rst``, its chain table and the
        README still gave release 1.1's flow.
@@ -386,7 +394,8 @@ The U-cases are its findings.
        replaced from release 1.2's sign-off, and until then the README says
        they are release 1.1's.
      - ``make handoff handoff-check`` on release 1.2
-     - open: release 1.2
+     - run: the views of route r11 read back clean and
+       ``doc/integration.rst`` gives its figures
    * - U10
      - No document gave the chain lengths and lockup count, and no check held the
        balance.

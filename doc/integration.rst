@@ -57,7 +57,7 @@ the 650 ps that the link layer has. The mean is taken midway between the early
 and the late arrival, so it carries no derate. The east and north budgets
 count from the means of emu_clk and hclk in the same way.
 
-Clock arrival on the final database of ECO 1 (release 1.1), in ps:
+Clock arrival on the final database of release 1.2 (route r11), in ps:
 
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 corner  core_clk  port         port register   all core_clk     skew   emu_clk   hclk
@@ -65,23 +65,25 @@ corner  core_clk  port         port register   all core_clk     skew   emu_clk  
                   largest      the mean        arrival
                   offset
 ======  ========  ===========  ==============  ===============  =====  ========  ========
-SS      276.1     36.1         -36.1 to 27.8   257.8 to 331.7   67.2   105.6     93.0
-TT      220.2     26.4         -26.3 to 26.4   203.3 to 269.3   59.8   81.3      69.7
-FF      191.8     26.2         -21.5 to 26.2   174.2 to 238.4   58.4   69.0      57.9
+SS      263.3     29.7         -29.7 to 14.0   250.9 to 306.4   51.2   98.4      72.0
+TT      207.4     21.6         -21.2 to 13.4   196.2 to 243.3   45.0   76.5      55.2
+FF      178.7     20.6         -17.0 to 13.5   165.9 to 212.6   44.3   65.1      46.1
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 
-The means are from the ECO 1 sign-off run (its clocks check; the same in
-shift as in func), whose largest port register offset at SS is 36.1 ps; the
-offset ranges, the late arrivals over all 19,978 sinks (SRAM clock pins
-included) and the skew are from the ECO 1 clock report on the same database
-(``runs/clock_report_eco1.txt``), which takes as port registers the 714
-flops within six gates of a west port. The skew is the spread of the
-midway arrivals over all sinks, while the late arrivals carry the 5%
-derate; the sign-off's own skew figure is 67.2 ps. ECO 1 moved only the
-sinks below ``clknet_2_0_0_clk_r3_root`` in region 3, by up to 5 ps
-earlier; release 1.0 read 276.8, 220.8 and 192.4 ps as the means and 333.0
-ps as the latest sink. The hand-off shift SDC gives lower core_clk means,
-because OpenSTA clocks no register behind the regional gates there.
+The means are from release 1.2's sign-off run in its ``make signoff``
+(its clocks check; the same in shift as in func), whose largest port
+register offset at SS is 29.7 ps; the offset ranges, the late arrivals
+over all 19,978 sinks (SRAM clock pins included) and the skew are from the
+clock report on the same database (``runs/clock_report_r11.txt``), which
+takes as port registers the 715 flops within six gates of a west port. The
+skew is the spread of the midway arrivals over all sinks, while the late
+arrivals carry the 5% derate; the sign-off's own skew figure is 58.9
+ps. Release 1.1 (ECO 1 on release 1.0) read 276.1, 220.2 and 191.8 ps as
+the means, 331.7 ps as the latest sink and 67.2 ps of skew at SS: release
+1.2's tree is earlier by about 13 ps on the mean, since the trunk nets are
+drawn at 0.16 um on M6 and M7 and no flop hangs far from its leaf buffer.
+The hand-off shift SDC gives lower core_clk means, because OpenSTA clocks
+no register behind the regional gates there.
 
 Port budgets
 ------------
@@ -229,7 +231,7 @@ Every synchronizer has two flops. Each crossing path is bounded by a maximum
 delay of 1.0 ns without clock latency, in both modes, and has no hold check.
 
 The sign-off crossing check finds every crossing in the final netlist and
-verifies that it has the listed structure. The route r7 and ECO 1 sign-offs found 2,469
+verifies that it has the listed structure. The sign-offs of route r7, ECO 1 and release 1.2 (route r11) found 2,469
 crossing paths, each of a listed structure. The check does not judge Gray
 coding, pulse width or the stability of held data, which are left to the
 testbench. In shift mode the resets are held inactive and no crossing is
@@ -266,8 +268,11 @@ another (from one regional gate to the next, or to the ungated flops), a
 lockup latch clocked like the launching flop sits between the two flops. It
 does not invert and adds no shift cycle.
 
-Chains of route r7 (the release run), from the chain file of its
-stitching (route r6's stage), the same as those of routes r4 and r5:
+Chains of release 1.2 (route r11), from the chain file of its stitch
+stage, which orders them on the built clock tree (*Design for test*, Chain
+order). Their lengths, lockup latches and polarities are those of release
+1.0's and 1.1's chains (route r7), since a latch stands only where a chain
+passes between regional gates:
 
 =====================  ========  =====  =======  ==============
 chains                 clock     flops  lockup   ``scan_out``
@@ -289,7 +294,7 @@ for pattern generation.
 The constraints have two modes, func and shift, and no capture mode. Capture
 (a clock edge with ``scan_en`` at 0 and ``test_mode`` at 1) is neither timed
 nor simulated for this block. Shift timing is analysed by the sign-off in
-shift mode, where route r7 meets setup and hold at every corner, and the scan
+shift mode, where release 1.2 meets setup and hold at every corner, and the scan
 shift simulation checks the connectivity, order and polarity of every chain
 at zero delay.
 
@@ -312,28 +317,31 @@ level and takes the whole 3% itself. The drops of the levels add, so any drop
 of the chip's grid up to the feed points comes on top of the block's figures
 below.
 
-IR drop and power from the ECO 1 sign-off run of release 1.1:
+IR drop and power from the sign-off run of release 1.2's ``make signoff``
+(route r11), beside ECO 1's of release 1.1:
 
-================  ===============  ================================================
-figure            ECO 1            where or on what
-================  ===============  ================================================
-IR drop           2.60% (18.2 mV)  worst rail (VSS), static, ideal supply at the
-                                   44 feed points
-power, total      82.6 mW          bench workload run's activity, func mode,
-                                   typical corner
-macros            46.7 mW
-clock network     12.2 mW
-sequential        15.5 mW
-combinational     8.3 mW
-leakage           1.6 mW           part of the groups above
-================  ===============  ================================================
+================  ===============  ===============  ================================================
+figure            release 1.2      ECO 1            where or on what
+================  ===============  ===============  ================================================
+IR drop           2.65% (18.5 mV)  2.60% (18.2 mV)  worst rail (VSS), static, ideal supply at the
+                                                    44 feed points
+power, total      82.2 mW          82.6 mW          bench workload run's activity, func mode,
+                                                    typical corner
+macros            46.6 mW          46.7 mW
+clock network     11.9 mW          12.2 mW
+sequential        15.5 mW          15.5 mW
+combinational     8.1 mW           8.3 mW
+leakage           1.6 mW           1.6 mW           part of the groups above
+================  ===============  ===============  ================================================
 
-Release 1.0 read 2.57% and 81.7 mW on the workload run of its bench. The
-layout is the same but for one clock net, so the difference comes from the
-workload's activity, which changed with the bench's peer: it now writes its
-exclusive copies without telling the engine and gives them back with
-DirtyEvict or RspIFwdM. The first ECO 1 run, before the workload run made
-eight request attempts a cycle, read 2.76% and 87.2 mW.
+Both runs use the same bench and workload. Release 1.2's clock network
+draws less because its trunk nets are drawn on M6 and M7 at 0.16 um, with
+less capacitance per um than release 1.1's minimum-width M4 and M5, and no
+flop hangs far from its leaf buffer; its combinational figure falls with
+the 8,622 scan hold buffers that the new chain order no longer needs (the
+README's Release 1.2 gives the per-instance sums). Release 1.0 read 2.57%
+and 81.7 mW on the workload run of its bench, whose peer did not yet write
+its exclusive copies without telling the engine.
 
 The drop is static, at the workload run's power. The power figures and the
 drop that rests on them are estimates, because the SRAM macros have a
@@ -453,7 +461,7 @@ In shift mode OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so the registers behind the regional gates have no
 clock there. The shift SDC leaves those endpoints unconstrained, exactly as
 the source constraints do (27,274 on route r1), so its read-back counts
-unconstrained endpoints with ``scan_en`` released; on route r7 and ECO 1 it passes in
+unconstrained endpoints with ``scan_en`` released; on route r7, ECO 1 and release 1.2 it passes in
 every corner. The shift models
 carry arcs only for the scan chains outside the gates, and the chains behind
 the gates must be judged by the scan shift simulation (*Design for test*, Shift
@@ -462,11 +470,12 @@ simulation).
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-From ``make handoff handoff-check`` on the final database of ECO 1
-(``runs/handoff_eco1.txt``); route r7's are in ``runs/handoff_r7.txt``. Differences are the largest over
-all ports, in ps; the SDC is compared with the source constraints and the
-model with the flat block under the model's constraints (tolerance 10 ps on
-judged arcs).
+From ``make handoff handoff-check`` on the final database of release 1.2
+(route r11, ``runs/handoff_r11.txt``); ECO 1's are in
+``runs/handoff_eco1.txt`` and route r7's in ``runs/handoff_r7.txt``.
+Differences are the largest over all ports, in ps; the SDC is compared with
+the source constraints and the model with the flat block under the model's
+constraints (tolerance 10 ps on judged arcs).
 
 =====  =======  ==========  ==========  ===============  ===========  ======
 mode   corner   SDC slack   model       model            model        model
@@ -474,19 +483,21 @@ mode   corner   SDC slack   model       model            model        model
                                                          (not         (not
                                                          judged)      judged)
 =====  =======  ==========  ==========  ===============  ===========  ======
-func   slow     0.1         -0.1        -7.0             27.4         242.9
-func   typical  0.1         0.0         -4.5             20.3         201.0
-func   fast     0.1         0.0         -2.9             16.8         176.2
-shift  slow     0.1         0.1         -4.6             20.0         0.0
-shift  typical  0.1         0.1         -3.0             14.7         0.0
-shift  fast     0.1         0.1         -1.9             12.0         0.0
+func   slow     0.1         -0.1        -7.5             26.2         224.5
+func   typical  0.1         0.0         -4.7             19.4         185.7
+func   fast     0.1         0.1         -3.2             15.5         161.0
+shift  slow     0.1         0.0         -5.4             21.9         0.0
+shift  typical  0.1         -0.1        -3.4             16.0         0.0
+shift  fast     0.1         -0.1        -2.2             12.6         0.0
 =====  =======  ==========  ==========  ===============  ===========  ======
 
 The abstract read back with 1,348 signal pins for 1,348 ports on a 157.248 x
-233.820 um outline, and the netlists and GDS with the database's 277,333
+233.820 um outline, and the netlists and GDS with the database's 268,000
 instances (fill included; 11 SRAM macros). In func mode the hand-off SDC
-gives the source's worst slacks at every corner (setup 11.3, 128.9 and
-168.7 ps, hold 36.1, 19.1 and 5.4 ps at slow, typical and fast; the source
-read 168.6 ps of setup at fast). The pin order equals release 1.0's
-(``runs/pin_order_r7.txt``, 1,348 ports). ``make handoff-bad`` passed: every
-read-back check failed on its spoiled view.
+gives the source's worst slacks at every corner (setup 7.5, 124.0 and
+162.7 ps, hold 35.8, 19.0 and 10.9 ps at slow, typical and fast). The pin
+order equals release 1.0's (``runs/pin_order_r7.txt``, 1,348 ports).
+``make handoff-bad`` passed: every read-back check failed on its spoiled
+view. The views were written by ``make handoff`` at ``e99e15c`` on the
+clean run's build, one corner per session and from SDCs without driving
+cells.

@@ -541,4 +541,9 @@ at 63.4 ps (``runs/eco1_r1.rst``), which ECO 1 routed again on M6 and M7 at
 0.16 um. The emu_clk and hclk port buffers are ``BUFx6f`` cells held at
 their pins, because the constraints drive the ports from a ``BUFx2``: release
 1.1's ``BUFx12f`` at hclk stood 41 um from its pin after the tree was built
-and read 59.0 ps at its input at SS.
+and read 59.0 ps at its input at SS. On release 1.2's clean run (route
+r11) 39 clock nets carry the rule through the detailed route. Of the 30
+that the wire comparison read on its first detailed route, 28 ran mostly
+on M6 and M7 and 2 mostly below them, where the rule sets no width
+(``runs/route_r11.rst`` and the README's Known weaknesses); every pin above
+the leaf level read 46.4 ps or less at SS on the final database.

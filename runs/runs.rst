@@ -59,6 +59,10 @@ route r8  3731ecd   detailed rt  +4.6                  +16 sc   0         0     
 route r9  60ebd47   placement    +10.6     0           -31.5                      61.48% (126,257 instances) (v)
 route r9  60ebd47   global rte   +23.8     0           +6.2     0                 897 scan hold buffers; 124,661 cells (v)
 r10       617c4db   global rte   +13.9     0           +7.6     0                 895 scan hold buffers; 124,674 cells (v)
+r11       e99e15c   global rte   +13.9     0           +7.6     0                 route r10's figures; clean run (w)
+r11       e99e15c   detailed rt  +2.8                  +5.3 FF  0         0       own extraction; shift hold -1.6 (w)
+r11       e99e15c   ECO route    +7.5                  +10.9              0       2 cells resized, 136 hold buffers, no clock change (w)
+r11       (w)       sign-off     +7.5      0           +10.9    0         0       124,897 cells; make signoff exit 0, SIGNOFF PASS
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -167,6 +171,13 @@ extraction.
 ``60ebd47``, ``make route NUM_CORES=4``, and again from the clock tree with
 the fixes of ``617c4db`` (route r10, row r10) (``route_r9.rst``).
 
+(w) Release 1.2's clean run: ``make -j 3 signoff NUM_CORES=10
+SIGNOFF_ARGS=--record`` in a fresh clone of ``e99e15c`` with an empty build
+folder (``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``,
+``handoff_r11.txt``). The detailed route row is the ECO stage's reading of
+the first detailed route's extraction in both corners; the ECO route row
+its reading after its own route.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -175,4 +186,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``signoff_r6.txt``, ``handoff_r6.txt``, ``eco1_r1.rst``, ``mutants_r7.rst``,
 ``signoff_eco1_r2.txt``, ``signoff_eco1_r3.txt``, ``event_drops.rst``,
 ``signoff_eco1_release.txt``, ``scan_order.rst``, ``rc_estimates.rst``,
-``place_r3.rst``, ``route_r8.rst``, ``route_r9.rst``, ``ci_time.txt``.
+``place_r3.rst``, ``route_r8.rst``, ``route_r9.rst``, ``ci_time.txt``,
+``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``, ``handoff_r11.txt``.

@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![routed layout, ECO 1 on release 1.0](runs/layout_final.png)
+![release 1.2 floorplan: SRAM macros, flops in grey, the 39 clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
 
 ## Test
 
@@ -18,10 +18,11 @@ regions.
 
 CI runs the design, bench, coverage and mutants checks of the sign-off
 command beside the flow through global placement and legalisation (`make
-legal`, the checkpoint that the place stage starts from, with the placement
-checks on `3_legal.odb`). On that database it then runs the floorplan check,
-which must also fail on a copy with one SRAM moved and two flit pins
-swapped, and `signoff run --early`. Setup repair, scan stitching, the scan
+legal-db`, the checkpoint that the place stage starts from, with the checks
+of the floorplan, grid and pin stages running beside the next stage). On
+that database it then runs, side by side, the placement checks (`make
+legal`), the floorplan check, which must also fail on a copy with one SRAM
+moved and two flit pins swapped, and `signoff run --early`. Setup repair, scan stitching, the scan
 shift and reset simulations and the rest of the flow belong to `make
 signoff`. `CI_JOBS` sets the thread count (by default the machine's cores,
 at most 14). CI installs make, a C++ compiler and the utilities that it
@@ -31,13 +32,19 @@ sign-off and is not part of this repository: only its SIGNOFF PASS signs
 the block off.
 
 From a fresh clone of `60ebd47` with an empty HOME and an empty build
-folder at `CI_JOBS=8`, CI took 1,485 s (24.8 min) against the 25-minute
-bound and the 20-minute aim: the flow 1,276 s beside the function checks'
-831 s, then the floorplan check 12 s and the early sign-off 195 s. Two
-other flow runs shared the machine. The place stage's first timing point
+folder at `CI_JOBS=8`, CI took 1,485 s (24.8 min) with two other flow runs
+on the machine (`runs/ci_time.txt`), and the CI of the landing of `e99e15c`
+reported 1,314 s (21.9 min): inside the 25-minute bound, over the 20-minute
+aim. Release 1.1's CI took 3,214 s. The place stage's first timing point
 had taken 19 minutes on one thread, walking the supply nets of the
 synthesis buffers; global placement now starts without them
-(`runs/place_r3.rst`). Release 1.1's CI took 3,214 s.
+(`runs/place_r3.rst`). In the CI run of `60ebd47`, 385 s of the flow's
+1,276 s went to the stage checks of the floorplan, grid, pins and legal
+placement (log times), run one after the other; since `79751e2` they run
+beside the next stage and beside the early sign-off. That CI ran once from a fresh clone at `CI_JOBS=4`,
+with the clean run of release 1.2 on the machine, and passed (7 of 7 steps,
+1,632 s, bound by the function checks at 2 jobs); it has not been timed
+at 8 jobs.
 
 ## Build and sign-off
 
@@ -48,14 +55,14 @@ repair, detailed route, ECO stage, final database and GDS), then runs the
 project's own checks on the final database and `signoff run
 signoff/whitecap_cce.toml` whole, and exits 0 only when all of them pass.
 `SIGNOFF_ARGS=--record` records the sign-off's figures in `runs/signoff.csv`.
-This is the flow of release 1.2, which is in progress (Status). No clean
-`make signoff` of it has run yet; release 1.1's clean runs of its own flow
-took about 5 hours at 14 threads.
+This is the flow of release 1.2. Its clean run from an empty build folder
+(route r11) took 293 minutes (4 h 53 min) at `NUM_CORES=10` (Release 1.2).
 
 The released builds stay reproducible from their commits: `git checkout
 f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and signs
 off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git checkout
-55e6c77 && make signoff` rebuilds and signs off release 1.0. The head no
+55e6c77 && make signoff` rebuilds and signs off release 1.0; release 1.2
+is `make signoff` at the head's flow (the run of `e99e15c`). The head no
 longer holds ECO 1 (`flow/eco1.tcl`), its configuration or the `eco1` and
 `signoff-1.0` targets, since its stages no longer build release 1.0's
 database.
@@ -116,11 +123,11 @@ Changes since the freeze, each with its reason:
 
 ## Status
 
-Release 1.1 is signed off and stays the released block. Release 1.2, the
-same frozen RTL in the same outline with the flow changes below, is in
-progress and not signed off: its flow has run on release 1.1's placement
-through the global route (route r8) and its new placement through the place
-stage, and no clean `make signoff` of it has run.
+Release 1.2 is signed off: its `make signoff` from a clean checkout with
+an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
+project script passing and exited 0. Its `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, was started after it and has no recorded result yet, so release 1.2 is not yet released; release 1.1 stays the released block until that run passes. Release 1.1 stays
+buildable from `f962bcf` and release 1.0 from `55e6c77` (Build and
+sign-off).
 
 Release 1.0 is not signed off. The specification counts a block as signed
 off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS
@@ -152,49 +159,87 @@ attempts a cycle and reads 1,000.
 
 ## Release
 
-### Release 1.2 (in progress)
+### Release 1.2
 
-Release 1.2 rebuilds the frozen RTL of release 1.1 in the same outline and
-with the same pins, with these flow changes:
+Release 1.2 is the frozen RTL of release 1.1 built again in the same
+outline, with the same pins and pin order and the same constraints, by the
+flow of `e99e15c`. Its `make -j 3 signoff NUM_CORES=10
+SIGNOFF_ARGS=--record` ran in a fresh clone of `e99e15c` with an empty
+build folder (route r11, `runs/route_r11.rst`): every own check passed,
+the sign-off ended SIGNOFF PASS whitecap_cce with 29 checks (not applicable: frozen, antenna, levels, faults, record, the last because `--record` wrote the figures), and make exited 0 after 293 minutes (4 h 53 min)
+(`runs/signoff_r11.txt`). `signoff run signoff/whitecap_cce.toml --release -j 14` on the same build, at `47ac033` (the clean run's recorded figures committed), started at 02:27 UTC and has no recorded result yet.
+
+What changed in the flow, and why:
 
 | change | reason | record |
 |---|---|---|
 | scan chains stitched after the clock tree, whole leaf clusters in band order, clock arrival falling along a chain | release 1.1's chains, stitched before the tree, joined flops on different leaf nets at 7,334 scan paths, and each took a hold buffer for the 28 ps margin | `runs/scan_order.rst` |
-| clock nets above the leaf level on M6 and M7, those spanning over 50 um at 0.16 um width through the detailed route | release 1.0 cleared the trunk rule before the detailed route; the wire, not the driver, made its 63.4 ps, and the estimates read a trunk width that was never drawn | `runs/eco1_r1.rst`, `runs/rc_estimates.rst` |
+| clock nets above the leaf level on M6 and M7, those spanning over 50 um at 0.16 um width through the detailed route, with M6 and M7 at full capacity in the global route | release 1.0 cleared the trunk rule before the detailed route; the wire, not the driver, made its 63.4 ps, and the estimates read a trunk width that was never drawn | `runs/eco1_r1.rst`, `runs/rc_estimates.rst`, `runs/route_r8.rst` |
+| a flop more than 30 um from its leaf buffer moves to a leaf buffer of its branch at less than half the distance; the tree builder's dummy loads count as tree cells for the rule | route r9's estimates read 99.1 ps at a flop hung on a leaf buffer 125 um away, and a port strip net went without the rule | `runs/route_r9.rst` |
 | emu_clk and hclk port buffers `BUFx6f`, held at their pins | release 1.1's `hclk_root` stood 41 um from its pin and read 59.0 ps | `runs/route_r8.rst` |
 | global placement without the fanout buffers of synthesis, CI stopped at the legal placement | the first timing point walked the supply nets of those buffers for 19 minutes | `runs/place_r3.rst` |
 
-Figures so far, against release 1.1, with the runs that gave them (the
-release 1.2 column is not a signed-off database):
+Before and after, release 1.1 against release 1.2 (route r11):
 
-| figure | release 1.1 | release 1.2 so far | run |
-|---|---|---|---|
-| buffers in front of scan inputs | 8,622 | 928 at the global route | route r8 |
-| cells without fill and taps, global route | 133,589 | 125,342 | route r8 |
-| placed setup at the slow corner (place stage) | -16.21 ps | +10.56 ps | `place_r3.rst` |
-| hclk port pin slew, placement estimates | 45.0 ps | 16.4 ps | route r8 |
-| core_clk insertion, SS, extracted | 331.7 ps | 310.5 ps after the detailed route, before the ECO stage | route r8 |
-| skew, SS, extracted | 67.2 ps | 58.0 ps, same point | route r8 |
-| clock tree pins over 60 ps, SS | 0 after ECO 1 | 5, on `clknet_2_0_0_clk_r3_root`, before the ECO stage | route r8 |
-| detailed route markers | 0 | 0 (71 min at 8 threads) | route r8 |
-| CI from a fresh clone, 8 jobs | 3,214 s | 1,485 s | `runs/ci_time.txt` |
-| global route of the new placement | | overflow 0, +23.78 ps setup, +6.19 ps hold, 897 scan hold buffers, 124,661 cells without fill and taps | route r9 |
-| global route, new placement, flow of `617c4db` | | overflow 0, +13.94 ps setup, +7.58 ps hold, 895 scan hold buffers, 124,674 cells without fill and taps, 1 of 39 trunk-rule nets mostly on M4 and M5 | route r10 (`runs/route_r9.rst`) |
+| figure | release 1.1 | release 1.2 | run | target of release 1.2 |
+|---|---|---|---|---|
+| buffers in front of scan inputs, the route stage's scan hold buffers | 8,622 | 895 (782 and 113 in two rounds) | route r11 | met (at most 1,000) |
+| every buffer whose output feeds only scan inputs, traced on the final database (`tests/power/power_groups.tcl`) | 9,545 | 1,134 (895 scan hold, 144 hold repair, 79 other repair, 16 scan-in port buffers) | route r11 | recorded |
+| placed cells (the sign-off's count) | 134,032 | 124,897 (cell area 17,960 um2 against 18,633) | route r11 sign-off | met (at most 127,000) |
+| power at TT, locked workload | 82.6 mW | 82.18 mW | route r11 sign-off | met: lower by 0.45 mW |
+| clock tree pins over 60 ps, every corner and mode, final database | 0 after ECO 1 | 0, with no clock ECO (the ECO stage's clock step changed nothing) | route r11 clock report | met |
+| pins above the leaf level (root, trunk, gates, tree and port buffers), SS | 59.0 ps (`hclk_root/A`) | 46.4 ps (`clkbuf_4_0_0_clk_r3_root/A`); 40.9 ps TT, 40.0 ps FF | route r11 clock report | met (at most 56 ps) |
+| core_clk insertion at every flop and SRAM clock pin, SS | 331.7 ps | 306.4 ps | route r11 clock report | met (aim 335 ps) |
+| skew, SS | 67.2 ps | 51.2 ps | route r11 clock report | met (80 ps) |
+| gate depth, gated share, worst enable slack (SS) | 2, 97.2%, 153.5 ps | 2, 97.2%, 183.0 ps | route r11 clock report | met |
+| port registers from the mean, SS | 36.1 ps | 29.7 ps | route r11 clock report | met (50 ps) |
+| clock pin slew, SS | 52.5 ps | 38.8 ps | route r11 clock report | met (60 ps) |
+| setup and hold, both modes, SS/TT/FF | +11.3 / +5.4 ps | +7.5 ps setup (SS, func) / +10.9 ps hold (FF, both modes) | route r11 sign-off | met |
+| IR drop, worst rail | 2.60% | 2.65% (18.5 mV, VSS; VDD 1.97%) | route r11 sign-off | met (3%) |
+| SLVT share | 1.99% | 2.32% | route r11 vt-share | met (28%) |
+| DRC, LVS, electrical, scan flush, xprop, gate simulation | met | 0 DRC, LVS 7 of 7, electrical 13 of 13, 16 chains flushed, xprop 11 start states, gate simulation 24 of 24 | route r11 | met |
+| outline, pins, pin order | frozen | unchanged: 157.248 x 233.820 um, 1,348 ports; the pin order equals release 1.0's (`runs/pin_order_r7.txt`) | route r11, `make handoff` | met |
+| CI from a fresh clone, 8 jobs | 3,214 s | 1,314 s at the landing of `e99e15c` (1,485 s from a fresh clone of `60ebd47` with two flow runs on the machine) | `runs/ci_time.txt` | met (25 min); aim of 20 min not met |
 
-Open before the clean run: four of the 35 clock nets that carry the trunk
-rule, among them `clknet_2_0_0_clk_r3_root` (release 1.0's 63.4 ps net),
-are left on M4 and M5 by the route stage's global route, where the rule
-sets no width, and that net's five tree pins read up to 64.7 ps at SS after
-the detailed route (`runs/route_r8.rst`). The global router gave way below
-the clock range where the layer adjustment left M6 and M7 short beside the
-grid's straps; with M6 and M7 at full capacity the same global route keeps
-that net on M6 and M7 with overflow 0. The route and ECO stages now do so,
-judged on that global route only.
-Still to run for the release: the detailed route and ECO stage of the new
-placement, the own checks (clock report with the 56 ps limit above the leaf
-level, vt-share, ir-feed, scan-shift, xprop), one clean `make signoff` with
-`--record`, the `--release` run, the hand-off views and the power and IR
-figures.
+Why the power changed: the sign-off's power on the same locked workload
+(same bench, same activity window of 13,023 ns) fell from 82.63 to 82.18
+mW. By the sign-off's groups, the clock network fell from 12.17 to 11.94
+mW, combinational logic from 8.28 to 8.09 mW and sequential cells from
+15.53 to 15.50 mW, with the macros (46.65 mW) and leakage (1.60 mW) the
+same. Summed per instance by `tests/power/power_groups.py` over the two
+sign-off runs' power tables, the clock tree cells drew 11.78 mW against
+12.05 mW (-0.27 mW) and the buffers in front of scan inputs 0.026 mW
+against 0.178 mW (-0.15 mW); the rest moved by under 0.05 mW. The clock
+tree has the same 1,082 cells: its wires are what changed, the trunk nets
+drawn on M6 and M7 at 0.16 um, which on this build's extraction carry
+0.133 fF/um against 0.163 fF/um on the clock nets without the rule
+(`runs/route_r11.rst`), and no flop hung far from its leaf buffer. Release
+1.1's trunk was drawn at minimum width on M4 to M7, where that figure was
+not read. The block's wire capacitance fell from 153.8 to 145.1 pF and its
+wire length from 867 to 833 mm. The scan hold buffers cost little power
+in the workload, because the SI net switches only when the flop before it
+does; their removal shows in area (cell area 18,633 to 17,960 um2) more
+than in power.
+
+Closed by release 1.2's work: the scan hold buffers (8,622 to 895), the
+trunk rule kept through the detailed route (39 nets at 0.16 um on M6 and
+M7), the clock tree pins above the leaf level under 56 ps at SS with no
+clock ECO, the placed cell count, the CI time's bound. Open: the `--release` run of release 1.2 (below), a trunk-rule
+net that the router takes below M6 (Known weaknesses), the 28 ps scan hold
+margin untried below, the CI aim of 20 minutes, and the older items under
+Known weaknesses.
+
+`make handoff` wrote the hand-off views from route r11's final database
+on its build (one corner per session, SDCs without driving cells); they
+read back clean, the pin order equals release 1.0's, and `make
+handoff-bad` passed (`runs/handoff_r11.txt`). `doc/integration.rst` gives
+the new clock arrival, timing model read-back, IR and power figures.
+
+Layout pictures of route r11's final database: the floorplan with the
+macros, the flops (grey) and the 39 clock nets that carry the trunk rule
+(highlighted) in `runs/layout_floorplan.png` (`make image`), shown at the
+top; every wire in `runs/layout_final.png` (`make image-final`). Release
+1.1's routed picture is `runs/layout_final_eco1.png`.
 
 ### Release 1.1
 
@@ -228,7 +273,7 @@ router also mended wires next to the new ones.
 
 The hand-off views were built from ECO 1's database by `make handoff` in the
 build of `d3f8122`, whose stages the runs above reused, and read back clean, with the pin order equal to release 1.0's
-(`runs/handoff_eco1.txt`). Layout picture: `runs/layout_final.png` (ECO 1's
+(`runs/handoff_eco1.txt`). Layout picture: `runs/layout_final_eco1.png` (ECO 1's
 database); clock report excerpt: `runs/clock_report_eco1.txt`.
 
 Closed by release 1.1's work: the clock path slew miss (ECO 1), mutants
@@ -248,63 +293,70 @@ report failed on the 2 pins above, so release 1.0 is not signed off. The
 hand-off views were built from route r7's final database by `make handoff`
 and read back clean, and `make handoff-bad` passed (`runs/handoff_r7.txt`,
 `runs/pin_order_r7.txt`). Release 1.0 stays buildable from its frozen RTL
-and scripts: `make signoff-1.0` signs off its database alone with
-`signoff/whitecap_cce.toml`. An earlier candidate, `40eb871` (route r4),
+and scripts: `git checkout 55e6c77 && make signoff` (Build and sign-off). An earlier candidate, `40eb871` (route r4),
 failed its release run (`runs/signoff_r4.txt`) and is superseded.
 
 ## Targets
 
-Figures from ECO 1's sign-off run in `make signoff` at `5027773`
-(`runs/signoff_eco1_r3.txt`, `runs/signoff.csv` rows `whitecap_cce_eco1`),
-its own checks and clock report (`runs/clock_report_eco1.txt`, from the run
-at `d3f8122` on the same database) and its stage (`runs/eco1_r1.rst`).
-Release 1.0's figures are in `runs/signoff_r7.txt` and
+Figures of release 1.2 from the sign-off run of its clean `make signoff`
+(route r11: `runs/signoff_r11.txt`, `runs/signoff.csv` rows
+`whitecap_cce`), its own checks and clock report
+(`runs/clock_report_r11.txt`) and its stages (`runs/route_r11.rst`).
+Release 1.1's are in `runs/signoff_eco1_r3.txt` and
+`runs/clock_report_eco1.txt`, release 1.0's in `runs/signoff_r7.txt` and
 `runs/clock_report_r7.txt`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | +11.3 ps worst (SS, func) | ECO 1 sign-off | met |
-| hold, func and shift, routed | 0 ps | +5.4 ps worst (FF, both modes); +19.1 TT, +36.1 SS | ECO 1 sign-off | met |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 331.7 ps worst (region 1), 276.1 ps mean over flops (SS, extracted) | ECO 1 clock report | met, aim of 335 ps met |
-| core_clk skew | 80 ps | 67.2 ps over all sinks at SS (clock report); 67.2 ps as the sign-off's figure | ECO 1 | met |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | ECO 1 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 153.5 ps worst (SS) | ECO 1 clock report | met |
-| clock-pin slew | 60 ps | 49.9 ps (sign-off), 52.5 ps SS (clock report) | ECO 1 | met |
-| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 59.0 ps SS at `hclk_root/A`, 53.6 ps TT, 55.6 ps FF; the ECO's net 51.1 ps SS (release 1.0: 63.4 ps) | ECO 1 clock report | met |
-| port registers near the mean clock arrival | 50 ps | 36.1 ps (sign-off); -36.1 to 27.8 ps (clock report, SS) | ECO 1 | met |
-| ECO 1 frozen: ports, pins, pin order, outline, logic, base layers, clock tree | unchanged | 7 of 7 kept; 0 cells added, removed, resized or moved, 3 nets rerouted | ECO 1 sign-off (frozen) | met |
-| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | ECO 1 sign-off | met |
-| placed cells | | 118,180 synthesized, 134,032 placed cells (sign-off's count) | ECO 1 sign-off | recorded |
-| SLVT share | 28% of cells | 1.99% of 134,032 | `vt-share` on ECO 1 | met |
-| static IR drop | 3% per rail | 2.60% (18.2 mV, VSS) | ECO 1 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7 | ECO 1 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | ECO 1 sign-off | met |
-| electrical | Liberty and SDC limits | no pin over at any corner or mode | ECO 1 sign-off | met |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes | `scan-shift` on ECO 1 | met |
-| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on ECO 1 | met |
-| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl proved) | ECO 1 sign-off | met |
-| gate simulation | all runs, random starts | 24 of 24 | ECO 1 sign-off | met |
-| power, workload | | 82.6 mW at TT (46.7 mW macros), estimate; release 1.0 read 81.7 mW on the bench of its time | ECO 1 sign-off | recorded |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 (999 RX at `d3f8122`, before the workload run's fix) | ECO 1 sign-off | met |
-| directory updates per kcycle | 4,000 | 4,161 | ECO 1 sign-off | met |
-| bench runs | all pass | 17 of 17 items | ECO 1 sign-off | met |
-| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | ECO 1 sign-off | met |
-| mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) | ECO 1 sign-off | met |
+| setup, func and shift, SS/TT/FF, routed | 0 ps | +7.5 ps worst (SS, func); +96.3 ps SS shift | route r11 sign-off | met |
+| hold, func and shift, routed | 0 ps | +10.9 ps worst (FF, both modes); +19.0 TT, +35.8 SS | route r11 sign-off | met |
+| core_clk insertion at every flop and SRAM clock pin | 350 ps | 306.4 ps worst (region 4), 263.3 ps mean over flops (SS, extracted) | route r11 clock report | met, aim of 335 ps met |
+| core_clk skew | 80 ps | 51.2 ps over all sinks at SS (clock report); 58.9 ps as the sign-off's figure | route r11 | met |
+| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | route r11 clock report | met |
+| gate enables meet setup at the gate | 0 ps | 183.0 ps worst (SS) | route r11 clock report | met |
+| clock-pin slew | 60 ps | 34.9 ps (sign-off, TT), 38.8 ps SS (clock report) | route r11 | met |
+| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 51.8 ps SS at a leaf buffer (`clock_enable_r4/A`), 48.7 ps TT, 48.0 ps FF | route r11 clock report | met |
+| pins above the leaf level (root, trunk, gates, tree and port buffers) | 56 ps at SS | 46.4 ps at `clkbuf_4_0_0_clk_r3_root/A`; emu_clk 27.2 ps, hclk 28.9 ps | route r11 clock report | met, with no clock ECO |
+| port registers near the mean clock arrival | 50 ps | 29.7 ps (sign-off); -29.7 to 14.0 ps (clock report, SS) | route r11 | met |
+| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r11 sign-off | met |
+| pins and pin order, frozen | release 1.0's | 1,348 ports on their edges in release 1.0's order | route r11 `make handoff` | met |
+| placed cells | at most 127,000 (release 1.2) | 118,180 synthesized, 124,897 placed cells (sign-off's count) | route r11 sign-off | met |
+| buffers in front of scan inputs | at most 1,000 (release 1.2) | 895 scan hold buffers; 1,134 buffers feeding only scan inputs in all | route r11 | met |
+| SLVT share | 28% of cells | 2.32% of 124,897 | `vt-share` on route r11 | met |
+| static IR drop | 3% per rail | 2.65% (18.5 mV, VSS) | route r11 sign-off | met |
+| signal layers | M1 to M7 | M2 to M7 | route r11 sign-off | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r11 sign-off | met |
+| electrical | Liberty and SDC limits | no pin over at any corner or mode | route r11 sign-off | met |
+| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes | `scan-shift` on route r11 | met |
+| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on route r11 | met |
+| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl proved) | route r11 sign-off | met |
+| gate simulation | all runs, random starts | 24 of 24 | route r11 sign-off | met |
+| power, workload | lower than release 1.1 (release 1.2) | 82.18 mW at TT (46.65 mW macros), estimate; release 1.1 82.63 mW | route r11 sign-off | met |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | route r11 sign-off | met |
+| directory updates per kcycle | 4,000 | 4,161 | route r11 sign-off | met |
+| bench runs | all pass | 17 of 17 items | route r11 sign-off | met |
+| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | route r11 sign-off | met |
+| mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) | route r11 sign-off | met |
+| CI from a fresh clone | 25 min (aim 20) | 1,314 s at the landing of `e99e15c` | CI | met; aim not met |
 
 ## Known weaknesses
 
-- Release 1.2's flow has not run whole. Four of the 35 clock nets with the
-  trunk rule were left on M4 and M5 by the route stage's global route on
-  route r8 and drawn at minimum width; five tree pins on
-  `clknet_2_0_0_clk_r3_root` read up to 64.7 ps at SS before the ECO stage
-  (`runs/route_r8.rst`). M6 and M7 now keep their whole capacity in the
-  global route, which moved that net back in a global route alone; one net
-  (`clknet_4_6_0_clk_r4_root`) stays mostly on M5, and no detailed route has
-  run with the change.
+- Release 1.2's `signoff run --release` has no recorded result: it started on the clean run's build after the recorded figures were committed (`47ac033`), and the README, the run table and the closing record give only the clean `make signoff`.
+- The trunk rule gives a width on M6 and M7 only. Of the 30 nets with the
+  rule that the wire comparison read on route r11's first detailed route,
+  2 ran mostly below M6 at minimum width (`clknet_0_clk_r3_root`, 71 of
+  72 um; `clknet_2_0_0_clock_free_root`, 40 of 64 um). Every pin above the
+  leaf level read 46.4 ps or less at SS on the final database, but nothing
+  holds such a net on M6 and M7.
 - The route stage still puts a scan hold buffer on every scan path between
-  leaf nets that reads under 28 ps on the estimates. On route r8 those paths
-  moved by -0.8 ps on average from the estimates to the extraction (worst
-  -15.2 ps), so a smaller margin would hold, but none has been tried.
+  leaf nets that reads under 28 ps on the estimates (895 on route r11). On
+  route r8 those paths moved by -0.8 ps on average from the estimates to the
+  extraction (worst -15.2 ps), so a smaller margin would hold, but none has
+  been tried. The estimates stay optimistic for hold at FF as a whole: on
+  route r11, 109 functional and 233 shift endpoints read under the ECO
+  stage's 12 ps margin on the extraction against 31 and 76 on the
+  estimates, and the ECO stage added 136 hold buffers
+  (`runs/route_r11.rst`).
 - Where a chain passes from one region to the next, the lockup latch and
   the next flop can lie far apart (332 um on chain 4 of route r8), and the
   first estimate read -224 ps on that path until the slew repair buffered it.
@@ -312,9 +364,6 @@ Release 1.0's figures are in `runs/signoff_r7.txt` and
   not used by the stages: with them the worst setup path read 28 ps
   optimistic on the estimates, against 15 ps with the platform's values
   (`runs/rc_estimates.rst`).
-- Two clock tree fixes made after route r9 (dummy loads count for the trunk
-  rule, far sinks move to a nearer leaf buffer) have not run through the
-  global route.
 - The workload run's TX and RX rates meet the specification's 1,000 flits
   per kcycle exactly, with no margin. One cycle in which the bench's peer has
   nothing queued truncates the RX figure to 999, as in ECO 1's first
@@ -323,9 +372,10 @@ Release 1.0's figures are in `runs/signoff_r7.txt` and
   the peer's channels, 46 of its 48 requests open). The workload run now
   makes eight request attempts a cycle instead of four, and a change to the
   random stream can still starve the peer.
-- Hold and slew on release 1.0's routed block rest on its ECO stage, which
-  repairs on the detailed route's extraction and then routes every signal
-  net again (`runs/eco_r5.rst`, `runs/route_r7.rst`). ECO 1 kept every other
+- Hold and slew on the routed block rest on the ECO stage, which repairs
+  on the detailed route's extraction and then routes every signal net again
+  (`runs/eco_r5.rst`, `runs/route_r7.rst`; 52 minutes of routing at 10
+  threads on route r11). ECO 1 kept every other
   wire and routed one net, but the router still passed over the whole block
   four times (25 minutes at 10 threads, `runs/eco1_r1.rst`).
 - The scan hold buffers are put in by database calls after the last setup
@@ -379,11 +429,11 @@ Release 1.0's figures are in `runs/signoff_r7.txt` and
   event arrives: the peer then marks the reused tag as lost before it was
   sent. The RTL follows the interface there; the committed seeds do not
   reach it, but a change to the random stream can.
-- CI took 1,485 s at 8 jobs from a fresh clone (`runs/ci_time.txt`), inside
-  the 25-minute bound but over the 20-minute aim, and with two other flow
-  runs on the machine. Of the flow's 21 minutes, synthesis to pins with
-  their checks took 8, the legal stage 10 and its placement checks 3 (log
-  times of that build).
+- CI took 1,485 s at 8 jobs from a fresh clone of `60ebd47`
+  (`runs/ci_time.txt`) and 1,314 s at the landing of `e99e15c`, inside the
+  25-minute bound but over the 20-minute aim. The stage checks now run
+  beside the next stage (`79751e2`); that order has passed once at 4 jobs
+  on a loaded machine and has not been timed at 8.
 
 ## Documents
 
