@@ -135,3 +135,12 @@ cells, cell area 17,960 um2, wire length 832,752 um, 0 router markers and
 The hand-off views (``make handoff`` then ``make handoff-bad``, 36 and 3
 minutes at 2 threads beside the sign-off run) read back clean, with the pin
 order of release 1.0 (``handoff_r11.txt``).
+
+The release run
+---------------
+
+``signoff run signoff/whitecap_cce.toml --release -j 14`` on the same
+build, in the same clone moved to ``47ac033`` (the clean run's recorded
+figures committed), 52 minutes: SIGNOFF PASS whitecap_cce, 30 passed (the
+record check 20 of 20 against ``runs/signoff.csv``); not applicable:
+frozen, antenna, levels, faults (``signoff_r11_release.txt``).

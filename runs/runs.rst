@@ -63,6 +63,7 @@ r11       e99e15c   global rte   +13.9     0           +7.6     0               
 r11       e99e15c   detailed rt  +2.8                  +5.3 FF  0         0       own extraction; shift hold -1.6 (w)
 r11       e99e15c   ECO route    +7.5                  +10.9              0       2 cells resized, 136 hold buffers, no clock change (w)
 r11       (w)       sign-off     +7.5      0           +10.9    0         0       124,897 cells; make signoff exit 0, SIGNOFF PASS
+r11       47ac033   release      +7.5      0           +10.9    0         0       --release: SIGNOFF PASS (x)
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -178,6 +179,10 @@ folder (``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``,
 the first detailed route's extraction in both corners; the ECO route row
 its reading after its own route.
 
+(x) Release 1.2: ``signoff run signoff/whitecap_cce.toml --release -j 14``
+on the build of (w), at ``47ac033`` (its recorded figures committed),
+52 minutes (``signoff_r11_release.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -187,4 +192,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``signoff_eco1_r2.txt``, ``signoff_eco1_r3.txt``, ``event_drops.rst``,
 ``signoff_eco1_release.txt``, ``scan_order.rst``, ``rc_estimates.rst``,
 ``place_r3.rst``, ``route_r8.rst``, ``route_r9.rst``, ``ci_time.txt``,
-``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``, ``handoff_r11.txt``.
+``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``, ``handoff_r11.txt``,
+``signoff_r11_release.txt``.

@@ -125,7 +125,7 @@ Changes since the freeze, each with its reason:
 
 Release 1.2 is signed off: its `make signoff` from a clean checkout with
 an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
-project script passing and exited 0. Its `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, was started after it and has no recorded result yet, so release 1.2 is not yet released; release 1.1 stays the released block until that run passes. Release 1.1 stays
+project script passing and exited 0. `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, ended SIGNOFF PASS whitecap_cce (`runs/signoff_r11_release.txt`), so release 1.2 is the released block. Release 1.1 stays
 buildable from `f962bcf` and release 1.0 from `55e6c77` (Build and
 sign-off).
 
@@ -161,13 +161,15 @@ attempts a cycle and reads 1,000.
 
 ### Release 1.2
 
-Release 1.2 is the frozen RTL of release 1.1 built again in the same
+Release 1.2 is commit `47ac033`: the flow of `e99e15c`, whose clean `make
+signoff` is below, with that run's recorded figures and records. It is the
+frozen RTL of release 1.1 built again in the same
 outline, with the same pins and pin order and the same constraints, by the
 flow of `e99e15c`. Its `make -j 3 signoff NUM_CORES=10
 SIGNOFF_ARGS=--record` ran in a fresh clone of `e99e15c` with an empty
 build folder (route r11, `runs/route_r11.rst`): every own check passed,
 the sign-off ended SIGNOFF PASS whitecap_cce with 29 checks (not applicable: frozen, antenna, levels, faults, record, the last because `--record` wrote the figures), and make exited 0 after 293 minutes (4 h 53 min)
-(`runs/signoff_r11.txt`). `signoff run signoff/whitecap_cce.toml --release -j 14` on the same build, at `47ac033` (the clean run's recorded figures committed), started at 02:27 UTC and has no recorded result yet.
+(`runs/signoff_r11.txt`). `signoff run signoff/whitecap_cce.toml --release -j 14` on the same build, at `47ac033` (the clean run's recorded figures committed), ended SIGNOFF PASS whitecap_cce: 30 passed; not applicable: frozen, antenna, levels, faults in 52 minutes (`runs/signoff_r11_release.txt`).
 
 What changed in the flow, and why:
 
@@ -224,7 +226,7 @@ than in power.
 Closed by release 1.2's work: the scan hold buffers (8,622 to 895), the
 trunk rule kept through the detailed route (39 nets at 0.16 um on M6 and
 M7), the clock tree pins above the leaf level under 56 ps at SS with no
-clock ECO, the placed cell count, the CI time's bound. Open: the `--release` run of release 1.2 (below), a trunk-rule
+clock ECO, the placed cell count, the CI time's bound. Open: a trunk-rule
 net that the router takes below M6 (Known weaknesses), the 28 ps scan hold
 margin untried below, the CI aim of 20 minutes, and the older items under
 Known weaknesses.
@@ -341,7 +343,6 @@ Release 1.1's are in `runs/signoff_eco1_r3.txt` and
 
 ## Known weaknesses
 
-- Release 1.2's `signoff run --release` has no recorded result: it started on the clean run's build after the recorded figures were committed (`47ac033`), and the README, the run table and the closing record give only the clean `make signoff`.
 - The trunk rule gives a width on M6 and M7 only. Of the 30 nets with the
   rule that the wire comparison read on route r11's first detailed route,
   2 ran mostly below M6 at minimum width (`clknet_0_clk_r3_root`, 71 of
