@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -205,6 +205,54 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final
 	openroad -no_init -exit -python flow/wire_patches.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.patches > $(LOG_DIR)/wire_patches.log 2>&1 || { tail $(LOG_DIR)/wire_patches.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(LOG_DIR)/stream.log 2>&1 || { tail $(LOG_DIR)/stream.log; exit 1; }
 
+# ECO 2 on release 1.2's routed block: the transaction table's timeout fix
+# (eco/*.patch on a copy of rtl/ and tb/), resynthesised for the equivalence
+# reference, and written into the final database by flow/eco2.tcl. Release
+# 1.2's sources, stages and scripts stay as they are.
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_DESIGN = $(ECO2_SRC)/design.json
+ECO2_CONFIG = signoff/whitecap_cce_eco2.toml
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+eco2-src: $(ECO2_DESIGN)
+eco2-synth: $(ECO2_DIR)/1_synth.v
+eco2: $(ECO2_DIR)/6_final.gds
+
+# The own checks and views of the ECO make again with FLOW_DIR set to its
+# folder, where these rules would take the ECO's output for its input.
+ifneq ($(FLOW_DIR),$(ECO2_DIR))
+
+$(ECO2_DIR)/stamps/src: FORCE
+	$(call stamp,$(ECO2_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv),$(ECO2_PATCHES))
+
+$(ECO2_DESIGN): $(ECO2_DIR)/stamps/src
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	python3 eco/design.py design.json $(ECO2_SRC) > $@
+
+ECO2_RTL = $(subst rtl/,$(ECO2_SRC)/rtl/,$(RTL_FILES))
+
+$(ECO2_DIR)/stamps/synth: $(ECO2_DESIGN) FORCE
+	$(call stamp,$(ECO2_RTL) flow/synth.tcl,$(ECO2_RTL) $(NUM_BANKS) $(CLOCK_PERIOD_PS) $(PLATFORM_DIR))
+
+$(ECO2_DIR)/1_synth.v: $(ECO2_DIR)/stamps/synth
+	@mkdir -p $(ECO2_DIR)/logs
+	FLOW_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL)" yosys -q -l $(ECO2_DIR)/logs/synth.log -c flow/synth.tcl
+
+$(ECO2_DIR)/stamps/eco2: $(FLOW_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v FORCE
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(ECO2_DIR)/1_synth.v flow/eco2.tcl flow/extract.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
+
+$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/stamps/eco2 $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(ECO2_DIR)/logs
+	ECO_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/logs/eco2.log flow/eco2.tcl
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO2_DIR)/scan_chains.txt
+	DATABASE=$(ECO2_DIR)/6_final.odb STAGE=eco2 $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_check.log flow/check_stage.tcl
+	openroad -no_init -exit -python flow/wire_patches.py $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.patches > $(ECO2_DIR)/logs/wire_patches.log 2>&1 || { tail $(ECO2_DIR)/logs/wire_patches.log; exit 1; }
+	FLOW_DIR=$(ECO2_DIR) QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(ECO2_DIR)/logs/stream.log 2>&1 || { tail $(ECO2_DIR)/logs/stream.log; exit 1; }
+endif
+
 # own checks on the routed block
 # These read the final database as it stands and never rebuild it, so that
 # a change to a check's script restarts no stage.
@@ -304,8 +352,11 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 case_mode = $(word 1,$(subst _, ,$*))
 case_corner = $(word 2,$(subst _, ,$*))
 
-handoff:
-	$(MAKE) handoff-views
+# The views are built from ECO 2's final database; HANDOFF_SOURCE=$(FLOW_DIR)
+# builds them from release 1.2's.
+HANDOFF_SOURCE ?= $(ECO2_DIR)
+handoff: $(if $(filter $(ECO2_DIR),$(HANDOFF_SOURCE)),$(ECO2_DIR)/6_final.gds)
+	$(MAKE) handoff-views FLOW_DIR=$(HANDOFF_SOURCE)
 
 handoff-views: $(HANDOFF_VIEWS) pin-orders
 	$(MAKE) handoff-check
@@ -400,10 +451,29 @@ handoff-bad-views:
 	python3 tests/handoff/spoil.py pin-order-swap $(HANDOFF_DIR)/whitecap_cce.pin_order $(HANDOFF_BAD)/whitecap_cce.pin_order
 	! python3 tests/handoff/same_pin_order.py $(PIN_ORDER_1_0) $(HANDOFF_BAD)/whitecap_cce.pin_order
 
-# everything from a clean checkout to the final GDS, then the own checks and
-# the whole sign-off run; SIGNOFF_ARGS=--record records its figures in
-# runs/signoff.csv
-signoff: $(FLOW_DIR)/6_final.gds
+# everything from a clean checkout to release 1.2's GDS, ECO 2 on it, then
+# the own checks and the whole sign-off run on the ECO's database;
+# SIGNOFF_ARGS=--record records its figures in runs/signoff.csv
+signoff: $(ECO2_DIR)/6_final.gds
+	status=0; \
+	$(MAKE) -k eco2-checks || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+eco2-checks:
+	$(MAKE) -k own-checks FLOW_DIR=$(ECO2_DIR)
+	$(MAKE) eco2-txn-table eco2-txn-table-bad
+
+# unit bench of the transaction table's timeouts and tag reuse, on the
+# patched table; release 1.2's table, without the fix, must fail it
+eco2-txn-table: $(ECO2_DESIGN)
+	bash tests/txn_table/run.sh $(ECO2_SRC)/rtl/cce_txn_table.sv $(ECO2_DIR)/txn_table
+
+eco2-txn-table-bad:
+	! bash tests/txn_table/run.sh rtl/cce_txn_table.sv $(ECO2_DIR)/txn_table_bad
+
+# release 1.2's database alone, as it was signed off
+signoff-1.2: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -416,6 +486,9 @@ model:
 # sign-off runs, each with its own folder
 bench:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+eco2-bench: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco2_bench
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $< --out $(SIGNOFF_DIR)/early

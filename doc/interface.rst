@@ -394,13 +394,20 @@ request is lost between 3 and 4 ticks after it opens. Its line is checked as
 if an answer had come: a lost-snoop violation is logged with the lost
 request's channel and opcode, the tag and any open snoop are closed, a held
 grant is released (which sets its granted state), and the line's state is
-otherwise left as it was. A tag that expires
-waits up to three further cycles to be taken, and a timeout beaten by its
-answer is dropped. A tag declared lost stays allocated until its late answer
-arrives, so it is never given to a new request whose answer the late one
-could be mistaken for. The late answer is logged as above and changes no
-entry. A peer that never answers therefore keeps the tag until a core reset. An answer that arrives later is a lost snoop (a snoop response) or an
-illegal transition. ``TIMEOUT_TICK`` of 0 stops the timeout.
+otherwise left as it was. An expired tag waits to be taken into the pipeline
+as a timeout message. One offer stands at a time and the search visits a
+quarter of the tags in each cycle, so the wait is a few cycles, longer when
+several tags expire together or while E2 is held. A timeout that its answer
+overtakes is dropped. So is a timeout whose tag is opened again for a new
+request before the timeout reaches E3, after the answer, on time or late,
+has freed it: the offer is withdrawn, or the taken timeout is cancelled in
+E2, and the new request keeps its own age. A tag declared lost stays
+allocated until its late answer arrives, so it is never given to a new
+request whose answer the late one could be mistaken for. The late answer is
+logged as above and changes no entry. A peer that never answers therefore
+keeps the tag until a core reset. An answer that arrives later is a lost
+snoop (a snoop response) or an illegal transition. ``TIMEOUT_TICK`` of 0
+stops the timeout.
 
 The age of a host snoop also runs while the snoop waits in the response
 queue. A snoop opens only with H2D credit for every message ahead of it, but

@@ -1,5 +1,4 @@
 include = ["signoff/whitecap_cce.limits.toml", "signoff/whitecap_cce.power.toml"]
-design = "design.json"
 
 # The platform ships typical Liberty only for these macros, so every role
 # reads it and the figures that rest on it are estimates.

@@ -1,4 +1,5 @@
 include = ["signoff/whitecap_cce.common.toml"]
+design = "design.json"
 
 # the final database
 [files]
