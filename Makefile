@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: eco2-bench-release eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -489,6 +489,15 @@ bench:
 
 eco2-bench: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco2_bench
+
+# the patched bench on release 1.2's RTL, where the stale offer phase fails
+eco2-bench-release: $(ECO2_DESIGN)
+	rm -rf $(ECO2_DIR)/src_release
+	cp -r $(ECO2_SRC) $(ECO2_DIR)/src_release
+	python3 eco/design.py design.json $(ECO2_DIR)/src_release | sed 's#$(ECO2_DIR)/src_release/rtl/#rtl/#' > $(ECO2_DIR)/src_release/design.json
+	printf 'include = ["signoff/whitecap_cce.common.toml"]\ndesign = "%s"\n' $(ECO2_DIR)/src_release/design.json > $(ECO2_DIR)/release_bench.toml
+	! signoff run $(ECO2_DIR)/release_bench.toml -j $(NUM_CORES) --only design,bench --out $(SIGNOFF_DIR)/eco2_release_bench
+	grep -q 'stale offer: request declared lost before its own timeout' $(SIGNOFF_DIR)/eco2_release_bench/bench/run.test=violations.log
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $< --out $(SIGNOFF_DIR)/early

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work, and
 a second review of the plan added the S-cases. The review of the changed
 architecture for the sustained update rate added the T-cases, and the review of
-release 1.2's scan and trunk plan the U-cases. Each row gives the failing
+release 1.2's scan and trunk plan the U-cases. The review of ECO 2's
+transaction-table fix added the V-cases. Each row gives the failing
 case, its severity, the fix in the design, and the test or run that covers
 it. The status column says whether that test or run has been run and passed
 on the current design, by ``signoff run``. Bench runs are named by their plusargs.
@@ -419,3 +420,111 @@ The U-cases are its findings.
        (``flow/trunk.tcl``).
      - reading
      - fixed
+
+Review of ECO 2's timeout fix
+-----------------------------
+
+The fix was read against the interface (Timeout) and the table's other
+sequences, and a unit bench of the table (``tests/txn_table``) was written
+for it. The bench drives ``cce_txn_table`` alone with a model of the take,
+E2 and E3 with random holds, bank closes, answers on time, late or never,
+``TIMEOUT_TICK`` writes and core resets, and checks each timeout at E3
+against the request that it was offered for. The review read the first form
+of the patch. The final form also leaves the next offer to the search's next
+pass when a take meets a withdrawal, and the unit bench was run again on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - V1
+     - The on-time answer overtakes the offer, the bank closes the tag and a
+       new request opens it while the timeout is still offered or waits in E2:
+       the timeout closes the new request.
+     - serious
+     - The offer is withdrawn when its tag opens, and a taken timeout whose
+       tag opens is cancelled.
+     - ``make eco2-txn-table``, and ``make eco2-txn-table-bad`` on release
+       1.2's table
+     - passes; the release table fails (``runs/eco2_stale_timeout.rst``)
+   * - V2
+     - A second offer made by a tick while the first timeout waits in E2
+       outlives the request: the late answer frees the tag, the tag reopens
+       and the second timeout declares the new request lost.
+     - serious
+     - As V1.
+     - bench ``+test=violations`` (stale offer phase) on the patched copy
+     - passes; fails on release 1.2's RTL
+   * - V3
+     - A late answer frees the tag in the cycle of the stale offer's take.
+     - serious
+     - The taken timeout is cancelled if the tag reopens before it leaves E2.
+     - ``make eco2-txn-table``; the stale offer phase's failing passes on
+       release 1.2 take the offer one cycle after the late answer
+     - passes
+   * - V4
+     - The take, a tick and the reopening fall in one cycle.
+     - minor
+     - The opening has priority in the tag state, and the take is cancelled.
+     - ``make eco2-txn-table`` (random; not aimed at the cycle)
+     - passes
+   * - V5
+     - A core reset or a ``TIMEOUT_TICK`` write falls inside the sequence.
+     - minor
+     - Every register of the fix is reset. ``pending_row`` is not, and counts
+       only with ``pending_timeout``.
+     - ``make eco2-txn-table`` (resets and writes at random)
+     - passes; no four-state run of this case
+   * - V6
+     - A live timeout could be withdrawn or cancelled, so that a late request
+       is never declared lost.
+     - serious
+     - Each term needs ``open_valid`` for exactly the offered or waiting tag,
+       and ``alloc_tag`` is always a free tag.
+     - ``make eco2-txn-table`` (no live offer withdrawn or cancelled); bench
+       ``+test=violations`` and ``+test=credit_timeout`` (lost requests at
+       their time)
+     - passes
+   * - V7
+     - A cancelled timeout still takes group position 0 and its half's table
+       read.
+     - minor
+     - None: the cost equals that of a timeout overtaken by its answer, which
+       the interface drops.
+     - reading
+     - accepted
+   * - V8
+     - ``OPEN_TAGS`` or region 4's clock gating with a cancelled lookup.
+     - minor
+     - ``lookup_open`` is 0, so nothing is counted; region 4 is woken by
+       region 2's busy signal and by the opening.
+     - ``make eco2-txn-table`` (``open_tags`` each cycle); gating by reading
+     - passes
+   * - V9
+     - The interface gave an expired tag at most three more cycles to be
+       taken, which holds for one tag alone: the search offers one tag at a
+       time, a quarter of the tags a cycle.
+     - minor
+     - The interface (Timeout) states the wait as it is.
+     - reading
+     - fixed
+   * - V10
+     - The fix's comment named only the late answer.
+     - minor
+     - It names the answer on time or late.
+     - reading
+     - fixed
+   * - V11
+     - The new terms lengthen the paths into ``timeout_valid`` and
+       ``lookup_pending``.
+     - serious
+     - The compares use registers alone, and the late nets enter one AO32 and
+       one AOI21 ahead of the register.
+     - ECO 2's route and the sign-off's timing
+     - see ``runs/eco2_r1.rst``

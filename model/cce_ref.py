@@ -364,6 +364,11 @@ class Case:
 
 
 def run_case(case, num_banks=8):
+    # The testbench binds a case's engine requests with the timeout stopped,
+    # and each bound request opens once and closes at most once, so no
+    # lost-request verdict, timeout offer or reopened tag can arise here.
+    if case.timeout_tick:
+        raise CaseError("the model has no request timeout")
     checker = Checker(case.role, case.refs, num_banks)
     pipe = Pipeline()
     verdicts = []
