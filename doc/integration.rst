@@ -8,6 +8,28 @@ AHB-Lite interconnect. It is one flat ASAP7 block with a die of 157.248 x
 233.820 um, eleven SRAM macros, one supply pair and three asynchronous
 clocks. Signals use M1 to M7, and the block's supply pins are its M9 straps.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 2 on release 1.2's routed block. It changes one rule of
+the engine's transaction table and nothing at the block's boundary: the
+pins, pin order, outline, clocks, modes, constraints and supply grid are
+release 1.2's, and the hand-off views are written again from ECO 2's
+database.
+
+In release 1.2 a timeout could outlive its request. When a request's answer
+(on time, or late after the request was declared lost) freed its tag and
+the engine opened the tag again for a new request before the pending timeout
+had been taken or had left E2, the timeout closed the new request: the
+chip's event stream and ``VIOL_LOST`` showed a lost-snoop violation for a
+request that was not late, and that request's answer was then logged as a
+late answer. In release 1.3 such a timeout is dropped, as one that its
+answer overtook, and the new request keeps its own age (Whitecap-CCE
+interface, Timeout). Software that counted ``VIOL_LOST`` under heavy bank
+holds with answers arriving near the timeout may see fewer lost-snoop
+violations than with release 1.2. No register, field or reset value
+changes.
+
 Clocks and modes
 ----------------
 

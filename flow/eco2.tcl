@@ -284,6 +284,40 @@ foreach half {0 1} {
 }
 puts "eco2: [llength $new_cells] cells added, [dict size $changed_nets] nets changed or added"
 
+# SLVT on the take's path
+# Route r1 of this stage met the floor on placement estimates and missed it
+# by 4.0 ps after the route at lookup_pending[0]: !lookup_ren[0] reaches the
+# register through pending_timeout[0]'s AO32 and AND2 and then the new AO32
+# and AOI21. Those gates, their half-1 twins and the new inverters take the
+# SLVT flavour, which has the same footprint and pins, so no cell moves.
+proc flavour {inst vt} {
+  set name [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$vt]
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    fail "no master $name"
+  }
+  $inst swapMaster $master
+}
+set faster {}
+foreach half {0 1} {
+  foreach name [list lookup_$half pending_term_$half pending_${half}_d_n pending_${half}_d] {
+    lappend faster [$block findInst eco2_$name]
+  }
+  set take_gate [[source_gate $next_timeout($half)] getInst]
+  lappend faster $take_gate
+  foreach iterm [$take_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![is_buffer [$driver getInst]] && ![[[$driver getInst] getMaster] isSequential]} {
+      lappend faster [$driver getInst]
+    }
+  }
+}
+foreach inst $faster {
+  flavour $inst SL
+}
+puts "eco2: SLVT on [llength $faster] cells: [lmap inst $faster {$inst getName}]"
+
 # placement
 # Each new cell takes the nearest run of filler cells that is wide enough,
 # in its row's orientation, next to the cells on its nets; the fillers

@@ -58,14 +58,26 @@ signoff/whitecap_cce.toml` whole, and exits 0 only when all of them pass.
 This is the flow of release 1.2. Its clean run from an empty build folder
 (route r11) took 293 minutes (4 h 53 min) at `NUM_CORES=10` (Release 1.2).
 
+`make signoff` now builds release 1.2's stages as above and then ECO 2
+(`make eco2`, `flow/eco2.tcl`, Release 1.3) on release 1.2's final
+database: it copies `rtl/` and `tb/` to `build/eco2/src`, applies
+`eco/*.patch` (the transaction table's fix and the bench's two changes),
+resynthesises the patched RTL as the equivalence reference, writes the fix
+into the database as a netlist change, and routes only the changed nets.
+It then runs the own checks on the ECO's database and `signoff run
+signoff/whitecap_cce_eco2.toml` whole. `make signoff-1.2` runs the own checks
+and `signoff/whitecap_cce.toml` on release 1.2's database alone. The
+frozen sources of release 1.2 (`rtl/`, `tb/`, `design.json`) stay as they
+were released.
+
 The released builds stay reproducible from their commits: `git checkout
-f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and signs
-off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git checkout
-55e6c77 && make signoff` rebuilds and signs off release 1.0; release 1.2
-is `make signoff` at the head's flow (the run of `e99e15c`). The head no
-longer holds ECO 1 (`flow/eco1.tcl`), its configuration or the `eco1` and
-`signoff-1.0` targets, since its stages no longer build release 1.0's
-database.
+47ac033 && make signoff` rebuilds and signs off release 1.2, `git checkout
+f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and
+signs off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git
+checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. The
+head no longer holds ECO 1 (`flow/eco1.tcl`), its configuration or the
+`eco1` and `signoff-1.0` targets, since its stages no longer build release
+1.0's database.
 
 The own checks are also targets of their own:
 
@@ -76,9 +88,11 @@ The own checks are also targets of their own:
 | `ir-feed` | the IR feed points lie on their M9 straps and cover the core at a 40 um pitch | a point off its strap, a gap |
 | `scan-shift` | flushes a pattern through all 16 chains of the routed netlist at 100 MHz | a broken chain, a wrong length or polarity |
 | `xprop` | four-state simulation of the routed netlist through reset, from an unknown start, from closed regional gates and from eight random start states | an unknown control output after reset, a control output not idle from the first edge of a reset that holds it |
+| `eco2-txn-table` | unit bench of the patched transaction table (`tests/txn_table`): random opens, answers on time, late or never, E3 holds, ticks, `TIMEOUT_TICK` writes and resets, each timeout checked at E3 against the request that it was offered for, four runs | a timeout closing a request other than its own, a live offer withdrawn, a wrong `OPEN_TAGS` |
 
 `make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad
-stitch-check-bad` run the same checks on bad inputs (for the clock report,
+stitch-check-bad eco2-txn-table-bad` run the same checks on bad inputs (for
+the unit bench, release 1.2's transaction table; for the clock report,
 a clock path slew limit of 10 ps and a limit of 20 ps above the leaf level;
 for the stitch stage's floorplan check, a chain with one flop taken out) and
 pass only when the check fails. The clock report also holds the pins above
@@ -394,11 +408,16 @@ Release 1.1's are in `runs/signoff_eco1_r3.txt` and
   requests alone the peer's 48 open requests hold the count near one, and
   seeds 2, 4, 5 and 8 sent none.
 - Mutant 98 (control draw, `cce_txn_table`) survives the main bench and is
-  not shown equivalent. It changes only where a dropped second timeout
-  offer sits in a group behind a bank hold, which the interface leaves free
-  and which a test could predict only with a cycle-exact model of the bank
-  pipeline. Survivors 4 and 97 are equivalent by reasoning on their lines
-  (`runs/mutants_r7.rst`).
+  not shown equivalent. It raises the age of tag 78 at its timeout take, so
+  that a tick while the take waits in E2 gives no second offer of the tag.
+  On the patched table of ECO 2 a second offer is withdrawn or dropped, and
+  the only difference left at the ports is where the dropped offer sits in a
+  group behind a bank hold, which the interface leaves free. The stale offer
+  phase of `test=violations` (ECO 2) runs this sequence on tag 78 and gives
+  line for line the same output with and without the mutant, applied by hand
+  to a copy of the patched table (`runs/eco2_stale_timeout.rst`); the mutant
+  draw on ECO 2's sources is the sign-off's. Survivors 4 and 97 are
+  equivalent by reasoning on their lines (`runs/mutants_r7.rst`).
 - Mutant 22 is caught by one request of the tick phase test: the
   watched requests go out every second cycle at most, so each tick is
   placed within two cycles, and a change of the generator's request stream
@@ -420,16 +439,28 @@ Release 1.1's are in `runs/signoff_eco1_r3.txt` and
 - The reference model (`model/cce_ref.py`) has no rule for the host-role
   snoop answers, since no directed case reaches them; RspIFwdM from a
   silently written E copy is checked by the bench's peer alone.
-- Reading the transaction table's lines for mutant 98 showed a sequence
-  that no run has reproduced: a duplicate timeout offer taken after its
-  tag's late answer freed the tag and a new request reopened it would
-  declare the new request lost at once. It needs a bank hold across a tick
-  and another right after it. It rests on reading alone.
-- The bench's credit_timeout test can misjudge a snoop declared lost while
-  it waits in the response queue and is sent just before its lost-snoop
-  event arrives: the peer then marks the reused tag as lost before it was
-  sent. The RTL follows the interface there; the committed seeds do not
-  reach it, but a change to the random stream can.
+- Release 1.2's transaction table lets a stale timeout offer close a
+  reopened tag: a second offer made by a tick while the first timeout waits
+  in E2, or an offer whose request its answer overtook, is taken after the
+  tag was freed and opened again, and the new request is declared lost at
+  once. The stale offer phase of `test=violations` reproduces it on release
+  1.2's RTL (`runs/eco2_directed_test.txt`), and ECO 2 fixes it (Release
+  1.3). The phase reaches the fault in 2 of its 84 passes, found by a sweep
+  of the answer lead and the flood timing, so a change of the generator's
+  stream or the bank pipeline could lose both hits while the patched RTL
+  still passes; its drift check proves the first timeout, the late answer
+  and the reopening, but not the second offer, which leaves no trace at the
+  ports on the patched RTL. The unit bench `tests/txn_table` covers the
+  sequence at random (`make eco2-txn-table`, which release 1.2's table
+  fails). It reads the table's own tick strobe to age its model.
+- The credit_timeout judgment of a snoop sent just before its lost-snoop
+  event is fixed in ECO 2's bench (`runs/credit_timeout_judgment.rst`). The
+  peer now leaves such a snoop unanswered when the H2D credit of the three
+  ticks before it and every later cycle could have kept it in the queue, so
+  its verdict time is no longer bounded for those snoops. The two bench
+  constants of that condition (200 cycles, two cycles of credit pipeline)
+  rest on reasoning, and no altered RTL was run to show it failing on a
+  verdict given with spare credit.
 - CI took 1,485 s at 8 jobs from a fresh clone of `60ebd47`
   (`runs/ci_time.txt`) and 1,314 s at the landing of `e99e15c`, inside the
   25-minute bound but over the 20-minute aim. The stage checks now run
