@@ -17,7 +17,8 @@ source flow/checks.tcl
 # equivalence check proves the result against the resynthesised patched RTL.
 #
 # New cells go into free sites next to the nets that they join, in place of
-# filler cells, with every cell of release 1.2 where it stands. Only the
+# filler cells, with every cell of release 1.2 where it stands; the gates
+# that feed a register's D pin go next to the register. Only the
 # nets whose connections change are routed again; every other wire is kept.
 #
 # ECO2_DRY=1 stops before the route, to judge the placement and timing.
@@ -54,12 +55,14 @@ proc read_corner_spef {spef} {
   }
 }
 
-proc worst_slacks {} {
+proc worst_slacks {modes} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
-  read_mode shift
-  set hold [expr {min($hold, [sta::worst_slack_cmd min])}]
-  read_mode func
+  if {"shift" in $modes} {
+    read_mode shift
+    set hold [expr {min($hold, [sta::worst_slack_cmd min])}]
+    read_mode func
+  }
   list [expr {$setup * 1e12}] [expr {$hold * 1e12}]
 }
 
@@ -72,10 +75,10 @@ proc endpoint_slacks {} {
   return $result
 }
 
-proc eco_report {label} {
+proc eco_report {label {modes {func shift}}} {
   puts "eco2: $label"
-  lassign [worst_slacks] setup hold
-  puts [format "eco2:   block setup %.2f ps, hold %.2f ps (both modes)" $setup $hold]
+  lassign [worst_slacks $modes] setup hold
+  puts [format "eco2:   block setup %.2f ps, hold %.2f ps (%s)" $setup $hold [join $modes " and "]]
   foreach register $::changed_registers {slack_max slack_min} [endpoint_slacks] {
     puts [format "eco2:   %-36s setup %7.2f ps  hold %7.2f ps" $register $slack_max $slack_min]
   }
@@ -99,8 +102,21 @@ proc write_and_extract {spef} {
   read_corner_spef $spef
 }
 
+# drivers without parasitics, listed by the timer
+proc unannotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    fail "no count in report_parasitic_annotation"
+  }
+  list $count [regexp -all {eco2_} $text]
+}
+
 read_corner_spef $flow_dir/6_final.spef
-eco_report "release 1.2, its extraction"
+lassign [unannotated] release_unannotated
+puts "eco2: $release_unannotated drivers without parasitics on release 1.2's extraction"
+eco_report "release 1.2, its extraction" func
 
 # start state, to count what the ECO changes
 set start_cells [dict create]
@@ -181,6 +197,32 @@ proc common_input {registers} {
   return [lindex $common 0]
 }
 
+# A net is tapped where it enters the register's own D logic, a buffered
+# copy next to the register: route r3 of this stage tapped the root of
+# !lookup_ren[1], whose load rose from 11.8 to 17.1 fF, and lost 27 ps on
+# lookup_pending[1]'s own path.
+proc near_copy {root register} {
+  set nets [list [[[register $register] findITerm D] getNet]]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isSequential]} continue
+      foreach iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set input [$iterm getNet]
+        set source [source_gate $input]
+        if {$input ne $root && $source ne "NULL" && [$source getNet] eq $root} {
+          return $input
+        }
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+  return $root
+}
+
 set next_half_n [qn u_txn_table.next_half_reg]
 foreach half {0 1} {
   set rows {}
@@ -190,10 +232,10 @@ foreach half {0 1} {
     set pending_row_n($half,$bit) [qn $register]
     lappend rows $register
   }
-  set not_lookup($half) [common_input $rows]
+  set not_lookup($half) [near_copy [common_input $rows] "u_txn_table.lookup_pending\[$half\]_reg"]
   set next_timeout($half) [d_source "u_txn_table.pending_timeout\[$half\]_reg"]
   set pending_timeout_n($half) [qn "u_txn_table.pending_timeout\[$half\]_reg"]
-  puts "eco2: !lookup_ren\[$half\] is [$not_lookup($half) getName], next pending_timeout\[$half\] [$next_timeout($half) getName]"
+  puts "eco2: !lookup_ren\[$half\] tapped at [$not_lookup($half) getName], driven by [[[$not_lookup($half) getFirstOutput] getInst] getName], next pending_timeout\[$half\] [$next_timeout($half) getName]"
 }
 for {set bit 0} {$bit < 8} {incr bit} {
   set timeout_tag_n($bit) [qn "timeout_tag\[$bit\]_reg"]
@@ -210,11 +252,17 @@ proc touched {net} {
   dict set ::changed_nets [$net getName] $net
 }
 
+# Nets and cells take distinct names, since SPEF and Verilog share one name
+# space: a net named like its driver lost its parasitics in route r2's
+# session.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block eco2_$name]
+  set net [odb::dbNet_create $::block eco2_${name}_net]
   touched $net
   return $net
 }
+
+# cells that sit next to the register that they feed
+set anchors [dict create]
 
 proc new_cell {name master connections} {
   set cell_master [$::db findMaster $master]
@@ -260,6 +308,9 @@ proc gate_d {register name term} {
   set net [new_net ${name}_d]
   new_cell ${name}_d AOI21x1_ASAP7_75t_L [list A1 $::open_valid A2 $term B $old_n Y $net]
   $pin connect $net
+  foreach cell [list eco2_${name}_d_n eco2_${name}_d [[[$term getFirstOutput] getInst] getName]] {
+    dict set ::anchors $cell [register $register]
+  }
 }
 
 # the standing offer
@@ -288,10 +339,14 @@ puts "eco2: [llength $new_cells] cells added, [dict size $changed_nets] nets cha
 # Route r1 of this stage met the floor on placement estimates and missed it
 # by 4.0 ps after the route at lookup_pending[0]: !lookup_ren[0] reaches the
 # register through pending_timeout[0]'s AO32 and AND2 and then the new AO32
-# and AOI21. Those gates, their half-1 twins and the new inverters take the
-# SLVT flavour, which has the same footprint and pins, so no cell moves.
+# and AOI21. Those gates, their half-1 twins, the new inverters and the
+# gates that drive the tapped select take the SLVT flavour, which has the
+# same footprint and pins, so no cell moves.
 proc flavour {inst vt} {
   set name [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$vt]
+  if {$name eq [[$inst getMaster] getName]} {
+    return
+  }
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
     fail "no master $name"
@@ -304,7 +359,7 @@ foreach half {0 1} {
     lappend faster [$block findInst eco2_$name]
   }
   set take_gate [[source_gate $next_timeout($half)] getInst]
-  lappend faster $take_gate
+  lappend faster $take_gate [[$not_lookup($half) getFirstOutput] getInst] [[source_gate $not_lookup($half)] getInst]
   foreach iterm [$take_gate getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
@@ -379,7 +434,11 @@ set site [[lindex [$block getRows] 0] getSite]
 set runs [filler_runs]
 set removed_fillers {}
 foreach inst $new_cells {
-  lassign [neighbour_centre $inst] target_x target_y
+  if {[dict exists $anchors [$inst getName]]} {
+    lassign [[dict get $anchors [$inst getName]] getLocation] target_x target_y
+  } else {
+    lassign [neighbour_centre $inst] target_x target_y
+  }
   set width [[$inst getMaster] getWidth]
   set best {}
   set best_distance -1
@@ -445,7 +504,7 @@ global_connect
 # timing on placement estimates for the new nets, the extraction elsewhere
 estimate_parasitics -placement
 read_corner_spef $flow_dir/6_final.spef
-eco_report "placed, new nets on estimates"
+eco_report "placed, new nets on estimates" func
 report_changed_paths
 lassign [endpoint_slacks] setup0 hold0 setup1 hold1 setup2 hold2
 set worst_endpoint [tcl::mathfunc::min $setup0 $hold0 $setup1 $hold1 $setup2 $hold2]
@@ -488,6 +547,11 @@ if {$violations > 0} {
 
 # extraction and timing of the routed ECO
 write_and_extract $eco_dir/6_final.spef
+lassign [unannotated] eco_unannotated eco_listed
+puts "eco2: $eco_unannotated drivers without parasitics on the ECO's extraction, $eco_listed of them new"
+if {$eco_unannotated > $release_unannotated || $eco_listed > 0} {
+  fail "the ECO's extraction leaves $eco_unannotated drivers without parasitics ($eco_listed new), release 1.2 $release_unannotated"
+}
 eco_report "routed, own extraction"
 report_changed_paths
 lassign [endpoint_slacks] setup0 hold0 setup1 hold1 setup2 hold2

@@ -173,6 +173,74 @@ attempts a cycle and reads 1,000.
 
 ## Release
 
+### Release 1.3
+
+Release 1.3 is ECO 2 on release 1.2's routed database: a functional fix of
+the transaction table found after release 1.2, written into the final
+database by a scripted stage, with every other cell and wire of release
+1.2 kept. The make signoff run, its figures and the release run are below
+(RELEASE13_RUNS).
+
+The bug. Release 1.2's table did not withdraw a timeout offer when its tag's
+request was answered and the tag opened again for a new request, and did
+not cancel a taken timeout whose tag opened again while the timeout waited
+in E2. The stale timeout then closed the new request: a lost-snoop
+violation and event for a request that was not late, `VIOL_LOST` up by one,
+and the new request's answer logged as a late answer. Two paths lead there:
+a second offer made by a tick while the first timeout is held in E2 behind
+a bank hold and taken after the lost request's late answer frees the tag,
+and an offer that the request's own answer overtakes, after the bank closes
+the tag. Both break the interface (Whitecap-CCE interface, Timeout).
+
+The failing test. The stale offer phase of `test=violations` ties up every
+even tag but tag 78 with lost requests, gives tag 78 its late answer, and
+runs 84 passes of a late first request with the answer's lead swept around
+the timeout and bank 5's queue held full by a flood of peer requests; it
+checks from the ports that tag 78's new request raises no violation and
+that `VIOL_LOST` counts only the first requests (`runs/eco2_stale_timeout.rst`).
+On release 1.2's RTL it fails (`make eco2-bench-release`,
+`runs/eco2_directed_test.txt`):
+
+    stale offer: request declared lost before its own timeout, tag 78 (violation d0538014) seen 36 cycles after the tag was reused by the request sent at 19375, 32 cycles after the first request, lost, was sent
+    stale offer: VIOL_LOST rose by 76 in 84 passes with 74 first requests lost
+
+On the patched RTL it passes (84 passes, 0 wrong violations). The unit bench
+of the table (`make eco2-txn-table`) fails on release 1.2's table in every
+run and passes on the patched one.
+
+The fix (`eco/cce_txn_table.patch`, 17 lines): a standing offer whose tag
+opens again is withdrawn, and a timeout lookup is cancelled when its tag
+opens in the cycle of the take or while it waits in E2, so that the
+crossbar drops it as a timeout that its answer overtook. A take in the
+cycle of a withdrawal leaves the next offer to the search's next pass. The
+interface states the rule (Timeout), `doc/design_review.rst` gives the
+review of the fix (V1 to V11), and `doc/integration.rst` the change for the
+integrator. The bench's two changes are patches too:
+`eco/bench_stale_timeout.patch` (the phase above) and
+`eco/bench_credit_timeout.patch`, which corrects the peer's judgment of a
+snoop sent just before its lost-snoop event (`runs/credit_timeout_judgment.rst`).
+The reference model runs the directed cases with the timeout stopped, so
+the rule cannot arise there; it now refuses a case with a timeout.
+
+The ECO (`make eco2`, `flow/eco2.tcl`, `runs/eco2_route.rst`). Every term of
+the fix exists in release 1.2's netlist (the registers' D inputs,
+`pending_timeout`'s D input, `!lookup_ren`, `open_valid` and registers), so
+the stage taps those nets and adds ECO2_CELLS gates and no register, with the
+compares on registers and the late nets one AO32 and one AOI21 ahead of the
+register. Each gate takes the nearest run of filler cells wide enough, in
+its row's orientation, the gates at a register's D pin next to that
+register; the fillers around it are placed again. Only the changed nets
+are routed again (incremental global route, then the detailed route over
+the block with every other wire kept), then the block is extracted and
+streamed. The patched RTL is resynthesised by the flow's own script as the
+equivalence reference (`signoff/whitecap_cce_eco2.toml`, `files.synth`).
+Its `[frozen]` table, started from release 1.2's final database, keeps
+ports, pins, pin order, outline, clock tree and placement, with nothing
+excepted, and its `[[fault]]` (`eco/faults/stale_timeout.patch`) takes the
+fix out of the patched copy and must fail the bench.
+
+ECO2_FIGURES
+
 ### Release 1.2
 
 Release 1.2 is commit `47ac033`: the flow of `e99e15c`, whose clean `make
