@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: eco2-bench-release eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: image-eco2 eco2-bench-release eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -518,3 +518,9 @@ image-final:
 	IMAGE_DB=$(FLOW_DIR)/6_final.odb IMAGE_WIRES=1 IMAGE_FILE=$(FLOW_DIR)/layout_final_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
 	convert $(FLOW_DIR)/layout_final_full.png -resize 50% -colors 32 runs/layout_final.png
+
+# ECO 2's gates and nets in the area around them
+image-eco2:
+	IMAGE_DB=$(ECO2_DIR)/6_final.odb IMAGE_ECO=1 IMAGE_FILE=$(ECO2_DIR)/layout_eco2_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
+	convert $(ECO2_DIR)/layout_eco2_full.png -resize 50% -colors 64 runs/layout_eco2.png

@@ -64,6 +64,10 @@ r11       e99e15c   detailed rt  +2.8                  +5.3 FF  0         0     
 r11       e99e15c   ECO route    +7.5                  +10.9              0       2 cells resized, 136 hold buffers, no clock change (w)
 r11       (w)       sign-off     +7.5      0           +10.9    0         0       124,897 cells; make signoff exit 0, SIGNOFF PASS
 r11       47ac033   release      +7.5      0           +10.9    0         0       --release: SIGNOFF PASS (x)
+eco2 r1   b362cab   ECO 2 route  -4.0                  +10.9    0         0       lookup_pending[0] under the floor; stopped (y)
+eco2 r2   5ba3fc5   ECO 2 route  +7.5                  +10.9    0         0       new nets unannotated; final extraction -85.9 (y)
+eco2 r3   2635c5b   ECO 2 route  -0.9                  +10.9    0         0       lookup_pending[1] under the floor (y)
+eco2 r4   2635c5b   ECO 2 route  +7.5                  +10.9    0         0       53 cells added, 7 resized, 0 moved (y)
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -183,6 +187,14 @@ its reading after its own route.
 on the build of (w), at ``47ac033`` (its recorded figures committed),
 52 minutes (``signoff_r11_release.txt``).
 
+(y) ECO 2 on release 1.2's final database, ``make eco2`` at 12 threads
+(``eco2_route.rst``): the stage's own extraction after the route of the
+changed nets. Route r1 stopped on the changed registers' floor; route r2
+put the take's path on SLVT but timed its new nets without parasitics;
+route r3 named them apart and placed the D-pin gates at their registers;
+route r4 taps the select beside the register. Route r3 ran at a working
+copy of ``2635c5b``'s script before its last change.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -193,4 +205,6 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``signoff_eco1_release.txt``, ``scan_order.rst``, ``rc_estimates.rst``,
 ``place_r3.rst``, ``route_r8.rst``, ``route_r9.rst``, ``ci_time.txt``,
 ``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``, ``handoff_r11.txt``,
-``signoff_r11_release.txt``.
+``signoff_r11_release.txt``, ``eco2_stale_timeout.rst``,
+``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
+``eco2_route.rst``.
