@@ -526,5 +526,6 @@ pass when a take meets a withdrawal, and the unit bench was run again on it.
      - serious
      - The compares use registers alone, and the late nets enter one AO32 and
        one AOI21 ahead of the register.
-     - ECO 2's route and the sign-off's timing
-     - see ``runs/eco2_r1.rst``
+     - ECO 2's route and the sign-off's timing (``runs/eco2_route.rst``)
+     - passes: +38.2 ps worst at the three registers after route r4, and
+       the block's setup and hold as release 1.2's

@@ -30,6 +30,14 @@ holds with answers arriving near the timeout may see fewer lost-snoop
 violations than with release 1.2. No register, field or reset value
 changes.
 
+ECO 2 adds 53 gates beside the transaction table and moves no cell. On its
+final database the clock arrival, skew and port-register offsets below are
+release 1.2's to the tenth of a ps (SS insertion 306.5 against 306.4 ps),
+the sign-off's power on the locked workload is 82.19 mW against 82.18 mW
+and the IR drop 2.65%, and the hand-off views read back as release 1.2's
+did (release 1.3's ``make signoff`` and ``make handoff``). The tables below
+give release 1.2's figures.
+
 Clocks and modes
 ----------------
 

@@ -97,9 +97,10 @@ counts in ``signoff_eco2.txt``):
 * 101 nets changed or added by the script, 48 of them existing nets whose
   wires were removed. The incremental global route rerouted those 101 nets
   with no overflow. The detailed route took 17.2 minutes and went from
-  646 violations after its first pass to 0 after the fourth; on route r1's
-  database the frozen check counted 179 nets rerouted, the script's nets
-  and the wires that the router moved beside them.
+  646 violations after its first pass to 0 after the fourth. The frozen
+  check of release 1.3's sign-off counted 201 nets rerouted on route r4's
+  database (179 on route r1's): the script's nets and the wires that the
+  router moved beside them.
 * Release 1.2's ECO stage destroyed every signal wire and routed the whole
   block again along the guides, and ECO 1 ran the detailed route over the
   whole block. Here every other wire is kept; the detailed route still

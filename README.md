@@ -10,14 +10,17 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![release 1.2 floorplan: SRAM macros, flops in grey, the 39 clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
+![release 1.3 floorplan (release 1.2's, with ECO 2's gates): SRAM macros, flops in grey, the 39 clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
 
 ## Test
 
     bash .ci/run
 
 CI runs the design, bench, coverage and mutants checks of the sign-off
-command beside the flow through global placement and legalisation (`make
+command, and beside them ECO 2's lock, design and bench checks on the
+patched copy of the sources with the transaction table's unit bench and its
+bad case (`make eco2-src eco2-txn-table eco2-txn-table-bad`), beside the
+flow through global placement and legalisation (`make
 legal-db`, the checkpoint that the place stage starts from, with the checks
 of the floorplan, grid and pin stages running beside the next stage). On
 that database it then runs, side by side, the placement checks (`make
@@ -31,7 +34,11 @@ OpenROAD, Verilator) and the `signoff` command, which is the project's
 sign-off and is not part of this repository: only its SIGNOFF PASS signs
 the block off.
 
-From a fresh clone of `60ebd47` with an empty HOME and an empty build
+From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
+HOME and an empty build folder at `CI_JOBS=8`, CI took 1,218 s (20.3 min;
+8 of 8 steps passed) with release 1.3's release run at 8 jobs on the
+machine (`runs/ci_time.txt`); the function checks took 967 s and the flow
+1,077 s. The CI of the landing of `830701d` reported 934 s. From a fresh clone of `60ebd47` with an empty HOME and an empty build
 folder at `CI_JOBS=8`, CI took 1,485 s (24.8 min) with two other flow runs
 on the machine (`runs/ci_time.txt`), and the CI of the landing of `e99e15c`
 reported 1,314 s (21.9 min): inside the 25-minute bound, over the 20-minute
@@ -137,6 +144,13 @@ Changes since the freeze, each with its reason:
 
 ## Status
 
+Release 1.3, ECO 2 on release 1.2's routed database (Release), is signed
+off: its `make signoff` at `2635c5b`, on a build folder that held release
+1.2's stages from a build with the same inputs, ran ECO 2 and every project
+script, ended SIGNOFF PASS whitecap_cce_eco2 and exited 0
+(`runs/signoff_eco2.txt`). RELEASE13_STATUS Release 1.2 stays buildable
+from `47ac033`.
+
 Release 1.2 is signed off: its `make signoff` from a clean checkout with
 an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
 project script passing and exited 0. `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, ended SIGNOFF PASS whitecap_cce (`runs/signoff_r11_release.txt`), so release 1.2 is the released block. Release 1.1 stays
@@ -178,8 +192,16 @@ attempts a cycle and reads 1,000.
 Release 1.3 is ECO 2 on release 1.2's routed database: a functional fix of
 the transaction table found after release 1.2, written into the final
 database by a scripted stage, with every other cell and wire of release
-1.2 kept. The make signoff run, its figures and the release run are below
-(RELEASE13_RUNS).
+1.2 kept. Its `make -j 3 signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
+`2635c5b` ran in a build folder that held release 1.2's stages from the
+clean run's build (same inputs by content stamps, so no stage of release
+1.2 ran again) and ECO 2's route r4: every own check passed (the clock
+report at SS, TT and FF in func and shift, vt-share, ir-feed, scan-shift,
+xprop, the transaction table's unit bench and its bad case), the sign-off
+ended SIGNOFF PASS whitecap_cce_eco2 with 31 checks (not applicable:
+antenna, levels, record, the last because `--record` wrote the figures),
+and make exited 0 after 68 minutes (`runs/signoff_eco2.txt`; figures in
+`runs/signoff.csv`, commit `1ba97a5`). RELEASE13_RUN
 
 The bug. Release 1.2's table did not withdraw a timeout offer when its tag's
 request was answered and the tag opened again for a new request, and did
@@ -205,11 +227,11 @@ On release 1.2's RTL it fails (`make eco2-bench-release`,
     stale offer: VIOL_LOST rose by 76 in 84 passes with 74 first requests lost
 
 On the patched RTL it passes (84 passes, 0 wrong violations). The unit bench
-of the table (`make eco2-txn-table`) fails on release 1.2's table in every
-run and passes on the patched one.
+of the table (`make eco2-txn-table`) fails on release 1.2's table in 4 of
+4 runs and passes on the patched one in 4 of 4.
 
-The fix (`eco/cce_txn_table.patch`, 17 lines): a standing offer whose tag
-opens again is withdrawn, and a timeout lookup is cancelled when its tag
+The fix (`eco/cce_txn_table.patch`, 15 lines in and 2 out): a standing
+offer whose tag opens again is withdrawn, and a timeout lookup is cancelled when its tag
 opens in the cycle of the take or while it waits in E2, so that the
 crossbar drops it as a timeout that its answer overtook. A take in the
 cycle of a withdrawal leaves the next offer to the search's next pass. The
@@ -225,7 +247,7 @@ the rule cannot arise there; it now refuses a case with a timeout.
 The ECO (`make eco2`, `flow/eco2.tcl`, `runs/eco2_route.rst`). Every term of
 the fix exists in release 1.2's netlist (the registers' D inputs,
 `pending_timeout`'s D input, `!lookup_ren`, `open_valid` and registers), so
-the stage taps those nets and adds ECO2_CELLS gates and no register, with the
+the stage taps those nets and adds 53 gates and no register, with the
 compares on registers and the late nets one AO32 and one AOI21 ahead of the
 register. Each gate takes the nearest run of filler cells wide enough, in
 its row's orientation, the gates at a register's D pin next to that
@@ -239,7 +261,41 @@ ports, pins, pin order, outline, clock tree and placement, with nothing
 excepted, and its `[[fault]]` (`eco/faults/stale_timeout.patch`) takes the
 fix out of the patched copy and must fail the bench.
 
-ECO2_FIGURES
+Targets of release 1.3 against release 1.2 (ECO 2 route r4 and the sign-off
+run of release 1.3's `make signoff`, `runs/signoff_eco2.txt`):
+
+| figure | release 1.2 | release 1.3 | run | target |
+|---|---|---|---|---|
+| stale offer phase of `test=violations`: release 1.2's RTL / patched RTL / ECO 2's netlist (gate simulation) | not run | fails / passes / passes | `make eco2-bench-release`; release 1.3 sign-off (bench, gatesim 24 of 24) | met |
+| `[[fault]]` taking the fix out of the patched copy | none | fails the bench | release 1.3 sign-off (faults 1 of 1) | met |
+| equivalence with the resynthesised patched RTL; patched RTL against the final database | pass | pass (equiv 6 of 6, rtl 6 of 6 proved) | release 1.3 sign-off | met |
+| cells of release 1.2 moved | | 0 (53 added, 7 resized to SLVT, 0 removed; 85 fillers replaced) | frozen check; `runs/eco2_route.rst` | met |
+| nets routed again | every signal net | 101 changed by the script; 201 counted by the frozen check, with the wires that the router moved beside them; detailed route 17.2 min at 14 threads | route r4 | recorded |
+| setup and hold, both modes, SS/TT/FF | +7.5 / +10.9 ps | +7.5 ps (SS, func) / +10.9 ps (FF, both modes); changed registers +38.2 ps worst | release 1.3 sign-off; route r4 | met |
+| clock report: pins over 60 ps, every corner and mode; pins above the leaf level at SS | 0; 46.4 ps | 0; 46.4 ps (`clkbuf_4_0_0_clk_r3_root/A`) | `runs/clock_report_eco2.txt` | met (56 ps) |
+| insertion (aim 335 ps, limit 350), skew, gate depth, gated share, enable slack, port registers | met | 306.5 ps; 51.2 ps (sign-off 58.9 ps); 2; 97.2%; 181.9 ps; 29.7 ps | `runs/clock_report_eco2.txt`, sign-off | met |
+| IR drop, SLVT share, DRC, LVS, electrical, scan flush, xprop, gate simulation | met | 2.65%; 2.33%; 0; 7 of 7; 13 of 13; 16 chains; 11 start states; 24 of 24 | release 1.3 `make signoff` | met |
+| outline, pins, pin order | frozen | unchanged; pin order equal to release 1.0's | frozen check; `runs/handoff_eco2.txt` | met |
+| TX and RX flits per kcycle, directory updates, coverage, mutants | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | release 1.3 sign-off | met |
+| power at TT, locked workload | 82.18 mW | 82.19 mW: the ECO's share +0.01 mW (53 gates, 17,967 against 17,960 um2 of cells) | release 1.3 sign-off | recorded |
+| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps) with the release run at 8 jobs on the machine | `runs/ci_time.txt` | met (25 min); aim of 20 min missed by 18 s |
+
+The same survivors as release 1.2's remain (4, 97 and 98, Known
+weaknesses). The first `make signoff` of release 1.3, on ECO 2's route r2,
+was stopped when its clock report read -85.9 ps at SS (`runs/eco2_route.rst`):
+the stage had timed its new nets without parasitics. Routes r3 and r4 of
+the stage followed, and the release's `make signoff` ran on route r4.
+
+`make handoff` wrote the views from ECO 2's database; they read back clean,
+the pin order equals release 1.0's, and `make handoff-bad` passed
+(`runs/handoff_eco2.txt`). The routed picture of ECO 2's database is
+`runs/layout_final.png` (release 1.2's is `runs/layout_final_r11.png`), its
+floorplan picture `runs/layout_floorplan.png`, and `runs/layout_eco2.png`
+shows the 53 gates and their nets highlighted over release 1.2's cells
+(`make image-eco2`).
+
+Open after release 1.3: the stale offer phase reaches the fault in 2 of its
+84 passes, mutant 98 survives, and the older items under Known weaknesses.
 
 ### Release 1.2
 
@@ -382,49 +438,60 @@ failed its release run (`runs/signoff_r4.txt`) and is superseded.
 
 ## Targets
 
-Figures of release 1.2 from the sign-off run of its clean `make signoff`
-(route r11: `runs/signoff_r11.txt`, `runs/signoff.csv` rows
-`whitecap_cce`), its own checks and clock report
-(`runs/clock_report_r11.txt`) and its stages (`runs/route_r11.rst`).
-Release 1.1's are in `runs/signoff_eco1_r3.txt` and
+Figures of release 1.3 from the sign-off run of its `make signoff` (ECO 2
+route r4: `runs/signoff_eco2.txt`, `runs/signoff.csv` rows
+`whitecap_cce_eco2`), its own checks and clock report
+(`runs/clock_report_eco2.txt`) and its stage (`runs/eco2_route.rst`).
+Release 1.2's are in `runs/signoff_r11.txt` and `runs/clock_report_r11.txt`,
+release 1.1's in `runs/signoff_eco1_r3.txt` and
 `runs/clock_report_eco1.txt`, release 1.0's in `runs/signoff_r7.txt` and
 `runs/clock_report_r7.txt`.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | +7.5 ps worst (SS, func); +96.3 ps SS shift | route r11 sign-off | met |
-| hold, func and shift, routed | 0 ps | +10.9 ps worst (FF, both modes); +19.0 TT, +35.8 SS | route r11 sign-off | met |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 306.4 ps worst (region 4), 263.3 ps mean over flops (SS, extracted) | route r11 clock report | met, aim of 335 ps met |
-| core_clk skew | 80 ps | 51.2 ps over all sinks at SS (clock report); 58.9 ps as the sign-off's figure | route r11 | met |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | route r11 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 183.0 ps worst (SS) | route r11 clock report | met |
-| clock-pin slew | 60 ps | 34.9 ps (sign-off, TT), 38.8 ps SS (clock report) | route r11 | met |
-| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 51.8 ps SS at a leaf buffer (`clock_enable_r4/A`), 48.7 ps TT, 48.0 ps FF | route r11 clock report | met |
-| pins above the leaf level (root, trunk, gates, tree and port buffers) | 56 ps at SS | 46.4 ps at `clkbuf_4_0_0_clk_r3_root/A`; emu_clk 27.2 ps, hclk 28.9 ps | route r11 clock report | met, with no clock ECO |
-| port registers near the mean clock arrival | 50 ps | 29.7 ps (sign-off); -29.7 to 14.0 ps (clock report, SS) | route r11 | met |
-| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | route r11 sign-off | met |
-| pins and pin order, frozen | release 1.0's | 1,348 ports on their edges in release 1.0's order | route r11 `make handoff` | met |
-| placed cells | at most 127,000 (release 1.2) | 118,180 synthesized, 124,897 placed cells (sign-off's count) | route r11 sign-off | met |
-| buffers in front of scan inputs | at most 1,000 (release 1.2) | 895 scan hold buffers; 1,134 buffers feeding only scan inputs in all | route r11 | met |
-| SLVT share | 28% of cells | 2.32% of 124,897 | `vt-share` on route r11 | met |
-| static IR drop | 3% per rail | 2.65% (18.5 mV, VSS) | route r11 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7 | route r11 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | route r11 sign-off | met |
-| electrical | Liberty and SDC limits | no pin over at any corner or mode | route r11 sign-off | met |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes | `scan-shift` on route r11 | met |
-| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on route r11 | met |
-| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; rtl proved) | route r11 sign-off | met |
-| gate simulation | all runs, random starts | 24 of 24 | route r11 sign-off | met |
-| power, workload | lower than release 1.1 (release 1.2) | 82.18 mW at TT (46.65 mW macros), estimate; release 1.1 82.63 mW | route r11 sign-off | met |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | route r11 sign-off | met |
-| directory updates per kcycle | 4,000 | 4,161 | route r11 sign-off | met |
-| bench runs | all pass | 17 of 17 items | route r11 sign-off | met |
-| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | route r11 sign-off | met |
-| mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) | route r11 sign-off | met |
-| CI from a fresh clone | 25 min (aim 20) | 1,314 s at the landing of `e99e15c` | CI | met; aim not met |
+| setup, func and shift, SS/TT/FF, routed | 0 ps | +7.5 ps worst (SS, func); +96.3 ps SS shift; ECO 2's registers +38.2 ps worst | release 1.3 sign-off | met |
+| hold, func and shift, routed | 0 ps | +10.9 ps worst (FF, both modes); +19.0 TT, +35.8 SS | release 1.3 sign-off | met |
+| core_clk insertion at every flop and SRAM clock pin | 350 ps | 306.5 ps worst (region 4), 263.4 ps mean over flops (SS, extracted) | release 1.3 clock report | met, aim of 335 ps met |
+| core_clk skew | 80 ps | 51.2 ps over all sinks at SS (clock report); 58.9 ps as the sign-off's figure | release 1.3 | met |
+| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | release 1.3 clock report | met |
+| gate enables meet setup at the gate | 0 ps | 181.9 ps worst (SS) | release 1.3 clock report | met |
+| clock-pin slew | 60 ps | 35.1 ps (sign-off, TT), 38.8 ps SS (clock report) | release 1.3 | met |
+| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 51.8 ps SS at a leaf buffer (`clock_enable_r4/A`), 48.7 ps TT | release 1.3 clock report | met |
+| pins above the leaf level (root, trunk, gates, tree and port buffers) | 56 ps at SS | 46.4 ps at `clkbuf_4_0_0_clk_r3_root/A`; emu_clk 27.2 ps, hclk 28.9 ps | release 1.3 clock report | met, with no clock ECO |
+| port registers near the mean clock arrival | 50 ps | 29.7 ps (sign-off); -29.7 to 14.0 ps (clock report, SS) | release 1.3 | met |
+| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | release 1.3 sign-off (frozen) | met |
+| pins and pin order, frozen | release 1.0's | 1,348 ports on their edges in release 1.0's order | release 1.3 `make handoff`, frozen check | met |
+| placed cells | at most 127,000 (release 1.2) | 124,950 placed cells (sign-off's count; release 1.2 124,897); 118,951 in the resynthesised patched RTL | release 1.3 sign-off | met |
+| buffers in front of scan inputs | at most 1,000 (release 1.2) | 895 scan hold buffers; 1,134 buffers feeding only scan inputs in all (ECO 2 adds none) | route r11 | met |
+| SLVT share | 28% of cells | 2.33% of 124,950 | `vt-share` on ECO 2 | met |
+| static IR drop | 3% per rail | 2.65% (18.5 mV, VSS) | release 1.3 sign-off | met |
+| signal layers | M1 to M7 | M2 to M7 | release 1.3 sign-off | met |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | release 1.3 sign-off | met |
+| electrical | Liberty and SDC limits | no pin over at any corner or mode | release 1.3 sign-off | met |
+| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes (ECO 2 adds no flop) | `scan-shift` on ECO 2 | met |
+| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on ECO 2 | met |
+| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; equivalence with the resynthesised patched RTL and rtl against it proved) | release 1.3 sign-off | met |
+| gate simulation | all runs, random starts | 24 of 24, with the stale offer phase | release 1.3 sign-off | met |
+| power, workload | recorded (release 1.3) | 82.19 mW at TT (46.65 mW macros), estimate; release 1.2 82.18 mW | release 1.3 sign-off | recorded |
+| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | release 1.3 sign-off | met |
+| directory updates per kcycle | 4,000 | 4,161 | release 1.3 sign-off | met |
+| bench runs | all pass | 17 of 17 items | release 1.3 sign-off | met |
+| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | release 1.3 sign-off | met |
+| mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) on the patched RTL | release 1.3 sign-off | met |
+| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`, beside the release run; 934 s at the landing of `830701d` | CI | met; aim met at the landing, not in the timed run |
 
 ## Known weaknesses
 
+- ECO 2's stage finds the nets that the fix taps by the gate structure of
+  release 1.2's netlist (the select that seven `pending_row` D gates share,
+  the input of `opened`'s D gate that is not the reset, buffered copies in
+  a register's own D logic). The sign-off's equivalence check proves the
+  result, but a netlist synthesised otherwise would need the script read
+  again, and it fails rather than guess when a structure is not found.
+- ECO 2's detailed route routes only the changed nets but still reads the
+  whole block (17 minutes at 14 threads). Its placement takes the nearest
+  filler run for each gate and is not optimised beyond that; the gates at
+  the three registers' D pins sit next to them.
 - The trunk rule gives a width on M6 and M7 only. Of the 30 nets with the
   rule that the wire comparison read on route r11's first detailed route,
   2 ran mostly below M6 at minimum width (`clknet_0_clk_r3_root`, 71 of
@@ -529,11 +596,11 @@ Release 1.1's are in `runs/signoff_eco1_r3.txt` and
   constants of that condition (200 cycles, two cycles of credit pipeline)
   rest on reasoning, and no altered RTL was run to show it failing on a
   verdict given with spare credit.
-- CI took 1,485 s at 8 jobs from a fresh clone of `60ebd47`
-  (`runs/ci_time.txt`) and 1,314 s at the landing of `e99e15c`, inside the
-  25-minute bound but over the 20-minute aim. The stage checks now run
-  beside the next stage (`79751e2`); that order has passed once at 4 jobs
-  on a loaded machine and has not been timed at 8.
+- CI took 1,218 s at 8 jobs from a fresh clone of `1ba97a5` with the
+  release run beside it (`runs/ci_time.txt`), 18 s over the 20-minute aim
+  and inside the 25-minute bound; the landing of `830701d` reported 934 s.
+  No timing at 8 jobs on an otherwise idle machine has been made. The flow
+  to the legal placement (1,077 s at 4 threads) is the longest step.
 
 ## Documents
 
