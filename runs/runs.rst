@@ -68,6 +68,8 @@ eco2 r1   b362cab   ECO 2 route  -4.0                  +10.9    0         0     
 eco2 r2   5ba3fc5   ECO 2 route  +7.5                  +10.9    0         0       new nets unannotated; final extraction -85.9 (y)
 eco2 r3   2635c5b   ECO 2 route  -0.9                  +10.9    0         0       lookup_pending[1] under the floor (y)
 eco2 r4   2635c5b   ECO 2 route  +7.5                  +10.9    0         0       53 cells added, 7 resized, 0 moved (y)
+eco2 r4   (z)       sign-off     +7.5      0           +10.9    0         0       124,950 cells; make signoff exit 0, SIGNOFF PASS
+eco2 r4   1ba97a5   release                                                       --release stopped for memory after 6 min
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -195,6 +197,10 @@ route r3 named them apart and placed the D-pin gates at their registers;
 route r4 taps the select beside the register. Route r3 ran at a working
 copy of ``2635c5b``'s script before its last change.
 
+(z) Release 1.3's ``make -j 3 signoff NUM_CORES=12 SIGNOFF_ARGS=--record``
+at ``2635c5b``, on the build that held release 1.2's stages and route r4
+(``signoff_eco2.txt``, ``clock_report_eco2.txt``, ``handoff_eco2.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -207,4 +213,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``route_r11.rst``, ``signoff_r11.txt``, ``clock_report_r11.txt``, ``handoff_r11.txt``,
 ``signoff_r11_release.txt``, ``eco2_stale_timeout.rst``,
 ``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
-``eco2_route.rst``.
+``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
+``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``.

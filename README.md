@@ -36,8 +36,8 @@ the block off.
 
 From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
 HOME and an empty build folder at `CI_JOBS=8`, CI took 1,218 s (20.3 min;
-8 of 8 steps passed) with release 1.3's release run at 8 jobs on the
-machine (`runs/ci_time.txt`); the function checks took 967 s and the flow
+8 of 8 steps passed), with a release run at 8 jobs on the machine for its
+first 6 minutes (`runs/ci_time.txt`); the function checks took 967 s and the flow
 1,077 s. The CI of the landing of `830701d` reported 934 s. From a fresh clone of `60ebd47` with an empty HOME and an empty build
 folder at `CI_JOBS=8`, CI took 1,485 s (24.8 min) with two other flow runs
 on the machine (`runs/ci_time.txt`), and the CI of the landing of `e99e15c`
@@ -148,8 +148,9 @@ Release 1.3, ECO 2 on release 1.2's routed database (Release), is signed
 off: its `make signoff` at `2635c5b`, on a build folder that held release
 1.2's stages from a build with the same inputs, ran ECO 2 and every project
 script, ended SIGNOFF PASS whitecap_cce_eco2 and exited 0
-(`runs/signoff_eco2.txt`). RELEASE13_STATUS Release 1.2 stays buildable
-from `47ac033`.
+(`runs/signoff_eco2.txt`). Its release run (`signoff run --release`) has not
+been made yet, since the first start was stopped for memory (Release), so
+release 1.2 stays the released block and stays buildable from `47ac033`.
 
 Release 1.2 is signed off: its `make signoff` from a clean checkout with
 an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
@@ -201,7 +202,12 @@ xprop, the transaction table's unit bench and its bad case), the sign-off
 ended SIGNOFF PASS whitecap_cce_eco2 with 31 checks (not applicable:
 antenna, levels, record, the last because `--record` wrote the figures),
 and make exited 0 after 68 minutes (`runs/signoff_eco2.txt`; figures in
-`runs/signoff.csv`, commit `1ba97a5`). RELEASE13_RUN
+`runs/signoff.csv`, commit `1ba97a5`). The release run, `signoff run
+signoff/whitecap_cce_eco2.toml --release` on the same build, has not been
+made: its first start, at 8 jobs beside a CI run at 8 jobs, was stopped by
+the kernel's out-of-memory killer after 6 minutes with the sign-off command
+at 13.9 GB (`runs/signoff_eco2_release_oom.txt`), so release 1.3 is not
+released yet and release 1.2 stays the released block.
 
 The bug. Release 1.2's table did not withdraw a timeout offer when its tag's
 request was answered and the tag opened again for a new request, and did
@@ -278,7 +284,7 @@ run of release 1.3's `make signoff`, `runs/signoff_eco2.txt`):
 | outline, pins, pin order | frozen | unchanged; pin order equal to release 1.0's | frozen check; `runs/handoff_eco2.txt` | met |
 | TX and RX flits per kcycle, directory updates, coverage, mutants | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | release 1.3 sign-off | met |
 | power at TT, locked workload | 82.18 mW | 82.19 mW: the ECO's share +0.01 mW (53 gates, 17,967 against 17,960 um2 of cells) | release 1.3 sign-off | recorded |
-| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps) with the release run at 8 jobs on the machine | `runs/ci_time.txt` | met (25 min); aim of 20 min missed by 18 s |
+| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps); a release run at 8 jobs shared its first 6 minutes | `runs/ci_time.txt` | met (25 min); aim of 20 min missed by 18 s |
 
 The same survivors as release 1.2's remain (4, 97 and 98, Known
 weaknesses). The first `make signoff` of release 1.3, on ECO 2's route r2,
@@ -294,8 +300,10 @@ floorplan picture `runs/layout_floorplan.png`, and `runs/layout_eco2.png`
 shows the 53 gates and their nets highlighted over release 1.2's cells
 (`make image-eco2`).
 
-Open after release 1.3: the stale offer phase reaches the fault in 2 of its
-84 passes, mutant 98 survives, and the older items under Known weaknesses.
+Open after release 1.3's `make signoff`: the release run (`signoff run
+--release`, not made; its first start ran out of memory beside a CI run),
+the stale offer phase reaching the fault in only 2 of its 84 passes, mutant
+98, and the older items under Known weaknesses.
 
 ### Release 1.2
 
@@ -478,7 +486,7 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
 | bench runs | all pass | 17 of 17 items | release 1.3 sign-off | met |
 | coverage | 90% lines and branches | 99.60% lines, 99.32% branches | release 1.3 sign-off | met |
 | mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) on the patched RTL | release 1.3 sign-off | met |
-| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`, beside the release run; 934 s at the landing of `830701d` | CI | met; aim met at the landing, not in the timed run |
+| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`; 934 s at the landing of `830701d` | CI | met; aim met at the landing, not in the timed run |
 
 ## Known weaknesses
 
@@ -596,8 +604,8 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
   constants of that condition (200 cycles, two cycles of credit pipeline)
   rest on reasoning, and no altered RTL was run to show it failing on a
   verdict given with spare credit.
-- CI took 1,218 s at 8 jobs from a fresh clone of `1ba97a5` with the
-  release run beside it (`runs/ci_time.txt`), 18 s over the 20-minute aim
+- CI took 1,218 s at 8 jobs from a fresh clone of `1ba97a5`, a release run
+  sharing its first 6 minutes (`runs/ci_time.txt`), 18 s over the 20-minute aim
   and inside the 25-minute bound; the landing of `830701d` reported 934 s.
   No timing at 8 jobs on an otherwise idle machine has been made. The flow
   to the legal placement (1,077 s at 4 threads) is the longest step.
