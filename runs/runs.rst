@@ -70,6 +70,7 @@ eco2 r3   2635c5b   ECO 2 route  -0.9                  +10.9    0         0     
 eco2 r4   2635c5b   ECO 2 route  +7.5                  +10.9    0         0       53 cells added, 7 resized, 0 moved (y)
 eco2 r4   (z)       sign-off     +7.5      0           +10.9    0         0       124,950 cells; make signoff exit 0, SIGNOFF PASS
 eco2 r4   1ba97a5   release                                                       --release stopped for memory after 6 min
+eco2 r4   0dbc0b8   release      +7.5      0           +10.9    0         0       --release: SIGNOFF PASS (za)
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -201,6 +202,15 @@ copy of ``2635c5b``'s script before its last change.
 at ``2635c5b``, on the build that held release 1.2's stages and route r4
 (``signoff_eco2.txt``, ``clock_report_eco2.txt``, ``handoff_eco2.txt``).
 
+(za) Release 1.3: ``signoff run signoff/whitecap_cce_eco2.toml --release -j
+14`` on the build of (z), at ``0dbc0b8`` (the recorded figures committed at
+``1ba97a5``; later commits change only the README, documentation and run
+records), alone
+on the machine, 63 minutes: SIGNOFF PASS whitecap_cce_eco2, 32 passed, not
+applicable antenna and levels (``signoff_eco2_release.txt``). The start
+before it, at ``1ba97a5`` beside a CI run, was stopped by the out-of-memory
+killer (``signoff_eco2_release_oom.txt``).
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -214,4 +224,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``signoff_r11_release.txt``, ``eco2_stale_timeout.rst``,
 ``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
 ``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
-``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``.
+``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
+``signoff_eco2_release.txt``.

@@ -38,7 +38,8 @@ From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
 HOME and an empty build folder at `CI_JOBS=8`, CI took 1,218 s (20.3 min;
 8 of 8 steps passed), with a release run at 8 jobs on the machine for its
 first 6 minutes (`runs/ci_time.txt`); the function checks took 967 s and the flow
-1,077 s. The CI of the landing of `830701d` reported 934 s. From a fresh clone of `60ebd47` with an empty HOME and an empty build
+1,077 s. The CI of the landing of `0dbc0b8` reported 1,124 s, and that of
+`830701d` 934 s. From a fresh clone of `60ebd47` with an empty HOME and an empty build
 folder at `CI_JOBS=8`, CI took 1,485 s (24.8 min) with two other flow runs
 on the machine (`runs/ci_time.txt`), and the CI of the landing of `e99e15c`
 reported 1,314 s (21.9 min): inside the 25-minute bound, over the 20-minute
@@ -78,7 +79,10 @@ frozen sources of release 1.2 (`rtl/`, `tb/`, `design.json`) stay as they
 were released.
 
 The released builds stay reproducible from their commits: `git checkout
-47ac033 && make signoff` rebuilds and signs off release 1.2, `git checkout
+0dbc0b8 && make signoff` rebuilds release 1.2's stages, applies ECO 2 and
+signs off release 1.3 with `signoff/whitecap_cce_eco2.toml` (the head does
+the same), `git checkout 47ac033 && make signoff` rebuilds and signs off
+release 1.2, `git checkout
 f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and
 signs off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git
 checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. The
@@ -148,13 +152,16 @@ Release 1.3, ECO 2 on release 1.2's routed database (Release), is signed
 off: its `make signoff` at `2635c5b`, on a build folder that held release
 1.2's stages from a build with the same inputs, ran ECO 2 and every project
 script, ended SIGNOFF PASS whitecap_cce_eco2 and exited 0
-(`runs/signoff_eco2.txt`). Its release run (`signoff run --release`) has not
-been made yet, since the first start was stopped for memory (Release), so
-release 1.2 stays the released block and stays buildable from `47ac033`.
+(`runs/signoff_eco2.txt`). Its release run, `signoff run
+signoff/whitecap_cce_eco2.toml --release -j 14` on the same build at
+`0dbc0b8` (the recorded figures committed at `1ba97a5`), ended SIGNOFF PASS
+whitecap_cce_eco2 with 32 checks (`runs/signoff_eco2_release.txt`), so
+release 1.3 is the released block. Release 1.2 stays buildable from
+`47ac033`.
 
 Release 1.2 is signed off: its `make signoff` from a clean checkout with
 an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
-project script passing and exited 0. `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, ended SIGNOFF PASS whitecap_cce (`runs/signoff_r11_release.txt`), so release 1.2 is the released block. Release 1.1 stays
+project script passing and exited 0. `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, ended SIGNOFF PASS whitecap_cce (`runs/signoff_r11_release.txt`), so release 1.2 was the released block until release 1.3. Release 1.1 stays
 buildable from `f962bcf` and release 1.0 from `55e6c77` (Build and
 sign-off).
 
@@ -190,7 +197,9 @@ attempts a cycle and reads 1,000.
 
 ### Release 1.3
 
-Release 1.3 is ECO 2 on release 1.2's routed database: a functional fix of
+Release 1.3 is commit `0dbc0b8`, at which its release run passed, with
+the flow and sources of `2635c5b`. It is ECO 2 on release 1.2's routed
+database: a functional fix of
 the transaction table found after release 1.2, written into the final
 database by a scripted stage, with every other cell and wire of release
 1.2 kept. Its `make -j 3 signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
@@ -203,11 +212,16 @@ ended SIGNOFF PASS whitecap_cce_eco2 with 31 checks (not applicable:
 antenna, levels, record, the last because `--record` wrote the figures),
 and make exited 0 after 68 minutes (`runs/signoff_eco2.txt`; figures in
 `runs/signoff.csv`, commit `1ba97a5`). The release run, `signoff run
-signoff/whitecap_cce_eco2.toml --release` on the same build, has not been
-made: its first start, at 8 jobs beside a CI run at 8 jobs, was stopped by
-the kernel's out-of-memory killer after 6 minutes with the sign-off command
-at 13.9 GB (`runs/signoff_eco2_release_oom.txt`), so release 1.3 is not
-released yet and release 1.2 stays the released block.
+signoff/whitecap_cce_eco2.toml --release -j 14` on the same build at
+`0dbc0b8` (after `1ba97a5` only the README, documentation and run records
+changed), alone on the machine, ended SIGNOFF PASS whitecap_cce_eco2: 32
+passed, not applicable antenna and levels, with the same figures as the
+recorded run (setup +7.486 ps, hold +10.875 ps, 82.193 mW), in 63 minutes
+(`runs/signoff_eco2_release.txt`). Release 1.3 is therefore the released
+block. Its first start, at 8 jobs beside a CI run at 8 jobs, had been
+stopped by the kernel's out-of-memory killer after 6 minutes with the
+sign-off command at 13.9 GB (`runs/signoff_eco2_release_oom.txt`): the
+release run needs the machine to itself.
 
 The bug. Release 1.2's table did not withdraw a timeout offer when its tag's
 request was answered and the tag opened again for a new request, and did
@@ -284,7 +298,7 @@ run of release 1.3's `make signoff`, `runs/signoff_eco2.txt`):
 | outline, pins, pin order | frozen | unchanged; pin order equal to release 1.0's | frozen check; `runs/handoff_eco2.txt` | met |
 | TX and RX flits per kcycle, directory updates, coverage, mutants | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | release 1.3 sign-off | met |
 | power at TT, locked workload | 82.18 mW | 82.19 mW: the ECO's share +0.01 mW (53 gates, 17,967 against 17,960 um2 of cells) | release 1.3 sign-off | recorded |
-| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps); a release run at 8 jobs shared its first 6 minutes | `runs/ci_time.txt` | met (25 min); aim of 20 min missed by 18 s |
+| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps); a release run at 8 jobs shared its first 6 minutes; the landing CI of `0dbc0b8` reported 1,124 s | `runs/ci_time.txt`; landing CI | met (25 min); aim of 20 min missed by 18 s in the timed fresh clone, met at the landing |
 
 The same survivors as release 1.2's remain (4, 97 and 98, Known
 weaknesses). The first `make signoff` of release 1.3, on ECO 2's route r2,
@@ -300,9 +314,7 @@ floorplan picture `runs/layout_floorplan.png`, and `runs/layout_eco2.png`
 shows the 53 gates and their nets highlighted over release 1.2's cells
 (`make image-eco2`).
 
-Open after release 1.3's `make signoff`: the release run (`signoff run
---release`, not made; its first start ran out of memory beside a CI run),
-the stale offer phase reaching the fault in only 2 of its 84 passes, mutant
+Open after release 1.3: the stale offer phase reaching the fault in only 2 of its 84 passes, mutant
 98, and the older items under Known weaknesses.
 
 ### Release 1.2
@@ -449,8 +461,9 @@ failed its release run (`runs/signoff_r4.txt`) and is superseded.
 Figures of release 1.3 from the sign-off run of its `make signoff` (ECO 2
 route r4: `runs/signoff_eco2.txt`, `runs/signoff.csv` rows
 `whitecap_cce_eco2`), its own checks and clock report
-(`runs/clock_report_eco2.txt`) and its stage (`runs/eco2_route.rst`).
-Release 1.2's are in `runs/signoff_r11.txt` and `runs/clock_report_r11.txt`,
+(`runs/clock_report_eco2.txt`) and its stage (`runs/eco2_route.rst`); the
+release run at `0dbc0b8` read the same sign-off figures
+(`runs/signoff_eco2_release.txt`). Release 1.2's are in `runs/signoff_r11.txt` and `runs/clock_report_r11.txt`,
 release 1.1's in `runs/signoff_eco1_r3.txt` and
 `runs/clock_report_eco1.txt`, release 1.0's in `runs/signoff_r7.txt` and
 `runs/clock_report_r7.txt`.
@@ -486,7 +499,7 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
 | bench runs | all pass | 17 of 17 items | release 1.3 sign-off | met |
 | coverage | 90% lines and branches | 99.60% lines, 99.32% branches | release 1.3 sign-off | met |
 | mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) on the patched RTL | release 1.3 sign-off | met |
-| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`; 934 s at the landing of `830701d` | CI | met; aim met at the landing, not in the timed run |
+| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`; 1,124 s at the landing of `0dbc0b8`, 934 s at that of `830701d` | CI | met; aim met at the landings, not in the timed run |
 
 ## Known weaknesses
 
@@ -606,7 +619,8 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
   verdict given with spare credit.
 - CI took 1,218 s at 8 jobs from a fresh clone of `1ba97a5`, a release run
   sharing its first 6 minutes (`runs/ci_time.txt`), 18 s over the 20-minute aim
-  and inside the 25-minute bound; the landing of `830701d` reported 934 s.
+  and inside the 25-minute bound; the landings of `0dbc0b8` and `830701d`
+  reported 1,124 s and 934 s.
   No timing at 8 jobs on an otherwise idle machine has been made. The flow
   to the legal placement (1,077 s at 4 threads) is the longest step.
 
