@@ -509,6 +509,13 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
   a register's own D logic). The sign-off's equivalence check proves the
   result, but a netlist synthesised otherwise would need the script read
   again, and it fails rather than guess when a structure is not found.
+- The comment above `slack_floor` in `flow/eco2.tcl` says that the rest of
+  the block must not lose more than a tolerance against release 1.2; the
+  script checks no such tolerance. It holds the three changed registers to
+  the 3 ps floor on placement estimates and to 0 ps after the route, and the
+  block's slack is judged by the sign-off (+7.486 ps setup, +10.875 ps hold,
+  as release 1.2). The comment was left as it is in release 1.3 so that the
+  released stage's content stamps hold.
 - ECO 2's detailed route routes only the changed nets but still reads the
   whole block (17 minutes at 14 threads). Its placement takes the nearest
   filler run for each gate and is not optimised beyond that; the gates at
