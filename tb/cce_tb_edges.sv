@@ -65,8 +65,12 @@ module cce_tb_edges
     ahb_hwdata = '0;
   end
 
+  string first_error = "";
+
   function automatic void fail(string text);
     errors++;
+    if (errors == 1)
+      first_error = text;
     $display("ERROR at %0.3f ns, edge cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
@@ -566,6 +570,8 @@ module cce_tb_edges
         f = requests_seen > never_first && requests_seen <= never_first + never_count ? FATE_NEVER : FATE_ANSWER;
       else if (fate_mode == 8)
         f = cycle >= watch_from && cycle < watch_to ? FATE_WATCH : FATE_ANSWER;
+      else if (fate_mode == 9)
+        f = stale_fate(t);
       else
         f = $urandom_range(FATE_EARLY, FATE_LATE);
       case (f)
@@ -843,6 +849,10 @@ module cce_tb_edges
 
   function automatic void watch_event(logic [31:0] word);
     int t;
+    if (stale_watching()) begin
+      stale_event(word);
+      return;
+    end
     t = int'(word[21:14]);
     if (word[30:29] == VIOL_LOST && word[28:27] == req_chan[t] && !watch_lost[t]) begin
       if (watch_lost_first == 0)
@@ -1260,6 +1270,7 @@ module cce_tb_edges
 
     test_tick_phase();
     test_event_queue();
+    test_stale_offer();
   endtask
 
   task automatic check_clean(string what);
@@ -1369,6 +1380,7 @@ module cce_tb_edges
   // peer requests and stray completions at zero credit margin
   bit probe_mode = 1'b0;
   bit one_bank = 1'b0;
+  int one_bank_number = 0;
   int peer_next = 0;
 
   function automatic bit add_peer_request(bit over);
@@ -1386,7 +1398,7 @@ module cce_tb_edges
     peer_next = t + 1;
     tries = 0;
     do begin
-      m.line = 16'({7'($urandom_range(0, 63) * 2 + (device ? 1 : 0)), 4'(one_bank ? 0 : $urandom_range(0, 5))});
+      m.line = 16'({7'($urandom_range(0, 63) * 2 + (device ? 1 : 0)), 4'(one_bank ? one_bank_number : $urandom_range(0, 5))});
       tries++;
     end while (line_pending[m.line] && tries < 50);
     if (line_pending[m.line])
@@ -1655,5 +1667,7 @@ module cce_tb_edges
       default: fail($sformatf("unknown edge test %s", test));
     endcase
   endtask
+
+  `include "cce_tb_stale.sv"
 
 endmodule

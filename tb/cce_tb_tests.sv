@@ -243,7 +243,7 @@
     edge_link = 1'b1;
     edges.run(name);
     if (edges.errors != errors_before)
-      peer.fail($sformatf("edge test %s: %0d errors", name, edges.errors - errors_before));
+      peer.fail($sformatf("edge test %s: %0d errors, the first: %s", name, edges.errors - errors_before, edges.first_error));
   endtask
 
   // directed cases from tests/cases
@@ -756,6 +756,7 @@
   task automatic test_credit_timeout();
     logic [31:0] lost;
     int lost_before;
+    int withheld_before;
     int snoops_before;
     int snoops;
     watchdog_ns = 60000.0;
@@ -767,6 +768,7 @@
         wait_link_up();
       end
       lost_before = peer.lost_in_queue;
+      withheld_before = peer.snoops_withheld;
       configure(pass == 1, 24, 32'h30F);
       random_traffic_settings();
       peer.viol_rate = 5;
@@ -798,6 +800,16 @@
           peer.tx_credit_mode = 3;
           wait_cycles(peer.random_range(300, 500));
         end
+        // credit back close to a snoop's timeout, so that the snoop can
+        // leave just before its lost-snoop event reaches the peer
+        for (int k = 0; k < 16; k++) begin
+          peer.tx_credit_mode = 2;
+          wait_cycles(3 * 24 + peer.random_range(0, 30));
+          peer.tx_credit_mode = 0;
+          wait_cycles(4);
+          peer.tx_credit_mode = 3;
+          wait_cycles(peer.random_range(150, 250));
+        end
         snoops = snoop_count() - snoops_before;
         if (snoops < 100)
           peer.fail($sformatf("%0d snoops sent with a pool of four H2D credits", snoops));
@@ -813,9 +825,9 @@
       final_checks();
       // the counter also counts the late answers
       reg_read(A_VIOL_LOST, lost);
-      if (lost != 32'(2 * (peer.lost_in_queue - lost_before)))
-        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout in pass %0d, with %0d snoops lost in the queue",
-                            lost, pass, peer.lost_in_queue - lost_before));
+      if (lost != 32'(2 * (peer.lost_in_queue - lost_before + peer.snoops_withheld - withheld_before)))
+        peer.fail($sformatf("VIOL_LOST reads %0d after TX credit was held back past the timeout in pass %0d, with %0d snoops lost in the queue and %0d left unanswered",
+                            lost, pass, peer.lost_in_queue - lost_before, peer.snoops_withheld - withheld_before));
     end
   endtask
 
