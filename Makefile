@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: image-eco2 eco2-bench-release eco2-src eco2-synth eco2 eco2-checks eco2-txn-table eco2-txn-table-bad eco2-bench signoff-1.2 all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: txn-table txn-table-bad spare-check spare-check-bad trunk-layers trunk-layers-bad all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -58,7 +58,7 @@ $(FLOW_DIR)/1_scan.odb: $(STAMP_DIR)/scan
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(STAMP_DIR)/floorplan: $(FLOW_DIR)/1_scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/1_scan.v flow/floorplan.tcl $(OPENROAD_SETUP) flow/check_stage.tcl $(CONSTRAINTS),$(PLATFORM_DIR) $(CORE_SIZE))
+	$(call stamp,$(FLOW_DIR)/1_scan.v flow/floorplan.tcl flow/spares.tcl flow/spare_plan.tcl $(OPENROAD_SETUP) flow/check_stage.tcl $(CONSTRAINTS),$(PLATFORM_DIR) $(CORE_SIZE))
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	NETLIST=$(FLOW_DIR)/1_scan.v $(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
@@ -107,7 +107,7 @@ legal: $(FLOW_DIR)/3_legal.odb $(EARLY_CHECKS) $(STAMP_DIR)/legal.checked
 legal-db: $(FLOW_DIR)/3_legal.odb $(EARLY_CHECKS)
 
 $(STAMP_DIR)/legal: $(FLOW_DIR)/2_pins.odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
+	$(call stamp,$< flow/global_place.tcl flow/spares.tcl flow/spare_plan.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
 
 $(FLOW_DIR)/3_legal.odb: $(STAMP_DIR)/legal
 	$(OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl
@@ -205,54 +205,6 @@ $(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/final
 	openroad -no_init -exit -python flow/wire_patches.py $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.patches > $(LOG_DIR)/wire_patches.log 2>&1 || { tail $(LOG_DIR)/wire_patches.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(LOG_DIR)/stream.log 2>&1 || { tail $(LOG_DIR)/stream.log; exit 1; }
 
-# ECO 2 on release 1.2's routed block: the transaction table's timeout fix
-# (eco/*.patch on a copy of rtl/ and tb/), resynthesised for the equivalence
-# reference, and written into the final database by flow/eco2.tcl. Release
-# 1.2's sources, stages and scripts stay as they are.
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SRC = $(ECO2_DIR)/src
-ECO2_DESIGN = $(ECO2_SRC)/design.json
-ECO2_CONFIG = signoff/whitecap_cce_eco2.toml
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-eco2-src: $(ECO2_DESIGN)
-eco2-synth: $(ECO2_DIR)/1_synth.v
-eco2: $(ECO2_DIR)/6_final.gds
-
-# The own checks and views of the ECO make again with FLOW_DIR set to its
-# folder, where these rules would take the ECO's output for its input.
-ifneq ($(FLOW_DIR),$(ECO2_DIR))
-
-$(ECO2_DIR)/stamps/src: FORCE
-	$(call stamp,$(ECO2_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv),$(ECO2_PATCHES))
-
-$(ECO2_DESIGN): $(ECO2_DIR)/stamps/src
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl tb $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	python3 eco/design.py design.json $(ECO2_SRC) > $@
-
-ECO2_RTL = $(subst rtl/,$(ECO2_SRC)/rtl/,$(RTL_FILES))
-
-$(ECO2_DIR)/stamps/synth: $(ECO2_DESIGN) FORCE
-	$(call stamp,$(ECO2_RTL) flow/synth.tcl,$(ECO2_RTL) $(NUM_BANKS) $(CLOCK_PERIOD_PS) $(PLATFORM_DIR))
-
-$(ECO2_DIR)/1_synth.v: $(ECO2_DIR)/stamps/synth
-	@mkdir -p $(ECO2_DIR)/logs
-	FLOW_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL)" yosys -q -l $(ECO2_DIR)/logs/synth.log -c flow/synth.tcl
-
-$(ECO2_DIR)/stamps/eco2: $(FLOW_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v FORCE
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(ECO2_DIR)/1_synth.v flow/eco2.tcl flow/extract.tcl $(OPENROAD_SETUP) $(CONSTRAINTS),)
-
-$(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/stamps/eco2 $(FLOW_DIR)/6_final.spef
-	@mkdir -p $(ECO2_DIR)/logs
-	ECO_DIR=$(ECO2_DIR) $(OPENROAD) -log $(ECO2_DIR)/logs/eco2.log flow/eco2.tcl
-	cp $(FLOW_DIR)/scan_chains.txt $(ECO2_DIR)/scan_chains.txt
-	DATABASE=$(ECO2_DIR)/6_final.odb STAGE=eco2 $(OPENROAD) -log $(ECO2_DIR)/logs/eco2_check.log flow/check_stage.tcl
-	openroad -no_init -exit -python flow/wire_patches.py $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.patches > $(ECO2_DIR)/logs/wire_patches.log 2>&1 || { tail $(ECO2_DIR)/logs/wire_patches.log; exit 1; }
-	FLOW_DIR=$(ECO2_DIR) QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream.py > $(ECO2_DIR)/logs/stream.log 2>&1 || { tail $(ECO2_DIR)/logs/stream.log; exit 1; }
-endif
-
 # own checks on the routed block
 # These read the final database as it stands and never rebuild it, so that
 # a change to a check's script restarts no stage.
@@ -312,6 +264,25 @@ ir-feed-bad:
 vt-share-bad:
 	! DATABASE=$(FLOW_DIR)/6_final.odb SLVT_LIMIT_PCT=0.1 $(OPENROAD) -log $(LOG_DIR)/vt_share_bad.log flow/vt_share.tcl
 
+# spare cells of a database against the floorplan that placed them
+SPARE_DATABASE ?= $(FLOW_DIR)/6_final.odb
+SPARE_FLOORPLAN ?= $(FLOW_DIR)/2_floorplan.odb
+spare-check:
+	@mkdir -p $(LOG_DIR)
+	DATABASE=$(SPARE_DATABASE) FLOORPLAN=$(SPARE_FLOORPLAN) REPORT=$(FLOW_DIR)/reports/spare_check.rpt \
+	  $(OPENROAD) -log $(LOG_DIR)/spare_check.log flow/spare_check.tcl
+
+# a copy with one group removed and one spare input left floating must fail
+# on both
+spare-check-bad:
+	mkdir -p $(BUILD)/ci $(LOG_DIR)
+	CHECK_SOURCE_DB=$(SPARE_DATABASE) CHECK_DB=$(BUILD)/ci/bad_spares.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/spare_broken.log tests/cases/spare_broken.tcl
+	! DATABASE=$(BUILD)/ci/bad_spares.odb FLOORPLAN=$(SPARE_FLOORPLAN) \
+	  $(OPENROAD) -log $(LOG_DIR)/spare_check_bad.log flow/spare_check.tcl
+	grep '^FAILED groups: spare_g[0-9]* missing' $(LOG_DIR)/spare_check_bad.log
+	grep '^FAILED inputs: spare_g[0-9]*_[a-z]*[0-9]*/[A-Z0-9]* floating' $(LOG_DIR)/spare_check_bad.log
+
 # scan and reset simulations, on the routed netlist unless told otherwise
 SHIFT_NETLIST ?= $(FLOW_DIR)/6_final.v
 XPROP_NETLIST ?= $(FLOW_DIR)/6_final.v
@@ -335,7 +306,28 @@ xprop:
 xprop-bad:
 	! python3 tests/xprop/xprop_sim.py --netlist $(XPROP_NETLIST) --workdir $(BUILD)/xprop_bad --cut-reset
 
-own-checks: clock-report vt-share ir-feed scan-shift xprop
+# unit bench of the transaction table's timeouts and tag reuse; release
+# 1.2's table, which lacks the stale offer fix, must fail it
+TXN_TABLE_DIR = $(BUILD)/txn_table
+txn-table:
+	bash tests/txn_table/run.sh rtl/cce_txn_table.sv $(TXN_TABLE_DIR)/table
+
+txn-table-bad:
+	rm -rf $(TXN_TABLE_DIR)/release_1_2
+	mkdir -p $(TXN_TABLE_DIR)/release_1_2/rtl
+	cp rtl/cce_txn_table.sv $(TXN_TABLE_DIR)/release_1_2/rtl/
+	patch -p1 -s -d $(TXN_TABLE_DIR)/release_1_2 < tests/faults/stale_timeout.patch
+	! bash tests/txn_table/run.sh $(TXN_TABLE_DIR)/release_1_2/rtl/cce_txn_table.sv $(TXN_TABLE_DIR)/bad
+
+# every trunk-rule net must run mostly on M6 and M7; a limit of 100% must
+# fail, since every net leaves them at its pins
+trunk-layers:
+	DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(LOG_DIR)/trunk_layers.log flow/trunk_layers.tcl
+
+trunk-layers-bad:
+	! DATABASE=$(FLOW_DIR)/6_final.odb TRUNK_SHARE_LIMIT_PCT=100 $(OPENROAD) -log $(LOG_DIR)/trunk_layers_bad.log flow/trunk_layers.tcl
+
+own-checks: clock-report vt-share ir-feed scan-shift xprop spare-check txn-table trunk-layers
 
 # hand-off views of the routed block, each read back
 # Like the own checks, these read the final database as it stands and never
@@ -352,11 +344,8 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 case_mode = $(word 1,$(subst _, ,$*))
 case_corner = $(word 2,$(subst _, ,$*))
 
-# The views are built from ECO 2's final database; HANDOFF_SOURCE=$(FLOW_DIR)
-# builds them from release 1.2's.
-HANDOFF_SOURCE ?= $(ECO2_DIR)
-handoff: $(if $(filter $(ECO2_DIR),$(HANDOFF_SOURCE)),$(ECO2_DIR)/6_final.gds)
-	$(MAKE) handoff-views FLOW_DIR=$(HANDOFF_SOURCE)
+handoff:
+	$(MAKE) handoff-views
 
 handoff-views: $(HANDOFF_VIEWS) pin-orders
 	$(MAKE) handoff-check
@@ -451,31 +440,12 @@ handoff-bad-views:
 	python3 tests/handoff/spoil.py pin-order-swap $(HANDOFF_DIR)/whitecap_cce.pin_order $(HANDOFF_BAD)/whitecap_cce.pin_order
 	! python3 tests/handoff/same_pin_order.py $(PIN_ORDER_1_0) $(HANDOFF_BAD)/whitecap_cce.pin_order
 
-# everything from a clean checkout to release 1.2's GDS, ECO 2 on it, then
-# the own checks and the whole sign-off run on the ECO's database;
-# SIGNOFF_ARGS=--record records its figures in runs/signoff.csv
-signoff: $(ECO2_DIR)/6_final.gds
+# everything from a clean checkout to the final GDS, then the own checks,
+# the bad cases of the spare check and the unit bench, and the whole
+# sign-off run; SIGNOFF_ARGS=--record records its figures in runs/signoff.csv
+signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	$(MAKE) -k eco2-checks || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-eco2-checks:
-	$(MAKE) -k own-checks FLOW_DIR=$(ECO2_DIR)
-	$(MAKE) eco2-txn-table eco2-txn-table-bad
-
-# unit bench of the transaction table's timeouts and tag reuse, on the
-# patched table; release 1.2's table, without the fix, must fail it
-eco2-txn-table: $(ECO2_DESIGN)
-	bash tests/txn_table/run.sh $(ECO2_SRC)/rtl/cce_txn_table.sv $(ECO2_DIR)/txn_table
-
-eco2-txn-table-bad:
-	! bash tests/txn_table/run.sh rtl/cce_txn_table.sv $(ECO2_DIR)/txn_table_bad
-
-# release 1.2's database alone, as it was signed off
-signoff-1.2: $(FLOW_DIR)/6_final.gds
-	status=0; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks spare-check-bad txn-table-bad trunk-layers-bad || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -486,18 +456,6 @@ model:
 # sign-off runs, each with its own folder
 bench:
 	signoff run $(CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
-
-eco2-bench: $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco2_bench
-
-# the patched bench on release 1.2's RTL, where the stale offer phase fails
-eco2-bench-release: $(ECO2_DESIGN)
-	rm -rf $(ECO2_DIR)/src_release
-	cp -r $(ECO2_SRC) $(ECO2_DIR)/src_release
-	python3 eco/design.py design.json $(ECO2_DIR)/src_release | sed 's#$(ECO2_DIR)/src_release/rtl/#rtl/#' > $(ECO2_DIR)/src_release/design.json
-	printf 'include = ["signoff/whitecap_cce.common.toml"]\ndesign = "%s"\n' $(ECO2_DIR)/src_release/design.json > $(ECO2_DIR)/release_bench.toml
-	! signoff run $(ECO2_DIR)/release_bench.toml -j $(NUM_CORES) --only design,bench --out $(SIGNOFF_DIR)/eco2_release_bench
-	grep -q 'stale offer: request declared lost before its own timeout' $(SIGNOFF_DIR)/eco2_release_bench/bench/run.test=violations.log
 
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(NUM_CORES) --early $< --out $(SIGNOFF_DIR)/early
@@ -518,9 +476,3 @@ image-final:
 	IMAGE_DB=$(FLOW_DIR)/6_final.odb IMAGE_WIRES=1 IMAGE_FILE=$(FLOW_DIR)/layout_final_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
 	convert $(FLOW_DIR)/layout_final_full.png -resize 50% -colors 32 runs/layout_final.png
-
-# ECO 2's gates and nets in the area around them
-image-eco2:
-	IMAGE_DB=$(ECO2_DIR)/6_final.odb IMAGE_ECO=1 IMAGE_FILE=$(ECO2_DIR)/layout_eco2_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
-	convert $(ECO2_DIR)/layout_eco2_full.png -resize 50% -colors 64 runs/layout_eco2.png

@@ -435,6 +435,65 @@ a flat level, so the whole 3% is its own. The supply enters at feed points on
 the top straps at the 40 um pitch of the chip grid above the block, which are
 the IR analysis sources.
 
+Spare cells
+-----------
+
+A fix found after tape-out is made in the metal layers alone, from cells
+that are already in the base layers. The block therefore carries groups of
+unused cells over the whole core. A fix can use a spare only in the
+threshold flavour that it was built with, because a metal change cannot
+move an implant.
+
+The kinds follow the one real fix of the block, ECO 2 of release 1.3, and
+the usual ECO set. ECO 2 compared tags of 7 and 8 bits three times (22
+XNOR2, 6 AND4, 2 AND3) and gated three register inputs (7 AO22, 2 AND2, 2
+AO32, 3 AOI21, 9 INV), with the gates on its timing path in SLVT. Each
+group also holds NAND2, NOR2, OAI21 and XOR2 gates, buffers of two
+strengths and one scan flop. The kit has no 2:1 mux cell, so an AO22 with
+an INV on its select serves as one.
+
+===  ============================================================  =====  ==========
+row  cells                                                         count  area (um2)
+===  ============================================================  =====  ==========
+a    TIELOx1, XNOR2x1 (5), AND4x1 (2), AND3x1, AND2x2 (2),         15     1.73
+     NAND2x1 (2) and NOR2x1 (2), all RVT
+b    TIELOx1, BUFx2, BUFx4f, XOR2x1, AO22x1 (2), OAI21x1, AOI21x1   16     1.76
+     and INVx1 (2) in RVT, AOI21x1, AO32x1, AND2x2 and INVx1 (2)
+     in SLVT, and one SDFHx1 in LVT like the design's flops
+===  ============================================================  =====  ==========
+
+A group is two abutting rows about 6.5 um long, 3.5 um2 in all. Every input
+of a group is tied low to the tie cell at the start of its row, and no
+output is connected, so a group draws leakage alone. The spare flop is the
+exception. A register whose clock pin is tied fails the sign-off's
+``check_setup`` as unclocked, so the flop's clock pin is on the clock net of
+the nearest functional flop, which puts it on that region's or domain's
+leaf cluster at the cost of one sink. Its data, scan input and scan enable
+are tied low, and it is on no scan chain. A fix that uses it as a register
+keeps that clock or moves it to another leaf net in metal, and can stitch
+it into a chain beside it.
+
+Groups stand on a square grid with a pitch of 22 um, centred on the core,
+so that every point of the core lies within 15.6 um of a grid point. Each
+group takes the free place nearest its grid point within 8 um. Free means
+inside a row (the rows stop 2.16 um beside each macro and 1.08 um above and
+below it), clear of the tap and end cap sites, of the soft blockages
+between stacked macros, of the west port strip (12 um) and of the clock
+root and branch buffers at the core_clk pin (28 x 18 um). The 7 x 11 grid
+places 71 groups. Six points have no such place: four inside the log SRAM,
+one between the transaction table's SRAMs and one at the clock root. The
+groups take 248 um2, 1.4% of the standard cells against a bound of 2%.
+
+The floorplan stage places every spare cell as a fixed instance before
+global placement, and all but the flops are marked do-not-touch before any
+repair, so that placement, repair, the tie fanout split, the clock tree,
+the scan stitch and the ECO stage leave them where the floorplan put them.
+The spare check (``make spare-check``) holds the final database to this
+section: every group present with its cells, inputs on tie cells, outputs
+unloaded, every spare where the floorplan put it, the area within 2%, a
+group within 20 um of every placed flop, and ECO 2's 53 gates buildable from
+spares within 30 um of the three registers that it changed.
+
 Derived sizes
 -------------
 

@@ -101,6 +101,41 @@ proc samples_port {iterm depth} {
   return 0
 }
 
+# spare flops
+# Each spare flop leaves the core_clk port for the clock net of the nearest
+# flop, so that it joins that flop's region or domain and the tree builder
+# hangs it on the leaf cluster there.
+set flops {}
+set spare_flops {}
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y [[$inst findITerm CLK] getNet]]
+  }
+}
+foreach spare $spare_flops {
+  lassign [$spare getLocation] sx sy
+  set nearest {}
+  set best -1
+  foreach flop $flops {
+    lassign $flop x y net
+    set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  set clock_pin [$spare findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $nearest
+  dict incr spare_clocks [$nearest getName]
+}
+puts "cts: [llength $spare_flops] spare flops on the clock nets of their nearest flops: $spare_clocks"
+
 # regional gates
 # Each gate and its enable flop stand halfway from the clock pin to the
 # centre of the region's sinks, and a head buffer further on drives the

@@ -18,10 +18,14 @@ source flow/trunk.tcl
 #   2. data nets with a load pin over the slew target are split into groups
 #      of loads by location, each behind a buffer of its own;
 #   3. hold in both modes and setup in functional mode with the resizer;
-# and then routes the block again along the stored guides. Every signal wire
-# is destroyed before the detailed route: an incremental detailed route with
-# the untouched wires kept ran into 3.8 million markers and crashed twice on
-# route r2 (ECO record of route r2).
+# and then routes again only the nets that the repair changed: new nets, nets
+# whose pins changed and the nets of every cell that is new, moved, mirrored
+# or of another master. Every other wire is kept. The incremental global
+# route gives the changed nets new guides, and the detailed route draws them
+# and clears the markers around them, as in ECO 2. Release 1.2's stage routed
+# every signal net again, 52 minutes of detailed routing on route r11 for 2
+# resized cells and 136 hold buffers; the router of route r2 could not keep
+# wires (3.8 million markers, ECO record of route r2), the present one can.
 #
 # ECO_DRY=1 stops before the route and writes nothing, for judging a repair.
 
@@ -91,6 +95,19 @@ proc eco_extract {spef {corners {slow fast}}} {
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {microns} { ord::microns_to_dbu [expr {double($microns)}] }
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc is_signal {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
 
 proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
@@ -184,6 +201,25 @@ define_process_corner -ext_model_index 0 X
 eco_extract $flow_dir/5_route.spef slow
 eco_report "before repair, slow corner extracted"
 
+# start state, to find the nets that the repair changes
+set start_cells [dict create]
+set untouchable {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [cell_state $inst]
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable [$inst getName]
+  }
+}
+set start_pins [dict create]
+set start_wired [dict create]
+foreach net [$block getNets] {
+  if {![is_signal $net]} continue
+  dict set start_pins [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} {
+    dict set start_wired [$net getName] 1
+  }
+}
+
 # The cells and nets that the first two repairs change get placement
 # estimates; every other net keeps its extracted parasitics.
 set trunk [trunk_nets]
@@ -205,6 +241,7 @@ foreach net [tree_nets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set driver_inst [$driver getInst]
+  if {[$driver_inst isDoNotTouch]} continue
   set over {}
   foreach iterm [load_pins $net] {
     if {[is_tree_cell [$iterm getInst]] && [pin_slew $iterm] > $clock_slew_target} {
@@ -220,7 +257,7 @@ foreach net [tree_nets] {
   lassign [$driver_inst getLocation] dx dy
   foreach iterm $over {
     set inst [$iterm getInst]
-    if {![is_buffer $inst]} continue
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
     lassign [$inst getLocation] x y
     set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
     if {$distance < 20.0} continue
@@ -260,7 +297,7 @@ foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
   incr slow_pins
   set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || $net in $slow_nets} continue
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || $net in $slow_nets} continue
   lappend slow_nets $net
 }
 puts "eco: $slow_pins pins over $data_slew_target ps on [llength $slow_nets] data nets"
@@ -321,8 +358,9 @@ if {$dry} {
   exit 0
 }
 
+# No cell is mirrored here: its pins would move, and every net on it would
+# be routed again (release 1.2's stage mirrored 53,417 cells at this point).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 set fillers {}
 foreach vt {R L SL} {
@@ -339,19 +377,150 @@ set trunk [trunk_nets]
 trunk_rule 1
 puts "eco: trunk rule on [llength $trunk] clock nets"
 
-# a new detailed route along the guides
-set destroyed 0
+# nets that the repair changed
+# The incremental global route has already removed the wires of the nets
+# that it routed again; the changed nets that it did not take up lose theirs
+# here.
+foreach name $untouchable {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [cell_state $inst] ne [dict get $start_cells $name]} {
+    fail "do-not-touch cell $name was moved, resized or removed by the stage"
+  }
+}
+set routed_nets [dict create]
+set cell_changes [dict create new 0 resized 0 moved 0 mirrored 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq $state} continue
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [is_signal $net] ? $net : [continue]}
+  }]
+  if {![llength $nets]} continue
+  if {![dict exists $start_cells $name]} {
+    dict incr cell_changes new
+  } else {
+    foreach change {resized moved moved mirrored} old [dict get $start_cells $name] new $state {
+      if {$old ne $new} {
+        dict incr cell_changes $change
+        break
+      }
+    }
+  }
+  foreach net $nets {
+    dict set routed_nets [$net getName] $net
+  }
+}
+set new_nets 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {![is_signal $net]} continue
+  set name [$net getName]
+  if {![dict exists $start_pins $name]} {
+    incr new_nets
+    dict set routed_nets $name $net
+  } elseif {[dict get $start_pins $name] ne [net_pins $net]} {
+    dict set routed_nets $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $routed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets destroyed"
+set unwired {}
+dict for {name wired} $start_wired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $routed_nets $name] && [$net getWire] eq "NULL"} {
+    lappend unwired $name
+  }
+}
+puts "eco: cells [join [lmap {change count} $cell_changes {string cat "$change $count"}] {, }]"
+puts "eco: [dict size $routed_nets] nets changed by the repair ($new_nets new), $destroyed of their wires destroyed here"
+puts "eco: [llength $unwired] other nets without their wires after the incremental global route"
+set handle [open $flow_dir/eco_routed_nets.txt w]
+puts $handle [join [lsort [dict keys $routed_nets]] \n]
+close $handle
+
+# Wire geometry of a net, whatever the order in which its wire is encoded:
+# per layer the length of the segments and its first moments, per via and
+# per layer's patches the count and the sums of their coordinates.
+set wire_decoder [odb::dbWireDecoder]
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder $::wire_decoder
+  array set sum {}
+  set last {}
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set last {}
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint] x y
+        if {[llength $last]} {
+          lassign $last x0 y0
+          set length [expr {abs($x - $x0) + abs($y - $y0)}]
+          if {$length} {
+            set key [[$decoder getLayer] getName]
+            lassign [expr {[info exists sum($key)] ? $sum($key) : {0 0 0}}] total sum_x sum_y
+            set sum($key) [list [expr {$total + $length}] [expr {$sum_x + ($x0 + $x) * $length}] \
+              [expr {$sum_y + ($y0 + $y) * $length}]]
+          }
+        }
+        set last [list $x $y]
+      } \
+      $odb::dbWireDecoder_VIA - \
+      $odb::dbWireDecoder_TECH_VIA - \
+      $odb::dbWireDecoder_RECT {
+        if {$op == $odb::dbWireDecoder_VIA} {
+          set key [[$decoder getVia] getName]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+          set key [[$decoder getTechVia] getName]
+        } else {
+          set key [[$decoder getLayer] getName]_patch
+        }
+        lassign $last x y
+        lassign [expr {[info exists sum($key)] ? $sum($key) : {0 0 0}}] count sum_x sum_y
+        set sum($key) [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+      }
+  }
+  set signature {}
+  foreach key [lsort [array names sum]] {
+    lappend signature $key {*}$sum($key)
+  }
+  return $signature
+}
+
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[is_signal $net]} {
+      dict set signatures [$net getName] [wire_signature $net]
+    }
+  }
+  return $signatures
+}
+
+# the detailed route along the guides
+set before [wire_signatures]
+set route_start [clock seconds]
 detailed_route -output_drc $report_dir/eco_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 if {![file exists $report_dir/eco_drc.rpt]} {
   fail "the ECO's detailed route wrote no violation report"
 }
@@ -359,6 +528,21 @@ set report [open $report_dir/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 puts "eco: $violations violations left"
+
+# nets outside the changed ones whose wires the router redrew
+set after [wire_signatures]
+set moved {}
+dict for {name signature} $before {
+  if {[dict exists $routed_nets $name] || ![llength $signature]} continue
+  if {![dict exists $after $name] || [dict get $after $name] ne $signature} {
+    lappend moved $name
+  }
+}
+set handle [open $flow_dir/eco_moved_nets.txt w]
+puts $handle [join [lsort $moved] \n]
+close $handle
+puts "eco: [llength $moved] other nets moved by the detailed route"
+puts [format "eco: detailed route %.1f min" $route_minutes]
 puts "eco: [rename_nets_apart] nets renamed apart from their drivers"
 global_connect
 # The database is written before the extraction: OpenRCX re-encodes the

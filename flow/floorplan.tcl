@@ -241,4 +241,8 @@ foreach a $macros {
 # signal layers for every later stage
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# spare cells for metal-only fixes, fixed before global placement
+source flow/spares.tcl
+spare_insert
+
 write_db $flow_dir/2_floorplan.odb

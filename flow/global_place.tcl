@@ -16,8 +16,13 @@ set block [ord::get_db_block]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 global_connect
 
+# spare cells, placed by the floorplan stage
+source flow/spares.tcl
+puts "place: [spare_protect] spare cells marked do-not-touch"
+
 # synthesis buffers
-# The fanout buffers of synthesis are removed before placement. They are the
+# The fanout buffers of synthesis are removed before placement, the spare
+# buffers aside. They are the
 # only buffers here with supply nets on their pins, which the timing-driven
 # global placement walks whenever it looks at or removes one of them, and its
 # first timing point took 19 minutes with them against one without. The
@@ -26,7 +31,7 @@ global_connect
 # when its list is empty or names nothing, so the count is checked.
 set synthesis_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set on_port 0

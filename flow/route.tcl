@@ -31,21 +31,17 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # at the far loads (release 1.1's 63.4 ps before ECO 1). M4 and M5 allow
 # nothing between 0.024 and 0.12 um, and double width there left RECTONLY
 # markers that no router pass removed. The spacing is the kit's own, 0.072
-# um next to a wire that wide. The estimates read the rule's width, so it is
-# in place while the stage repairs on them: on release 1.1 the global route
-# estimated the trunk at a width that the detailed route then did not draw,
-# and region 1's clock read 31 ps later extracted (runs/rc_estimates.rst).
-# It is off while the global router runs: with it, the router charged single
-# gcells a penalty of 300 tracks, iterated for 25 minutes and then dropped
-# the rule on some nets (GRT-0273). M6 and M7 carry about 4% of their tracks
-# in signals, so the detailed route has room for it.
+# um next to a wire that wide. The rule is on through every global route,
+# so that the router counts the tracks that the wide wire takes: with it off
+# (route r11) one net got M7 guides through gcells too full for it, and the
+# detailed route put 70 of its 72 um on M5 at minimum width.
 create_ndr -name clock_trunk -width {M6:M7 0.16}
-
-# global route, then repair on its parasitics
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_first.rpt -allow_congestion -verbose
 set trunk [trunk_nets]
 puts "route: trunk rule on [llength $trunk] clock nets: [join [lmap net $trunk {$net getName}] { }]"
 trunk_rule 1
+
+# global route, then repair on its parasitics
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_first.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -121,7 +117,6 @@ repair_timing -setup -setup_margin 25 -max_passes 3
 read_mode shift
 set scan_hold_buffers 0
 foreach round {1 2} {
-  trunk_rule 0
   global_route -start_incremental
   set added 0
   foreach pin $cross_pins {
@@ -150,7 +145,6 @@ foreach round {1 2} {
   detailed_placement
   # the new nets are routed, so that the estimates stay on global routes
   global_route -end_incremental
-  trunk_rule 1
   estimate_parasitics -global_routing
   set worst 1e9
   foreach pin $cross_pins {
@@ -179,12 +173,8 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-trunk_rule 0
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
-trunk_rule 1
 estimate_parasitics -global_routing
-
-write_db $flow_dir/5_grt.odb
 
 # reports
 report_worst_slack -max
@@ -193,3 +183,41 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -fields {slew cap fanout} -format full_clock_expanded
 report_checks -path_delay min -fields {slew cap fanout}
+
+# trunk nets on M6 and M7
+# The router gives its clock layer range only to clock nets that reach no
+# register clock pin, and an ICG's clock pin is one, so a trunk net that
+# feeds a regional gate or a tree gate is routed on the signal range. The
+# trunk nets are therefore routed again alone with M6 and M7 as their
+# range, and their new guides replace the old ones in the database. The
+# estimates above stay those of the whole route, since the router keeps
+# only these nets afterwards.
+proc upper_share {net} {
+  set lengths [grt::route_layer_lengths $net]
+  set total 0
+  set upper 0
+  foreach layer [[ord::get_db_tech] getLayers] length $lengths {
+    if {[$layer getType] ne "ROUTING"} continue
+    incr total $length
+    if {[$layer getName] in {M6 M7}} {
+      incr upper $length
+    }
+  }
+  expr {$total > 0 ? 100.0 * $upper / $total : 0.0}
+}
+set shares_before [lmap net $trunk {upper_share $net}]
+set_routing_layers -signal M6-M7 -clock M6-M7
+set_nets_to_route [lmap net $trunk {$net getName}]
+global_route -verbose
+flow_routing_layers
+set lowest 100.0
+foreach net $trunk before $shares_before {
+  set share [upper_share $net]
+  set lowest [expr {min($lowest, $share)}]
+  puts [format "route: trunk net %-44s %5.1f%% on M6 and M7, %5.1f%% in the whole route" [$net getName] $share $before]
+}
+if {$lowest < 80.0} {
+  fail [format "a trunk net has only %.1f%% of its guides on M6 and M7" $lowest]
+}
+
+write_db $flow_dir/5_grt.odb

@@ -105,7 +105,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd min
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set name [$inst getName]
   if {$name in $left_out} continue
   set clock_pin [$inst findITerm CLK]

@@ -1,8 +1,6 @@
 # Clock nets above the leaf level whose pins span more than 50 um carry the
-# clock_trunk rule (flow/route.tcl). It is taken off while the global router
-# runs and put back for the estimates and the detailed route. The tree
-# builder's dummy loads are inverters, and a net with one is still above the
-# leaf level.
+# clock_trunk rule (flow/route.tcl). The tree builder's dummy loads are
+# inverters, and a net with one is still above the leaf level.
 proc trunk_nets {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
