@@ -8,35 +8,54 @@ AHB-Lite interconnect. It is one flat ASAP7 block with a die of 157.248 x
 233.820 um, eleven SRAM macros, one supply pair and three asynchronous
 clocks. Signals use M1 to M7, and the block's supply pins are its M9 straps.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is ECO 2 on release 1.2's routed block. It changes one rule of
-the engine's transaction table and nothing at the block's boundary: the
-pins, pin order, outline, clocks, modes, constraints and supply grid are
-release 1.2's, and the hand-off views are written again from ECO 2's
-database.
+Release 1.4 is a new build of the base layers. Its ports, pins, pin order,
+outline, clocks, modes, constraints and supply grid are those of release
+1.0 to 1.3, and its hand-off views are the same views of the same kinds,
+written from release 1.4's final database.
 
-In release 1.2 a timeout could outlive its request. When a request's answer
-(on time, or late after the request was declared lost) freed its tag and
-the engine opened the tag again for a new request before the pending timeout
-had been taken or had left E2, the timeout closed the new request: the
-chip's event stream and ``VIOL_LOST`` showed a lost-snoop violation for a
-request that was not late, and that request's answer was then logged as a
-late answer. In release 1.3 such a timeout is dropped, as one that its
-answer overtook, and the new request keeps its own age (Whitecap-CCE
-interface, Timeout). Software that counted ``VIOL_LOST`` under heavy bank
-holds with answers arriving near the timeout may see fewer lost-snoop
-violations than with release 1.2. No register, field or reset value
-changes.
+ECO 2's fix of release 1.3 is in the sources and therefore in the base
+layers: a timeout whose tag was freed and opened again for a new request
+is dropped, as one that its answer overtook, and the new request keeps its
+own age (Whitecap-CCE interface, Timeout). Release 1.2's behaviour, where
+such a timeout closed the new request and raised ``VIOL_LOST``, is gone.
+No register, field or reset value changes against release 1.3.
 
-ECO 2 adds 53 gates beside the transaction table and moves no cell. On its
-final database the clock arrival, skew and port-register offsets below are
-release 1.2's to the tenth of a ps (SS insertion 306.5 against 306.4 ps),
-the sign-off's power on the locked workload is 82.19 mW against 82.18 mW
-and the IR drop 2.65%, and the hand-off views read back as release 1.2's
-did (release 1.3's ``make signoff`` and ``make handoff``). The tables below
-give release 1.2's figures.
+Spare cells
+-----------
+
+The block carries 71 groups of spare cells for a fix in the metal layers
+alone. The groups stand on a 22 um grid over the whole core, each at the
+free place nearest its grid point, so that every placed flop lies within
+20 um of a group. There is none inside the SRAMs and their halos, in the
+west port strip or at the core_clk root at the middle of the south edge.
+Every group is two abutting rows, named ``spare_gNN_aK`` and
+``spare_gNN_bK``:
+
+=========  =====================================================================
+threshold  cells of one group
+=========  =====================================================================
+RVT        XNOR2x1 (5), XOR2x1, AO22x1 (2), AND4x1 (2), AND3x1, AND2x2 (2),
+           NAND2x1 (2), NOR2x1 (2), OAI21x1, AOI21x1, INVx1 (2), BUFx2, BUFx4f,
+           and two TIELOx1
+SLVT       AOI21x1, AO32x1, AND2x2, INVx1 (2)
+LVT        SDFHx1, the design's scan flop
+=========  =====================================================================
+
+A metal fix takes a gate of a group as it stands, with its threshold, since
+a metal change cannot move an implant: a path that needs SLVT speed uses
+the SLVT gates. An AO22 with an INVx1 on its select serves as a 2:1 mux,
+which the kit lacks. Every input of a spare is tied low through its row's
+TIELOx1 net (``spare_gNN_a_tie``, ``spare_gNN_b_tie``) and must be cut from
+it when used, and no output is connected. The spare flop is clocked: its
+clock pin is on the leaf net of the nearest functional flop, which gives
+it that region's gated clock or the emu_clk or hclk tree, and its data,
+scan input and scan enable are tied low. It is on no scan chain. A fix
+that uses it keeps that clock or moves it to another leaf net in metal, and
+can stitch it into the chain beside it. ECO 2's 53 gates could be built
+from the spares within 30 um of its three registers.
 
 Clocks and modes
 ----------------

@@ -56,5 +56,5 @@ if {$checked == 0} {
 puts [format "trunk-layers: %d trunk-rule nets, lowest share on M6 and M7 %.1f%%, %d under %.0f%%" \
   $checked $lowest [llength $below] $limit]
 if {[llength $below]} {
-  fail "[llength $below] trunk-rule nets run mostly below M6: [join $below { }]"
+  fail "[llength $below] trunk-rule nets with under [format %.0f $limit]% of their wire on M6 and M7: [join $below { }]"
 }

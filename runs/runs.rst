@@ -71,6 +71,12 @@ eco2 r4   2635c5b   ECO 2 route  +7.5                  +10.9    0         0     
 eco2 r4   (z)       sign-off     +7.5      0           +10.9    0         0       124,950 cells; make signoff exit 0, SIGNOFF PASS
 eco2 r4   1ba97a5   release                                                       --release stopped for memory after 6 min
 eco2 r4   0dbc0b8   release      +7.5      0           +10.9    0         0       --release: SIGNOFF PASS (za)
+fold      f4fb209   function                                                      bench 17 of 17, faults 1 of 1 on rtl/ with ECO 2 folded in
+r12       f0d3a85   floorplan                                                     71 spare groups, 248.4 um2 (1.44%) (zb)
+r12       f0d3a85   detailed pl  -81.3     -83.4       -31.5                      17,688 / 62.14% (129,187 instances, spares in)
+r12       f0d3a85   clock tree   +7.6      0           +4.9                       1,082 clock buffers; spare flops on their neighbours' nets
+r12       f0d3a85   global rte   +22.6     0           +7.2     0                 883 scan hold buffers; trunk nets 94.0% or more on M6-M7
+r12       f0d3a85   detailed rt                                  0         0       56.6 min at 8 threads; trunk nets 81.1% or more on M6-M7
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -211,6 +217,12 @@ applicable antenna and levels (``signoff_eco2_release.txt``). The start
 before it, at ``1ba97a5`` beside a CI run, was stopped by the out-of-memory
 killer (``signoff_eco2_release_oom.txt``).
 
+(zb) Route r12, the first build of release 1.4's sources with the spare
+cells, stage by stage at ``NUM_CORES=8`` into an empty build folder while
+the later stages' scripts were still being written (``spares_r1.rst``,
+``route_r12.rst``). The sign-off of its first detailed route, taken as the
+final database without the ECO stage, is in ``signoff_r12.txt``.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -225,4 +237,4 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
 ``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
-``signoff_eco2_release.txt``.
+``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``.

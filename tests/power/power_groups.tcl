@@ -1,6 +1,7 @@
 # Writes each instance of a database with its group, for tests/power/
-# power_groups.py: scan_buffer (a buffer whose output feeds only scan inputs
-# of scan flops, directly or through other such buffers), clock (drives a
+# power_groups.py: spare (the spare cells), scan_buffer (a buffer whose
+# output feeds only scan inputs of scan flops, directly or through other
+# such buffers), clock (drives a
 # clock net), macro, sequential, physical (fill, taps, decaps), logic.
 # DB: database; OUT: file of "instance group" lines.
 read_db $::env(DB)
@@ -45,7 +46,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   set cell [$master getName]
-  if {[dict exists $scan $name]} {
+  if {[string match spare_g* $name]} {
+    set group spare
+  } elseif {[dict exists $scan $name]} {
     set group scan_buffer
   } elseif {[$master isBlock]} {
     set group macro

@@ -16,16 +16,16 @@ regions.
 
     bash .ci/run
 
-CI runs the design, bench, coverage and mutants checks of the sign-off
-command, and beside them ECO 2's lock, design and bench checks on the
-patched copy of the sources with the transaction table's unit bench and its
-bad case (`make eco2-src eco2-txn-table eco2-txn-table-bad`), beside the
-flow through global placement and legalisation (`make
-legal-db`, the checkpoint that the place stage starts from, with the checks
-of the floorplan, grid and pin stages running beside the next stage). On
-that database it then runs, side by side, the placement checks (`make
-legal`), the floorplan check, which must also fail on a copy with one SRAM
-moved and two flit pins swapped, and `signoff run --early`. Setup repair, scan stitching, the scan
+CI runs the lock, design, bench, coverage and mutants checks of the
+sign-off command, and beside them the transaction table's unit bench and its
+bad case (`make txn-table txn-table-bad`), beside the flow through global
+placement and legalisation (`make legal-db`, the checkpoint that the place
+stage starts from, with the checks of the floorplan, grid and pin stages
+running beside the next stage). On that database it then runs, side by
+side, the placement checks (`make legal`), the floorplan check, which must
+also fail on a copy with one SRAM moved and two flit pins swapped, the
+spare check and its bad case (`make spare-check spare-check-bad` on the
+legal placement), and `signoff run --early`. Setup repair, scan stitching, the scan
 shift and reset simulations and the rest of the flow belong to `make
 signoff`. `CI_JOBS` sets the thread count (by default the machine's cores,
 at most 14). CI installs make, a C++ compiler and the utilities that it
@@ -57,38 +57,32 @@ at 8 jobs.
 ## Build and sign-off
 
 `make signoff` builds from a clean checkout to the final GDS (synthesis,
-scan, floorplan, grid, pins, global placement and legalisation, setup
-repair, clock tree, scan stitching on the built tree, global route with
-repair, detailed route, ECO stage, final database and GDS), then runs the
-project's own checks on the final database and `signoff run
-signoff/whitecap_cce.toml` whole, and exits 0 only when all of them pass.
-`SIGNOFF_ARGS=--record` records the sign-off's figures in `runs/signoff.csv`.
-This is the flow of release 1.2. Its clean run from an empty build folder
-(route r11) took 293 minutes (4 h 53 min) at `NUM_CORES=10` (Release 1.2).
-
-`make signoff` now builds release 1.2's stages as above and then ECO 2
-(`make eco2`, `flow/eco2.tcl`, Release 1.3) on release 1.2's final
-database: it copies `rtl/` and `tb/` to `build/eco2/src`, applies
-`eco/*.patch` (the transaction table's fix and the bench's two changes),
-resynthesises the patched RTL as the equivalence reference, writes the fix
-into the database as a netlist change, and routes only the changed nets.
-It then runs the own checks on the ECO's database and `signoff run
-signoff/whitecap_cce_eco2.toml` whole. `make signoff-1.2` runs the own checks
-and `signoff/whitecap_cce.toml` on release 1.2's database alone. The
-frozen sources of release 1.2 (`rtl/`, `tb/`, `design.json`) stay as they
-were released.
+scan, floorplan with the spare cells, grid, pins, global placement and
+legalisation, setup repair, clock tree, scan stitching on the built tree,
+global route with repair, detailed route, ECO stage, final database and
+GDS), then runs the project's own checks on the final database with the bad
+cases of the spare check, the unit bench and the trunk layer check, and
+`signoff run signoff/whitecap_cce.toml` whole, and exits 0 only when all of
+them pass. `SIGNOFF_ARGS=--record` records the sign-off's figures in
+`runs/signoff.csv`. Release 1.2's clean run of the same flow from an empty
+build folder (route r11) took 293 minutes (4 h 53 min) at `NUM_CORES=10`.
+The sources hold ECO 2's fix and bench (Release 1.4), so the head builds it
+into the base layers and no ECO stage of a release runs after the flow.
 
 The released builds stay reproducible from their commits: `git checkout
 0dbc0b8 && make signoff` rebuilds release 1.2's stages, applies ECO 2 and
-signs off release 1.3 with `signoff/whitecap_cce_eco2.toml` (the head does
-the same), `git checkout 47ac033 && make signoff` rebuilds and signs off
-release 1.2, `git checkout
+signs off release 1.3 with `signoff/whitecap_cce_eco2.toml`, `git checkout
+47ac033 && make signoff` rebuilds and signs off release 1.2, `git checkout
 f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and
 signs off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git
-checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. The
-head no longer holds ECO 1 (`flow/eco1.tcl`), its configuration or the
-`eco1` and `signoff-1.0` targets, since its stages no longer build release
-1.0's database.
+checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. Their
+sign-off now compares their bench with the locked bench, which is release
+1.3's: `signoff run --only lock` at `47ac033` and at `0dbc0b8` (with either
+configuration) fails with 4 of the 7 locked bench files changed or missing
+(`runs/lock_old_releases.txt`), so a rebuild of an earlier release passes
+every check but the lock, and only release 1.4 can end SIGNOFF PASS now.
+The head no longer holds ECO 1's or ECO 2's stages, configurations, patches
+or targets.
 
 The own checks are also targets of their own:
 
@@ -99,14 +93,21 @@ The own checks are also targets of their own:
 | `ir-feed` | the IR feed points lie on their M9 straps and cover the core at a 40 um pitch | a point off its strap, a gap |
 | `scan-shift` | flushes a pattern through all 16 chains of the routed netlist at 100 MHz | a broken chain, a wrong length or polarity |
 | `xprop` | four-state simulation of the routed netlist through reset, from an unknown start, from closed regional gates and from eight random start states | an unknown control output after reset, a control output not idle from the first edge of a reset that holds it |
-| `eco2-txn-table` | unit bench of the patched transaction table (`tests/txn_table`): random opens, answers on time, late or never, E3 holds, ticks, `TIMEOUT_TICK` writes and resets, each timeout checked at E3 against the request that it was offered for, four runs | a timeout closing a request other than its own, a live offer withdrawn, a wrong `OPEN_TAGS` |
+| `spare-check` | the spare cells of the final database against the floorplan's (`flow/spare_check.tcl`, plan in `flow/spare_plan.tcl`) | a group missing, a cell of the wrong kind, flavour or count, an input not on a tie cell (the flop's clock aside, which must reach a clock port), an output with a net, a spare moved, turned, resized or not fixed, spare area over 2% of the standard cells, a placed flop over 20 um from every group, ECO 2's 53 gates not buildable from spares within 30 um of its three registers |
+| `trunk-layers` | the share of each trunk-rule net's routed wire on M6 and M7 | a net under 50% |
+| `txn-table` | unit bench of the transaction table (`tests/txn_table`): random opens, answers on time, late or never, E3 holds, ticks, `TIMEOUT_TICK` writes and resets, each timeout checked at E3 against the request that it was offered for, four runs | a timeout closing a request other than its own, a live offer withdrawn, a wrong `OPEN_TAGS` |
 
 `make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad
-stitch-check-bad eco2-txn-table-bad` run the same checks on bad inputs (for
-the unit bench, release 1.2's transaction table; for the clock report,
-a clock path slew limit of 10 ps and a limit of 20 ps above the leaf level;
-for the stitch stage's floorplan check, a chain with one flop taken out) and
-pass only when the check fails. The clock report also holds the pins above
+stitch-check-bad spare-check-bad trunk-layers-bad txn-table-bad` run the
+same checks on bad inputs (for the unit bench, release 1.2's transaction
+table, made from `rtl/` by the stale offer fault; for the clock report, a
+clock path slew limit of 10 ps and a limit of 20 ps above the leaf level;
+for the stitch stage's floorplan check, a chain with one flop taken out;
+for the spare check, a copy with one group removed and one spare input left
+floating, where it must name both; for the trunk layer check, a limit of
+100%) and pass only when the check fails. The trunk layer check also fails
+on release 1.2's final database, where 2 of its 39 trunk-rule nets run
+mostly below M6. The clock report also holds the pins above
 the leaf level (root, trunk and tree buffers, gates, port buffers) to 56 ps
 at the slow corner. The ECO stage (`make eco`,
 `flow/eco.tcl`) extracts the detailed route, reads the extraction into
@@ -145,6 +146,7 @@ Changes since the freeze, each with its reason:
 |---|---|---|
 | each regional gate is forced open while the synchronized core reset is asserted (`cce_clock_gate`) | gate-level simulation of the routed netlist of route r1 from random starts: `tx_valid` high at the second core_clk edge of reset | route r2 |
 | sustained rate: peer open limit 48, response queue 64, RX buffer 48 with a 32/16 credit split and a three-cycle first grant, bank queues of six taking three a cycle, a new request in slot 0 beside answers in the host role, a tag opened only when its request can leave | workload run of route r1: 2,247 directory updates per 1,000 cycles against the goal of 4,000; the reviewed specification change is in `doc/plan.rst` and `doc/design_review.rst` (T1 to T8) | route r4 |
+| a timeout offer whose tag opens again is withdrawn, at the take or while it waits in E2, so that it cannot close the new request (`cce_txn_table`, ECO 2's fix) | the stale offer phase of `test=violations`, which fails on release 1.2's RTL (`runs/eco2_directed_test.txt`) | release 1.3 as ECO 2; release 1.4 in the base (route r12) |
 
 ## Status
 
