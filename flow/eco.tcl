@@ -20,12 +20,14 @@ source flow/trunk.tcl
 #   3. hold in both modes and setup in functional mode with the resizer;
 # and then routes again only the nets that the repair changed: new nets, nets
 # whose pins changed and the nets of every cell that is new, moved, mirrored
-# or of another master. Every other wire is kept. The incremental global
+# or of another master. Every other wire is kept, but for the few that the
+# router would cut on a pin of their own net (below). The incremental global
 # route gives the changed nets new guides, and the detailed route draws them
-# and clears the markers around them, as in ECO 2. Release 1.2's stage routed
-# every signal net again, 52 minutes of detailed routing on route r11 for 2
-# resized cells and 136 hold buffers; the router of route r2 could not keep
-# wires (3.8 million markers, ECO record of route r2), the present one can.
+# and clears the markers around them, as in ECO 2. Release 1.2's stage
+# routed every signal net again (52 minutes of detailed routing on route r11
+# for 2 resized cells and 136 hold buffers), since the kept wires of route
+# r2 had met 3.8 million markers (ECO record of route r2); wires that an
+# extraction in the same session has re-encoded do that (below).
 #
 # ECO_DRY=1 stops before the route and writes nothing, for judging a repair.
 
@@ -84,6 +86,22 @@ proc eco_report {label} {
 proc read_corner_spef {spef {corners {slow fast}}} {
   foreach corner $corners {
     read_spef -corner $corner $spef
+  }
+}
+
+# The routed block is extracted by a session of its own, which reads the
+# database from its file: OpenRCX re-encodes every wire that it reads
+# (125,825 of route r11's 126,046 nets), and a detailed route that keeps
+# those wires found 2.8 million markers in the first 70% of its first pass.
+proc extract_apart {odb spef} {
+  file mkdir $::flow_dir/logs
+  set body [join [list "source flow/libraries.tcl" "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules" "write_spef $spef"] \n]
+  set log $::flow_dir/logs/[file rootname [file tail $spef]]_extract.log
+  if {[catch {exec openroad -no_init -exit -threads $::env(NUM_CORES) -log $log \
+      << "if {\[catch {$body} message\]} {puts stderr \$message; exit 1}" >@ stdout 2>@ stderr}]} {
+    fail "the extraction of $odb failed ($log)"
   }
 }
 
@@ -198,7 +216,8 @@ define_process_corner -ext_model_index 0 X
 # (the clock report's worst pins are the same at every corner and highest at
 # SS), so the fast corner gets the extraction only after it; every later
 # step judges both corners.
-eco_extract $flow_dir/5_route.spef slow
+extract_apart $flow_dir/5_route.odb $flow_dir/5_route.spef
+read_corner_spef $flow_dir/5_route.spef slow
 eco_report "before repair, slow corner extracted"
 
 # start state, to find the nets that the repair changes
@@ -217,6 +236,26 @@ foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
   if {[$net getWire] ne "NULL"} {
     dict set start_wired [$net getName] 1
+  }
+}
+
+# Only the cells that the repair adds, moves or resizes are legalised, with
+# every other cell locked where it stands: the legaliser returns each cell
+# that it may move to its row's own orientation, which mirrored 52,881
+# cells of route r11 back, and every net on them lost its wire.
+proc place_changed_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_cells $name]
+        && [dict get $::start_cells $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
@@ -327,7 +366,7 @@ foreach net $slow_nets {
   puts "eco: net [$net getName] with [llength $loads] loads split into [llength $groups] groups"
 }
 puts "eco: $split_buffers split buffers"
-detailed_placement
+place_changed_cells
 
 # parasitics again: placement estimates for everything, then the extraction
 # for every net that stayed as it was
@@ -360,7 +399,7 @@ if {$dry} {
 
 # No cell is mirrored here: its pins would move, and every net on it would
 # be routed again (release 1.2's stage mirrored 53,417 cells at this point).
-detailed_placement
+place_changed_cells
 check_placement -verbose
 set fillers {}
 foreach vt {R L SL} {
@@ -441,14 +480,143 @@ dict for {name wired} $start_wired {
 puts "eco: cells [join [lmap {change count} $cell_changes {string cat "$change $count"}] {, }]"
 puts "eco: [dict size $routed_nets] nets changed by the repair ($new_nets new), $destroyed of their wires destroyed here"
 puts "eco: [llength $unwired] other nets without their wires after the incremental global route"
+
+# kept wires cut on their own pins
+# The detailed router works in windows of 7 gcells, shifted by 0, -2 and -5
+# gcells from one pass to the next, and cuts every kept wire at their edges.
+# Where a cut falls on a pin shape of the wire's own net and the pin's
+# access point is not on that edge, the window beyond it holds the pin
+# without an access point and the route stops: a run of this stage on
+# route r11 ended on DRT-1231 at u_txn_table.open_bits[222]_reg/SE (an M2 bar
+# across the cell) in its first pass. Such nets are routed again as well.
+set wire_decoder [odb::dbWireDecoder]
+set grid [$block getGCellGrid]
+foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+  set gcell_origin($axis) [lindex $lines 0]
+  set gcell_pitch($axis) [expr {[lindex $lines 1] - [lindex $lines 0]}]
+}
+
+proc window_edges {axis low high} {
+  set step [expr {7 * $::gcell_pitch($axis)}]
+  set edges {}
+  foreach offset {0 -2 -5} {
+    set base [expr {$::gcell_origin($axis) + $offset * $::gcell_pitch($axis)}]
+    for {set edge [expr {$base + int(ceil(double($low - $base) / $step)) * $step}]} {$edge <= $high} {incr edge $step} {
+      lappend edges $edge
+    }
+  }
+  return $edges
+}
+
+# pin shapes of a term on a layer, placed
+proc pin_shapes {iterm layer} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set key [$master getName]/[[$iterm getMTerm] getName]/$layer
+  if {![info exists ::pin_shape_cache($key)]} {
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set ::pin_shape_cache($key) $shapes
+  }
+  lassign [$inst getLocation] origin_x origin_y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  set placed {}
+  foreach shape $::pin_shape_cache($key) {
+    lassign $shape x0 y0 x1 y1
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    lappend placed [list [expr {$x0 + $origin_x}] [expr {$y0 + $origin_y}] [expr {$x1 + $origin_x}] [expr {$y1 + $origin_y}]]
+  }
+  return $placed
+}
+
+proc cut_on_own_pin {net} {
+  set iterms [$net getITerms]
+  set decoder $::wire_decoder
+  $decoder begin [$net getWire]
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set last {}
+      }
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {[llength $last]} {
+      lassign $last x0 y0
+      if {$y == $y0 && $x != $x0} {
+        set axis x
+        set edges [window_edges x [expr {min($x0, $x)}] [expr {max($x0, $x)}]]
+      } elseif {$x == $x0 && $y != $y0} {
+        set axis y
+        set edges [window_edges y [expr {min($y0, $y)}] [expr {max($y0, $y)}]]
+      } else {
+        set edges {}
+      }
+      set layer [[$decoder getLayer] getName]
+      foreach edge $edges {
+        lassign [expr {$axis eq "x" ? [list $edge $y] : [list $x $edge]}] cut_x cut_y
+        foreach iterm $iterms {
+          set on_pin 0
+          foreach shape [pin_shapes $iterm $layer] {
+            lassign $shape x_min y_min x_max y_max
+            if {$cut_x >= $x_min && $cut_x <= $x_max && $cut_y >= $y_min && $cut_y <= $y_max} {
+              set on_pin 1
+              break
+            }
+          }
+          if {!$on_pin} continue
+          lassign [[$iterm getInst] getLocation] origin_x origin_y
+          set on_edge 0
+          foreach access [$iterm getPrefAccessPoints] {
+            lassign [$access getPoint] access_x access_y
+            if {($axis eq "x" ? $access_x + $origin_x : $access_y + $origin_y) == $edge} {
+              set on_edge 1
+            }
+          }
+          if {!$on_edge} {
+            return 1
+          }
+        }
+      }
+    }
+    set last [list $x $y]
+  }
+}
+
+set window_nets {}
+foreach net [$block getNets] {
+  if {![is_signal $net] || [dict exists $routed_nets [$net getName]] || [$net getWire] eq "NULL"} continue
+  if {[cut_on_own_pin $net]} {
+    lappend window_nets [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $window_nets] other nets routed again, their kept wires cut on their own pins at the router's window edges"
 set handle [open $flow_dir/eco_routed_nets.txt w]
-puts $handle [join [lsort [dict keys $routed_nets]] \n]
+puts $handle [join [lsort [concat [dict keys $routed_nets] $window_nets]] \n]
 close $handle
 
 # Wire geometry of a net, whatever the order in which its wire is encoded:
 # per layer the length of the segments and its first moments, per via and
 # per layer's patches the count and the sums of their coordinates.
-set wire_decoder [odb::dbWireDecoder]
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {

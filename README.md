@@ -150,6 +150,14 @@ Changes since the freeze, each with its reason:
 
 ## Status
 
+Release 1.4, a new build of the base layers with ECO 2's fix in the
+sources and spare cells for metal-only fixes (Release 1.4), is not signed
+off and not released: its flow has been judged stage by stage on route r12
+through the first detailed route and a sign-off of that route without the
+ECO stage (`runs/route_r12.rst`, `runs/signoff_r12.txt`), and its clean
+`make signoff` and release run have not been made. Release 1.3 stays the
+released block.
+
 Release 1.3, ECO 2 on release 1.2's routed database (Release), is signed
 off: its `make signoff` at `2635c5b`, on a build folder that held release
 1.2's stages from a build with the same inputs, ran ECO 2 and every project
@@ -196,6 +204,77 @@ queued (Known weaknesses). The workload run now makes eight request
 attempts a cycle and reads 1,000.
 
 ## Release
+
+### Release 1.4
+
+Release 1.4 builds the block again from its sources, with ECO 2 in them and
+spare cells in the floorplan, so that the next fix after a tape-out can be
+made in the metal layers alone. It is in progress, and nothing below is
+signed off. The outline, pins and pin order stay frozen.
+
+What changed, and why:
+
+- Sources. `eco/cce_txn_table.patch` and ECO 2's two bench patches are
+  applied to `rtl/` and `tb/` exactly as they stood (`f4fb209`), and the
+  bench equals the locked bench. The stale offer fault
+  (`tests/faults/stale_timeout.patch`, the fix taken out of `rtl/`) is a
+  `[[fault]]` of `signoff/whitecap_cce.toml`, and the transaction table's
+  unit bench runs on `rtl/` with release 1.2's table, made by that patch,
+  as its bad case. `signoff run --only lock,design,bench,faults` at
+  `f0d3a85`: lock 3 of 3, design 14 of 14, bench 17 of 17 (TX and RX 1,000
+  flits per kcycle, 4,161 directory updates), faults 1 of 1. ECO 2's stage,
+  configuration, patches and targets left the head.
+- Spare cells (implementation plan, Spare cells; integration notes, Spare
+  cells). 71 groups of 31 cells on a 22 um grid, 248.4 um2, 1.38% of the
+  standard cells of route r12's final database; every placed flop within
+  19.0 um of a group; ECO 2's 53 gates buildable from 7 groups within 30 um
+  of its three registers. The floorplan places them fixed before global
+  placement, the global placement stage marks all but the flops
+  do-not-touch, and the clock tree stage puts each spare flop on its
+  nearest flop's clock net, since a flop with a tied clock fails
+  `check_setup` (`runs/spares_r1.rst`). `make spare-check` holds the final
+  database to the plan and `make spare-check-bad` passes only when it fails
+  on a copy with one group removed and one input floating.
+- Trunk nets. The trunk rule stays on through every global route, and the
+  trunk nets are then routed again alone with M6 and M7 as their layer
+  range, since the router gives its clock range only to clock nets that
+  reach no register clock pin and an ICG's clock pin is one. On route r12
+  the 42 trunk-rule nets had 94.0% to 99.2% of their guides on M6 and M7 and
+  81.1% or more of their detailed wires (release 1.2's route r11: 2 of 39
+  under 50%, 1.9% at the lowest). `make trunk-layers` fails on release
+  1.2's final database and passes on route r12's. The cost is 29 more minutes of
+  global routing (the final route spent 87 extra iterations on overflow and
+  ended with none).
+- ECO stage. `flow/eco.tcl` now routes again only the nets that its repair
+  changed and keeps every other wire (`runs/eco_incremental.rst`). On route
+  r11's first detailed route at 6 threads, the input of release 1.2's
+  stage, it changed 453 nets (224 of them new) and routed again 143 more
+  whose kept wires the router would cut on their own pins; the router
+  moved 37 other nets, and the detailed route took 28.1 minutes (17 of them
+  routing), against every signal net and 52 minutes of routing at 10
+  threads for release 1.2. It ended with 0 violations, setup +11.4 ps and
+  hold +10.6 ps on its own extraction. For that the legaliser now moves
+  only new and changed cells, the extraction before the repair runs in a
+  session of its own, and no cell is mirrored before the route. It has not
+  run on route r12 yet.
+
+Route r12 (`runs/route_r12.rst`) built the sources stage by stage at 8
+threads: setup +22.6 ps and hold +7.2 ps on the final global route, 0
+overflow, 883 scan hold buffers, 0 violations after 56.6 minutes of
+detailed routing. Taking its first detailed route as the final database,
+`make signoff FINAL_SOURCE=5_route.odb` ran every own check and bad case,
+and all passed: the clock report at SS, TT and FF in func and shift (SS:
+insertion 306.8 ps, skew 55.9 ps, 52.8 ps above the leaf level at
+`clk_r1_root/A`, no pin over 60 ps), vt-share 2.35%, scan-shift, xprop,
+the spare check, the unit bench and the trunk layer check. Its sign-off run
+was stopped by the out-of-memory killer after 24 minutes, beside another
+detailed route, with 10 checks passed and none failed
+(`runs/signoff_r12.txt`).
+
+Open: the ECO stage's change, the whole sign-off of a final database, the
+clean `make signoff` at the head, the release run, `make handoff`, the power
+share of the spares and the release 1.4 figures of the targets below. The
+pictures and targets below are release 1.3's.
 
 ### Release 1.3
 
@@ -505,29 +584,20 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
 
 ## Known weaknesses
 
-- ECO 2's stage finds the nets that the fix taps by the gate structure of
-  release 1.2's netlist (the select that seven `pending_row` D gates share,
-  the input of `opened`'s D gate that is not the reset, buffered copies in
-  a register's own D logic). The sign-off's equivalence check proves the
-  result, but a netlist synthesised otherwise would need the script read
-  again, and it fails rather than guess when a structure is not found.
-- The comment above `slack_floor` in `flow/eco2.tcl` says that the rest of
-  the block must not lose more than a tolerance against release 1.2; the
-  script checks no such tolerance. It holds the three changed registers to
-  the 3 ps floor on placement estimates and to 0 ps after the route, and the
-  block's slack is judged by the sign-off (+7.486 ps setup, +10.875 ps hold,
-  as release 1.2). The comment was left as it is in release 1.3 so that the
-  released stage's content stamps hold.
-- ECO 2's detailed route routes only the changed nets but still reads the
-  whole block (17 minutes at 14 threads). Its placement takes the nearest
-  filler run for each gate and is not optimised beyond that; the gates at
-  the three registers' D pins sit next to them.
-- The trunk rule gives a width on M6 and M7 only. Of the 30 nets with the
-  rule that the wire comparison read on route r11's first detailed route,
-  2 ran mostly below M6 at minimum width (`clknet_0_clk_r3_root`, 71 of
-  72 um; `clknet_2_0_0_clock_free_root`, 40 of 64 um). Every pin above the
-  leaf level read 46.4 ps or less at SS on the final database, but nothing
-  holds such a net on M6 and M7.
+- The trunk-rule nets stay on M6 and M7 on route r12's first detailed
+  route (81.1% of the wire at the lowest, `clknet_1_1_0_clock_free_root`),
+  but the detailed router may still leave a net's guides, since it takes
+  no layer range per net; `make trunk-layers` fails a final database where
+  one runs mostly below M6. Keeping the rule on through the final global
+  route made that route spend 87 extra iterations (26 minutes) on overflow
+  after fill before it ended with none.
+- The spare groups leave the flops beside the clock root's keep-out at the
+  south edge 19.0 um from the nearest group against the 20 um bound, and
+  six grid points have no group (four in the log SRAM, one between the
+  transaction table's SRAMs, one at the clock root).
+- Each spare flop is a sink of the nearest flop's leaf net (71 sinks in
+  all), since a tied clock fails `check_setup`; a fix that needs it on
+  another clock moves its clock pin in metal.
 - The route stage still puts a scan hold buffer on every scan path between
   leaf nets that reads under 28 ps on the estimates (895 on route r11). On
   route r8 those paths moved by -0.8 ps on average from the estimates to the
@@ -553,11 +623,13 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
   makes eight request attempts a cycle instead of four, and a change to the
   random stream can still starve the peer.
 - Hold and slew on the routed block rest on the ECO stage, which repairs
-  on the detailed route's extraction and then routes every signal net again
-  (`runs/eco_r5.rst`, `runs/route_r7.rst`; 52 minutes of routing at 10
-  threads on route r11). ECO 1 kept every other
-  wire and routed one net, but the router still passed over the whole block
-  four times (25 minutes at 10 threads, `runs/eco1_r1.rst`).
+  on the detailed route's extraction (route r12's first detailed route had
+  9 pins at SS and 23 at FF up to 327 ps against the 320 ps slew limit,
+  `runs/signoff_r12.txt`). Its route now keeps every wire that the repair
+  did not change, but the rule that finds the kept wires the router would
+  cut on their own pins takes the router's window size and offsets (7
+  gcells, shifted by 0, -2 and -5) as fixed, and has run on one database
+  (`runs/eco_incremental.rst`).
 - The scan hold buffers are put in by database calls after the last setup
   repair, since the resizer's own insertion did not finish and the next
   repair stopped on inconsistent parasitics after them (`runs/route_r5.rst`).
