@@ -9,6 +9,12 @@ the clock tree is built, into 16 chains, each within one clock domain. The
 SDFH cell has only an inverted output, so the data is inverted at every flop
 of a chain.
 
+The 71 spare flops of the spare cell groups are on no chain. Their data,
+scan input and scan enable are tied low and their clock pins are on the
+leaf nets of their nearest flops, so in shift mode they load a zero at each
+edge and drive nothing. A fix that uses one can join it to the chain
+beside it in metal.
+
 Chain order
 -----------
 

@@ -604,5 +604,12 @@ and read 59.0 ps at its input at SS. On release 1.2's clean run (route
 r11) 39 clock nets carry the rule through the detailed route. Of the 30
 that the wire comparison read on its first detailed route, 28 ran mostly
 on M6 and M7 and 2 mostly below them, where the rule sets no width
-(``runs/route_r11.rst`` and the README's Known weaknesses); every pin above
-the leaf level read 46.4 ps or less at SS on the final database.
+(``runs/route_r11.rst``). The global router gives its clock layer range only
+to clock nets that reach no register clock pin, and an ICG's clock pin is
+one. The rule therefore stays on through every global route, so that the
+router counts the tracks of the wide wire, and the trunk nets are then
+routed again alone with M6 and M7 as their range. On route r12 the 42
+trunk-rule nets had 94% or more of their guides and 81% or more of their
+detailed wires on M6 and M7 (``runs/route_r12.rst``), and the trunk layer
+check (``make trunk-layers``) fails a final database where one runs mostly
+below them.

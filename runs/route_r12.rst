@@ -89,3 +89,32 @@ so make ran the floorplan, grid, pin and global placement stages again (11
 minutes). Their databases came out byte for byte as before, so the
 content stamps of the later stages held and nothing after the legal
 placement ran again.
+
+Sign-off of the first detailed route, and the ECO stage
+-------------------------------------------------------
+
+``make signoff FINAL_SOURCE=5_route.odb NUM_CORES=12`` took the first
+detailed route as the final database. Every own check and bad case passed
+(``signoff_r12.txt``). Its sign-off run was stopped by the out-of-memory
+killer after 24 minutes, beside another detailed route, with 10 checks
+passed. A second run of the remaining timing and layout checks at 3 jobs
+passed lvs (7 of 7, with the spare cells), equiv (6 of 6, with the spare
+flops), slack (39 of 39), routing (5 of 5) and gatesim (24 of 24), and
+failed electrical on 9 pins at SS and 23 at FF up to 327.2 ps against the
+320 ps slew limit, the data slews that the ECO stage repairs. Its
+constrained, clocks and drc checks had not ended when it was stopped at the
+end of the session.
+
+The ECO stage (``make eco NUM_CORES=12``) started on this database at
+16:32 and reached its detailed route::
+
+    eco: cells new 201, resized 0, moved 0, mirrored 0
+    eco: 394 nets changed by the repair (201 new), 0 of their wires destroyed here
+    eco: 155 other nets routed again, their kept wires cut on their own pins at the router's window edges
+
+It was stopped in that route at the end of the session, so its figures,
+the final database after it and its sign-off are not known.
+
+``layout_floorplan_r12.png`` is ``flow/layout_image.tcl`` on the final
+database of the first detailed route: macros, flops in grey, the 2,201
+spare cells of the 71 groups and the 42 trunk-rule nets highlighted.

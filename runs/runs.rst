@@ -76,7 +76,11 @@ r12       f0d3a85   floorplan                                                   
 r12       f0d3a85   detailed pl  -81.3     -83.4       -31.5                      17,688 / 62.14% (129,187 instances, spares in)
 r12       f0d3a85   clock tree   +7.6      0           +4.9                       1,082 clock buffers; spare flops on their neighbours' nets
 r12       f0d3a85   global rte   +22.6     0           +7.2     0                 883 scan hold buffers; trunk nets 94.0% or more on M6-M7
-r12       f0d3a85   detailed rt                                  0         0       56.6 min at 8 threads; trunk nets 81.1% or more on M6-M7
+r12       f0d3a85   detailed rt                                 0         0       56.6 min at 8 threads; trunk nets 81.1% or more on M6-M7
+r12       (zb)      sign-off                                                      stopped for memory after 24 min; 10 checks passed
+r12       (zb)      sign-off     met                   met                        lvs, equiv, slack, routing, gatesim pass; electrical 23 slews
+eco inc   03869c4   ECO route    +11.4                 +10.6              0       route r11's input: 453 nets changed, 28.1 min at 6 threads (zc)
+r12       03869c4   ECO route                                                     394 nets changed; stopped in the detailed route at the session's end
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -223,6 +227,11 @@ the later stages' scripts were still being written (``spares_r1.rst``,
 ``route_r12.rst``). The sign-off of its first detailed route, taken as the
 final database without the ECO stage, is in ``signoff_r12.txt``.
 
+(zc) The ECO stage that routes only the nets that its repair changed, on
+route r11's first detailed route in a build folder of its own
+(``eco_incremental.rst``): 0 violations; setup and hold on its own
+extraction.
+
 Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``place_r1.rst``, ``place_r2.rst``, ``cts_r1.rst``, ``route_r1.rst``,
 ``rtl_row.rst`` (the RTL check on the stitched database), ``eco_r1.rst``,
@@ -237,4 +246,4 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
 ``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
-``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``.
+``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``.

@@ -255,8 +255,8 @@ What changed, and why:
   threads for release 1.2. It ended with 0 violations, setup +11.4 ps and
   hold +10.6 ps on its own extraction. For that the legaliser now moves
   only new and changed cells, the extraction before the repair runs in a
-  session of its own, and no cell is mirrored before the route. It has not
-  run on route r12 yet.
+  session of its own, and no cell is mirrored before the route. On route
+  r12 it has not run to its end.
 
 Route r12 (`runs/route_r12.rst`) built the sources stage by stage at 8
 threads: setup +22.6 ps and hold +7.2 ps on the final global route, 0
@@ -268,8 +268,13 @@ insertion 306.8 ps, skew 55.9 ps, 52.8 ps above the leaf level at
 `clk_r1_root/A`, no pin over 60 ps), vt-share 2.35%, scan-shift, xprop,
 the spare check, the unit bench and the trunk layer check. Its sign-off run
 was stopped by the out-of-memory killer after 24 minutes, beside another
-detailed route, with 10 checks passed and none failed
-(`runs/signoff_r12.txt`).
+detailed route, with 10 checks passed and none failed. A second run of the
+remaining checks passed lvs, equiv, slack, routing and gatesim with the
+spare cells in, and failed electrical on 9 pins at SS and 23 at FF up to
+327.2 ps against 320 ps, the data slews that the ECO stage repairs; its
+constrained, clocks and drc checks did not end (`runs/signoff_r12.txt`).
+The ECO stage on route r12 reached its detailed route (394 nets changed,
+201 cells added, none moved) and was stopped there.
 
 Open: the ECO stage's change, the whole sign-off of a final database, the
 clean `make signoff` at the head, the release run, `make handoff`, the power
