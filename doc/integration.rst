@@ -215,8 +215,9 @@ port                               first transfer
 ``emu_evt_*``                      ``emu_evt_valid`` stays low while either reset is asserted
 ``ahb_*``                          the first address phase at the fifth hclk rising edge that
                                    samples ``hrst_n`` high. A core-side register access gets
-                                   an ERROR response until the core is out of reset and its
-                                   sweep has ended.
+                                   ERROR while the core is in reset or in its sweep, and OKAY
+                                   if its address phase comes at the fourth hclk rising edge
+                                   after core_clk edge 131, or later.
 =================================  ============================================================
 
 With ``test_mode`` at 1 each reset bypasses its synchronizer and acts from
@@ -226,12 +227,11 @@ for scan and for reset control by a tester, never for functional operation.
 Link layer credits after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the engine's credit counters in both directions, and
-the link layer must clear its own credit state with it. After
-``core_rst_n`` the link layer sends no flit and grants no TX credit until it
-sees the engine's first grant on ``rx_credit``. Credits granted to the engine
-before then are lost. The size of the initial grant on each channel and the
-cycles over which it is spread are given in *Whitecap-CCE interface*,
+A core reset clears the engine's credit counters in both directions, and the
+link layer must clear its own credit state with it. After ``core_rst_n`` the
+link layer sends no flit and grants no TX credit until it sees the engine's
+first grant on ``rx_credit``. The size of the initial grant on each channel
+and the cycles over which it is spread are given in *Whitecap-CCE interface*,
 Credits. The link layer should count the initial grant from ``rx_credit`` as
 it counts every later return, and not assume fixed numbers.
 

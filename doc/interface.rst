@@ -203,9 +203,9 @@ open and not yet sent. Answers that reach the queue after the snoop opened
 can still go ahead of it, so a snoop can wait for credit while the link
 layer holds it back (see Timeout).
 
-After ``core_rst_n`` the link layer must also clear its credit state, send
-no flit, and grant no TX credit until it sees the engine's first ``rx_credit``
-grant. Credits granted to the engine before that are lost.
+After ``core_rst_n`` the link layer must also clear its credit state, send no
+flit, and grant no TX credit until it sees the engine's first ``rx_credit``
+grant.
 
 Engine requests
 ---------------
@@ -306,16 +306,16 @@ line, and gets one verdict. A violation is one of four classes:
 class    name                   raised when
 =======  =====================  ===========================================
 0        illegal transition     the message is not legal for the line's state,
-                                the opcode is unknown, the channel is one that
-                                the role does not receive, a completion names
-                                a tag that is not open and is not a snoop
+                                the opcode is unknown, a completion names a
+                                tag that is not open and is not a snoop
                                 response, or a second peer request on a
                                 line with a held grant
 1        stale data             read data whose signature differs from the
                                 line's signature
 2        lost snoop             a snoop response for a snoop that is not open
-                                (answered twice or without a snoop), or an
-                                engine request unanswered at its timeout
+                                (answered twice, without a snoop or for a
+                                memory request), or an engine request
+                                unanswered at its timeout
 3        outside the pool       a request whose line lies outside the pool
 =======  =====================  ===========================================
 
@@ -324,25 +324,33 @@ wins, then illegal transition, then lost snoop, then stale data. After a
 violation the message still takes effect as stated in the tables below, and
 gets its answer, so that traffic goes on, with these exceptions. A message
 outside the pool changes no entry and gets no answer. A completion whose tag
-is not open changes no entry and closes nothing; it is logged with the line
-that the table last held for the tag. A completion of the wrong kind for an
-open tag closes the tag and changes no state, except that an open snoop on
-its line is closed and a held grant released. A second peer request on a
-line with a held grant is answered at once and takes effect.
+is not open changes no entry and closes nothing. It is checked by bank *k* for
+place *k* (0 to 3) of its group (see Ordering), not by its line's bank, and a
+timeout message taken with it holds place 0. In a flit whose four messages
+form one group, place *k* is slot *k*. It is logged with the line that the
+table last held for the tag (0 for a tag not opened since the last core
+reset). A completion of the wrong kind for an open tag closes the tag and
+changes no state, except that an open snoop on its line is closed and a held
+grant released. A completion with the wrong opcode for an open request of its
+own kind (Cmp for MemRdS or MemRdA, MemData for MemWr or MemInv, GO_S for
+RdOwn, GO_S or GO_E for an evict, GO_I for a read) is handled as a completion
+of the wrong kind. A snoop response for an open memory request is also of the
+wrong kind, but is logged as a lost snoop, not as an illegal transition.
 
 A held request is checked when it arrives, but its effect on the entry is
-written when its grant is released, after the snoop answer has been
-checked. While a grant is held, the entry keeps its device state, so the
-snoop answer is checked against the state before the request; the release
-then sets the granted state, and a held GO_S or GO_E carries the line's data
-as it stands at the release. An evict is held like a grant, because a device
-that evicts while the snoop is in flight still answers the snoop from its
-copy. The entry has no room for a second signature, so a held DirtyEvict
-writes its data's signature when it arrives, and an RspIFwdM checked while
-it is held does not write its own. A second, illegal, request on that line
-is answered with the evict's data. After GO_I for a DirtyEvict, and after Cmp for a MemWr, the
-line's signature is that of the data that the request carried, which the
-transaction table kept.
+written when its grant is released, after the snoop answer has been checked.
+While a grant is held, the entry keeps its device state, so the snoop answer
+is checked against the state before the request. A second request on the line
+is answered at once and writes the device state that it sets, and the snoop
+answer is then checked against that state. The release sets the held grant's state, and a
+held GO_S or GO_E carries the line's data as it stands at the release. An
+evict is held like a grant, because a device that evicts while the snoop is in
+flight still answers the snoop from its copy. The entry has no room for a
+second signature, so a held DirtyEvict writes its data's signature when it
+arrives, and an RspIFwdM checked while it is held does not write its own. A
+second, illegal, request on that line is answered with the evict's data. After
+GO_I for a DirtyEvict, and after Cmp for a MemWr, the line's signature is that
+of the data that the request carried, which the transaction table kept.
 
 Host role, received messages:
 
@@ -396,18 +404,17 @@ request's channel and opcode, the tag and any open snoop are closed, a held
 grant is released (which sets its granted state), and the line's state is
 otherwise left as it was. An expired tag waits to be taken into the pipeline
 as a timeout message. One offer stands at a time and the search visits a
-quarter of the tags in each cycle, so the wait is a few cycles, longer when
-several tags expire together or while E2 is held. A timeout that its answer
-overtakes is dropped. So is a timeout whose tag is opened again for a new
-request before the timeout reaches E3, after the answer, on time or late,
-has freed it: the offer is withdrawn, or the taken timeout is cancelled in
-E2, and the new request keeps its own age. A tag declared lost stays
-allocated until its late answer arrives, so it is never given to a new
-request whose answer the late one could be mistaken for. The late answer is
-logged as above and changes no entry. A peer that never answers therefore
-keeps the tag until a core reset. An answer that arrives later is a lost
-snoop (a snoop response) or an illegal transition. ``TIMEOUT_TICK`` of 0
-stops the timeout.
+quarter of the tags in each cycle. The wait has no bound, and an answer that
+arrives before the timeout is taken closes the request as an answer on time. A
+timeout that its answer overtakes is dropped. So is a timeout whose tag is
+opened again for a new request before the timeout reaches E3, after the
+answer, on time or late, has freed it: the offer is withdrawn, or the taken
+timeout is cancelled in E2, and the new request keeps its own age. A tag
+declared lost stays allocated until its late answer arrives, so it is never
+given to a new request whose answer the late one could be mistaken for. A peer
+that never answers therefore keeps the tag until a core reset. The late
+answer, and any answer after it, is a completion whose tag is not open (see
+Directory and checks). ``TIMEOUT_TICK`` of 0 stops the timeout.
 
 The age of a host snoop also runs while the snoop waits in the response
 queue. A snoop opens only with H2D credit for every message ahead of it, but
@@ -500,14 +507,15 @@ While ``CTRL.event_enable`` is 1, every violation also becomes an event:
 ``{8'h01, 24'h0, violation word}``.
 
 The violations of at most two core_clk cycles wait for the event FIFO, and
-those of the older cycle are written one a cycle, lowest bank first, except
-in a cycle in which a marker is written. The violations of a cycle that
-arrive while two cycles' violations still wait after that cycle's event are
-all dropped, and an event that finds the event FIFO (64 entries) full is
-dropped. Each violation whose event is dropped adds one to ``EVT_DROPS``, so
-violations at one a cycle lose no event while the FIFO has room and no
-marker is written, but several a cycle can lose events with the FIFO nearly
-empty.
+those of the older cycle are written one a cycle, lowest bank first, except in
+a cycle in which a marker is written. The violations of a cycle that arrive
+while two cycles' violations still wait after that cycle's event are all
+dropped, and an event that finds the event FIFO full is dropped. The FIFO
+holds 64 events, and the emulator side two more, so 66 events wait while
+``emu_evt_ready`` is low. Each violation whose event is dropped adds one to
+``EVT_DROPS``, so violations at one a cycle lose no event while the FIFO has
+room and no marker is written, but several a cycle can lose events with the
+FIFO nearly empty.
 
 Emulator commands and events
 ----------------------------
@@ -526,9 +534,11 @@ others      none         ignored
 ==========  ===========  =================================================
 
 An event is taken on an ``emu_clk`` edge with ``emu_evt_valid`` and
-``emu_evt_ready`` both high. Events leave in the order in which they were
-made. Marker events are never dropped: a marker command waits in the command
-FIFO until the event FIFO has room.
+``emu_evt_ready`` both high. Events leave in the order in which they are
+written to the event FIFO. A violation's event is made when it is written, so
+a marker can leave ahead of the waiting events of at most two core_clk cycles
+of violations (see Verdict log and events). Marker events are never dropped: a
+marker command waits in the command FIFO until the event FIFO has room.
 
 Registers
 ---------
@@ -537,7 +547,9 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]`` for word accesses. It inserts
 wait states while a core-side register is accessed. A byte or halfword access,
 or an access to an unmapped address, gets an ERROR response. An access to a
 core-side register while the core side is in reset, or in its reset sweep,
-gets an ERROR response. Writes to read-only registers are ignored.
+gets an ERROR response. One whose address phase comes at the fourth hclk
+rising edge after core_clk edge 131 (counted as in Resets), or later, gets
+OKAY. Writes to read-only registers are ignored.
 
 ========  ================  ====  ==========================================
 address   name              type  content
@@ -545,8 +557,8 @@ address   name              type  content
 0x000     ``ID``            RO    0x57C0_0100, hclk side
 0x004     ``CTRL``          RW    bit 0 gen_enable, bit 1 role (1 device),
                                   bit 2 event_enable; reset 0
-0x008     ``STATUS``        RO    bit 0 sweep running, bits 7:4 region clocks
-                                  running, bits 23:16 ``NUM_BANKS``
+0x008     ``STATUS``        RO    bits 7:4 region clocks running, bits 23:16
+                                  ``NUM_BANKS``, other bits 0
 0x00C     ``GATE_CTRL``     RW    bits 3:0 force region 1 to 4 awake; reset 0
 0x010     ``SEED0``         RW    source 0 seed; reset 0x1
 0x014     ``SEED1``         RW    source 1 seed; reset 0x2
@@ -652,11 +664,13 @@ scan and for reset control by a tester.
 Clock gating
 ------------
 
-The engine's core_clk reaches four regions through regional gates. Gating is
-invisible at the ports: a message is never lost, delayed beyond its verdict
-bound, or checked against stale state because a region was asleep.
-``GATE_CTRL`` forces regions awake. ``STATUS`` bits 7:4 show which gates are
-open.
+The engine's core_clk reaches four regions through regional gates. A message
+is never lost, delayed beyond its verdict bound, or checked against stale
+state because a region was asleep. The answers, verdicts and credits of
+received messages leave in the same cycles whether a region slept or not.
+After a wake, a request that the engine generates and an event can leave a few
+cycles later than they would with the region awake. ``GATE_CTRL`` forces
+regions awake. ``STATUS`` bits 7:4 show which gates are open.
 
 A received message's verdict is registered eight cycles after the flit
 reaches the input port, when no bank or table-half conflict holds it.
