@@ -266,9 +266,11 @@ module cce_regs #(
   );
 
   // An access waits while a counter carry is on its way to the upper half, so
-  // that a read never sees a half-updated count.
+  // that a read never sees a half-updated count. Nothing is served while the
+  // crossing is in reset, because req_core clears on the free-running clock
+  // and ack_toggle_core only once reg_busy has woken region 4.
   assign pending = req_core ^ ack_toggle_core;
-  assign serve = pending & ~carry_any;
+  assign serve = pending & ~carry_any & core_cross_rst_n;
 
   logic do_write;
   logic do_read;
@@ -523,10 +525,10 @@ module cce_regs #(
     endcase
   end
 
+  // no reset, because the hclk side can still take a served read after the
+  // core reset has begun
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_rdata <= 32'h0;
-    end else if (do_read) begin
+    if (do_read) begin
       core_rdata <= read_value;
     end
   end

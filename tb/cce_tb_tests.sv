@@ -952,6 +952,7 @@
       wait_link_up();
     end
     peer.note($sformatf("%0d of 8 reads cut by core_rst_n answered ERROR", refused));
+    core_reset_near_read_end();
     configure(1'b0, 40, 32'h30F);
     peer.traffic_on = 1'b1;
     peer.viol_rate = 10;
@@ -1058,6 +1059,7 @@
     reg_expect_error(12'h0F0, 1'b0, 3'd2, "unmapped address");
     reg_expect_error(A_CTRL, 1'b0, 3'd0, "byte access");
     reg_expect_error(A_CTRL, 1'b1, 3'd1, "halfword access");
+    hrst_after_core_write();
     wait_cycles(200);
     final_checks();
   endtask

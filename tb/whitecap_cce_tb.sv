@@ -152,5 +152,6 @@ module whitecap_cce_tb;
 
   `include "cce_tb_ports.sv"
   `include "cce_tb_tests.sv"
+  `include "cce_tb_crossing.sv"
 
 endmodule
