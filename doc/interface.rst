@@ -58,10 +58,12 @@ sends H2D and M2S messages and receives D2H and S2M messages. As device it
 sends D2H and S2M messages and receives H2D and M2S messages. A second engine
 in the other role is a legal peer. The role may be changed only while the
 generator is disabled and no tag is open. The sweep always ends in the host
-role, since ``CTRL`` cannot be written during it. When the role changes, the
-engine waits until no received message is in flight and then grants the
-initial credits on the new role's channels; credits on the old channels are
-void, and a message that uses one is ignored.
+role, since ``CTRL`` cannot be written during it. When the role changes,
+credits on the old channels become void, including those still returned for
+messages taken earlier, and a message that uses one is ignored. A message taken
+before the change is checked and answered as the old role does. The engine
+waits until every such message has passed the directory check and then grants
+the initial credits on the new role's channels.
 
 Flit and slot layout
 --------------------

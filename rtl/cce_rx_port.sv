@@ -11,6 +11,8 @@ module cce_rx_port
   input  logic                   role,
   input  logic                   sweep_done,
   input  logic [CREDIT_BITS-1:0] return_credit,
+  input  logic                   pipeline_busy,
+  output logic                   check_role,
 
   output logic [SLOTS-1:0]       slot_accept,
   output logic [SLOTS*2-1:0]     slot_chan,
@@ -116,10 +118,34 @@ module cce_rx_port
     end
   end
 
-  // a role change waits until no received message is left, because the new grant
-  // assumes an empty buffer
+  // role change
+  logic role_last;
+  logic regrant_due;
+  logic pipeline_idle;
+  logic credit_void;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      role_last     <= 1'b0;
+      regrant_due   <= 1'b0;
+      pipeline_idle <= 1'b1;
+    end else begin
+      role_last     <= role;
+      regrant_due   <= (regrant_due || role != role_last) && !grant_first;
+      pipeline_idle <= !pipeline_busy;
+    end
+  end
+
+  // Credits stop at the edge after the role changes, so a message on an old
+  // channel from then on is ignored. Messages taken before are checked and
+  // answered in the old role, which check_role holds until the regrant.
+  assign credit_void = regrant_due || role != role_last;
+  assign check_role = grant_role;
+
+  // the regrant assumes an empty buffer and waits for the banks too, because
+  // the checks change role with it
   assign grant_first = sweep_done ||
-                       (granted && grant_step == 2'd0 && role != grant_role &&
+                       (granted && grant_step == 2'd0 && regrant_due && pipeline_idle &&
                         in_flight == 6'd0 && accepted_total == 3'd0 && returned_total == 3'd0 &&
                         slot_accept == '0 && return_credit == '0);
 
@@ -205,8 +231,8 @@ module cce_rx_port
         grant_step <= grant_step == 2'd1 ? 2'd2 : 2'd0;
         for (int c = 0; c < 4; c++) begin
           rx_credit[c*4 +: 4] <= return_credit[c*4 +: 4] + grant_add[c];
-          credit[c] <= credit_option[c][offered_count[c]];
-          credit_above[c] <= above_option[c][offered_count[c]];
+          credit[c] <= credit_void ? 6'd0 : credit_option[c][offered_count[c]];
+          credit_above[c] <= credit_void ? 4'd0 : above_option[c][offered_count[c]];
           grant_add[c] <= (grant_step == 2'd1 && grant_cache[c]) ? CACHE_THIRD : 4'd0;
         end
       end

@@ -159,6 +159,7 @@ module whitecap_cce
   logic [SLOTS*64-1:0]    slot_data;
   logic [CREDIT_BITS-1:0] return_credit;
   logic                   rx_accept;
+  logic                   check_role;
 
   cce_rx_port u_rx_port (
     .clk           (core_clk),
@@ -169,6 +170,8 @@ module whitecap_cce
     .role          (role),
     .sweep_done    (sweep_done),
     .return_credit (return_credit),
+    .pipeline_busy (r2_busy | (|bank_busy)),
+    .check_role    (check_role),
     .slot_accept   (slot_accept),
     .slot_chan     (slot_chan),
     .slot_op       (slot_op),
@@ -192,7 +195,7 @@ module whitecap_cce
   cce_rx_buffer u_rx_buffer (
     .clk           (clk_r2),
     .rst_n         (rst_n),
-    .role          (role),
+    .role          (check_role),
     .slot_accept   (slot_accept),
     .slot_chan     (slot_chan),
     .slot_op       (slot_op),
@@ -236,7 +239,7 @@ module whitecap_cce
   ) u_rx_decode (
     .clk           (clk_r2),
     .rst_n         (rst_n),
-    .role          (role),
+    .role          (check_role),
     .head_valid    (head_valid),
     .head_chan     (head_chan),
     .head_op       (head_op),
@@ -358,7 +361,7 @@ module whitecap_cce
     cce_dir_bank u_dir_bank (
       .clk             (clk_r3),
       .rst_n           (rst_n),
-      .role            (role),
+      .role            (check_role),
       .sweep_active    (sweep_active),
       .sweep_row       (sweep_row),
       .push_valid      (push_valid[bank*BANK_QUEUE_PORTS +: BANK_QUEUE_PORTS]),

@@ -590,6 +590,7 @@
     final_checks();
     zero_seeds();
     final_checks();
+    role_change_sweep();
   endtask
 
   // regions forced awake stay open while idle, and the others close

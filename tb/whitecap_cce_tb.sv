@@ -153,5 +153,6 @@ module whitecap_cce_tb;
   `include "cce_tb_ports.sv"
   `include "cce_tb_tests.sv"
   `include "cce_tb_crossing.sv"
+  `include "cce_tb_role.sv"
 
 endmodule
