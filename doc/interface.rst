@@ -234,8 +234,8 @@ Cache requests go only to cache lines and memory requests only to memory
 lines. MemWr and DirtyEvict data are fresh LFSR words, and the line takes their
 signature when the request completes. Each source loads its seed when
 ``CTRL.gen_enable`` rises, so a seed written while the generator runs applies
-at its next start, and a zero seed loads as 1. ``GEN_MIX`` bits 8 and 9 apply
-in the host role only. A host snoop is recorded in the line's directory entry before it is sent
+at its next start, and a zero seed loads the source's reset value. ``GEN_MIX``
+bits 8 and 9 apply in the host role only. A host snoop is recorded in the line's directory entry before it is sent
 (see Ordering). A tag opens only when its request can leave. A request
 other than a host snoop opens its tag in the cycle in which it takes slot 0
 of the flit, and a host snoop opens its tag only with H2D credit to spare
@@ -562,10 +562,10 @@ address   name              type  content
 0x008     ``STATUS``        RO    bits 7:4 region clocks running, bits 23:16
                                   ``NUM_BANKS``, other bits 0
 0x00C     ``GATE_CTRL``     RW    bits 3:0 force region 1 to 4 awake; reset 0
-0x010     ``SEED0``         RW    source 0 seed; reset 0x1
-0x014     ``SEED1``         RW    source 1 seed; reset 0x2
-0x018     ``SEED2``         RW    source 2 seed; reset 0x3
-0x01C     ``SEED3``         RW    source 3 seed; reset 0x4
+0x010     ``SEED0``         RW    source 0 seed; reset 0x0000_0001
+0x014     ``SEED1``         RW    source 1 seed; reset 0x80A4_85A3
+0x018     ``SEED2``         RW    source 2 seed; reset 0x8020_8402
+0x01C     ``SEED3``         RW    source 3 seed; reset 0x0010_04B1
 0x020     ``GEN_MIX``       RW    bits 3:0 source enables (reset 0xF), bit 8
                                   snoops allowed (reset 1), bit 9 memory
                                   requests allowed (reset 1)

@@ -44,6 +44,10 @@ module cce_gen
 );
 
   localparam logic [31:0] LFSR_TAPS = 32'h8020_0003;
+
+  // reset seeds, 2^30 steps apart on the one sequence
+  localparam logic [3:0][31:0] SEED_RESET = {32'h0010_04B1, 32'h8020_8402, 32'h80A4_85A3, 32'h0000_0001};
+
   localparam int COLUMNS = (NUM_BANKS <= 8) ? 8 : 16;
   localparam int COL_BITS = $clog2(COLUMNS);
   localparam int QUEUE_ROWS = RESP_QUEUE_DEPTH / COLUMNS;
@@ -137,15 +141,13 @@ module cce_gen
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lfsr[0] <= 32'h1;
-      lfsr[1] <= 32'h2;
-      lfsr[2] <= 32'h3;
-      lfsr[3] <= 32'h4;
+      lfsr <= SEED_RESET;
       source <= 2'd3;
     end else if (start) begin
-      // an all-zero state would lock the register, so a zero seed loads as 1
+      // an all-zero state would lock the register, so a zero seed loads the
+      // source's reset seed
       for (int s = 0; s < 4; s++) begin
-        lfsr[s] <= (seeds[s*32 +: 32] == 32'h0) ? 32'h1 : seeds[s*32 +: 32];
+        lfsr[s] <= (seeds[s*32 +: 32] == 32'h0) ? SEED_RESET[s] : seeds[s*32 +: 32];
       end
       source <= 2'd3;
     end else if (running && active && pick_valid) begin
@@ -399,6 +401,7 @@ module cce_gen
 
   // issue
   logic [COUNT_WIDTH-1:0] resp_count;
+  logic        q1_empty;
   logic [4:0]  snoops_out;
   logic        snoop_room;
   logic        snoop_credit;
@@ -416,9 +419,11 @@ module cce_gen
 
   // A request takes slot 0 with at most three answers, and its channel never
   // carries an answer as host, so the credit it needs is the first one left.
-  // As device it waits for an empty queue, because a D2H request must not
-  // pass a snoop answer on its line.
-  assign slot_free = role ? (resp_count == '0) : !window_valid[3];
+  // As device it waits until no answer is in the queue or in the compaction
+  // register, because a D2H request must not pass a snoop answer on its line.
+  // A bank pushes the answer with its mark write, and a request built from
+  // that mark can issue while the answer is still in the compaction register.
+  assign slot_free = role ? (resp_count == '0 && q1_empty) : !window_valid[3];
 
   assign issue = s3_valid & active & alloc_ready
                & (s3_snoop ? (snoop_room & inj_free & snoop_credit) : (slot_free & credit_any[s3_chan]));
@@ -524,8 +529,10 @@ module cce_gen
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q1_count <= '0;
+      q1_empty <= 1'b1;
     end else begin
       q1_count <= push_count;
+      q1_empty <= resp_valid == '0;
     end
   end
 

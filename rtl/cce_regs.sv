@@ -433,10 +433,10 @@ module cce_regs #(
       role <= 1'b0;
       event_enable <= 1'b0;
       gate_force <= 4'h0;
-      seed[0] <= 32'h1;
-      seed[1] <= 32'h2;
-      seed[2] <= 32'h3;
-      seed[3] <= 32'h4;
+      seed[0] <= 32'h0000_0001;
+      seed[1] <= 32'h80A4_85A3;
+      seed[2] <= 32'h8020_8402;
+      seed[3] <= 32'h0010_04B1;
       source_enable <= 4'hF;
       snoop_enable <= 1'b1;
       memory_enable <= 1'b1;

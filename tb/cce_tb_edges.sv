@@ -889,6 +889,12 @@ module cce_tb_edges
     watch_lost = '{default: 1'b0};
     watch_lost_first = 0;
     watch_late = 0;
+
+    // The watched requests go out every second cycle at most, and these seeds
+    // put one in the cycle in which the swept value lands. Other seeds can
+    // leave that cycle empty, and the tick then never seems to move.
+    for (int k = 0; k < 4; k++)
+      reg_write(12'h010 + 12'(4 * k), 32'(k + 1));
     reg_write(A_GEN_MIX, 32'h20F);
     reg_write(A_TIMEOUT_TICK, 32'h0);
     fate_mode = 8;

@@ -4,6 +4,7 @@
   localparam logic [11:0] A_STATUS = 12'h008;
   localparam logic [11:0] A_GATE_CTRL = 12'h00C;
   localparam logic [11:0] A_SEED0 = 12'h010;
+  localparam logic [31:0] SEED_RESET [4] = '{32'h0000_0001, 32'h80A4_85A3, 32'h8020_8402, 32'h0010_04B1};
   localparam logic [11:0] A_GEN_MIX = 12'h020;
   localparam logic [11:0] A_TIMEOUT_TICK = 12'h024;
   localparam logic [11:0] A_TX_FLITS = 12'h040;

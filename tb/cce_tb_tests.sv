@@ -119,7 +119,7 @@
       reg_expect(A_TIMEOUT_TICK, 32'd256, "TIMEOUT_TICK after reset");
       reg_expect(A_GEN_MIX, 32'h30F, "GEN_MIX after reset");
       for (int n = 0; n < 4; n++)
-        reg_expect(A_SEED0 + 12'(4 * n), 32'(n + 1), "SEED after reset");
+        reg_expect(A_SEED0 + 12'(4 * n), SEED_RESET[n], "SEED after reset");
     end
     // the new channels' grant may come before the write has finished
     if (new_role != peer.role) begin
@@ -522,6 +522,7 @@
       peer.viol_rate = 30;
       peer.pool_rate = 10;
     end
+    snoop_after_grant(8000);
 
     // generator off with requests open while the host snoops the lines the engine holds
     peer.answer_delay_max = 150;
@@ -591,6 +592,7 @@
     zero_seeds();
     final_checks();
     role_change_sweep();
+    reset_seed_rate(1000, 4000);
   endtask
 
   // regions forced awake stay open while idle, and the others close
@@ -608,7 +610,7 @@
     end
   endtask
 
-  // the first requests after a start with zero seeds are those of seeds of 1
+  // the first requests after a start with zero seeds are those of the reset seeds
   task automatic zero_seeds();
     logic [30:0] first [$];
     int start;
@@ -617,7 +619,7 @@
       wait_link_up();
       configure(1'b0, 0, 32'h30F);
       for (int n = 0; n < 4; n++) begin
-        peer.seed_expected[n] = n % 2 == 0 ? 32'(pass) : 32'h8000_0000 >> n;
+        peer.seed_expected[n] = n % 2 == 0 ? (pass == 0 ? 32'h0 : SEED_RESET[n]) : 32'h8000_0000 >> n;
         reg_write(A_SEED0 + 12'(4 * n), peer.seed_expected[n]);
       end
       peer.withhold_all = 1'b1;
@@ -630,7 +632,7 @@
         if (pass == 0)
           first.push_back(peer.request_trace[start + i]);
         else if (peer.request_trace[start + i] != first[i])
-          peer.fail($sformatf("request %0d after a start with zero seeds: %h, with seeds of 1: %h", i, first[i],
+          peer.fail($sformatf("request %0d after a start with zero seeds: %h, with the reset seeds: %h", i, first[i],
                               peer.request_trace[start + i]));
       drain(3000);
     end

@@ -154,5 +154,6 @@ module whitecap_cce_tb;
   `include "cce_tb_tests.sv"
   `include "cce_tb_crossing.sv"
   `include "cce_tb_role.sv"
+  `include "cce_tb_generator.sv"
 
 endmodule
