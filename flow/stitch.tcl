@@ -66,28 +66,33 @@ proc early_arrival {iterm} {
 
 # Synchronizer stages stay out of the chains, with SI joined to D, so that a
 # first stage feeds only its second stage in every mode. The second stage is
-# found one gate (the synchronous reset) behind the first.
+# found behind the synchronous reset, which synthesis may build as up to
+# three gates (an inverter and an AND, say).
 proc next_stage {inst} {
   set found {}
   set nets [list [[$inst findITerm QN] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set load [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$load getMaster] isBlock] && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$load getMaster] getName]]} {
-      foreach out [$load getITerms] {
-        if {[$out isOutputSignal]} {
-          lappend nets [$out getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} continue
+        if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$load getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* [[$load getMaster] getName]]} {
+            lappend found [$load getName]
+          }
+          continue
+        }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
         }
       }
     }
+    set nets $next
   }
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend found [[$iterm getInst] getName]
-      }
-    }
-  }
-  return $found
+  return [lsort -unique $found]
 }
 set left_out {}
 foreach inst [$block getInsts] {
