@@ -18,6 +18,7 @@
   bit flood = 1'b0;
   longint stale_seen_sent = -1;
   longint stale_first_sent = 0;
+  logic [15:0] stale_first_line = '0;
   longint stale_line_free = -1;
   int stale_skipped = 0;
   longint stale_again_sent [$];
@@ -35,17 +36,23 @@
     return t == STALE_TAG ? FATE_WATCH : FATE_ANSWER;
   endfunction
 
-  // The watched tag's events come in order: the loss of the unanswered
-  // request, its late answer, and nothing for the requests after it.
+  // The watched tag gets two events: the loss of the unanswered request and
+  // its late answer, and nothing for the requests after it. They can come in
+  // either order, because the late answer is checked by the bank of its place
+  // and the timeout by its line's bank, which the flood can hold longer.
+  // Both name the first request's line, which tells them from a stale
+  // timeout of a later request.
   function automatic void stale_event(logic [31:0] word);
     int t;
     string what;
     t = int'(word[21:14]);
     if (t != STALE_TAG) begin
       fail($sformatf("stale offer: violation %h for tag %0d", word, t));
-    end else if (word[30:29] == VIOL_LOST && word[28:27] == CH_M2S && stale_lost_seen == 0 && stale_late_seen == 0) begin
+    end else if (word[30:29] == VIOL_LOST && word[28:27] == CH_M2S && word[13:0] == stale_first_line[13:0] &&
+                 stale_lost_seen == 0) begin
       stale_lost_seen++;
-    end else if (word[30:29] == VIOL_ILLEGAL && word[28:27] == CH_S2M && stale_lost_seen == 1 && stale_late_seen == 0) begin
+    end else if (word[30:29] == VIOL_ILLEGAL && word[28:27] == CH_S2M && word[13:0] == stale_first_line[13:0] &&
+                 stale_late_seen == 0) begin
       stale_late_seen++;
     end else begin
       stale_wrong++;
@@ -74,6 +81,7 @@
       if (stale_stage == STALE_WAIT) begin
         stale_stage = STALE_FIRST;
         stale_first_sent = stale_seen_sent;
+        stale_first_line = req_line[STALE_TAG];
         stale_line_free = -1;
         // The peer cannot tell whether a MemWr's completion lands before or
         // after the timeout, and only then does the line take its data, so a
@@ -149,8 +157,10 @@
     bit lost;
     int again;
 
-    // retire every even tag but the watched one
+    // retire every even tag but the watched one, from fixed seeds like the passes
     power_on();
+    for (int k = 0; k < 4; k++)
+      reg_write(12'h010 + 12'(4 * k), 32'(k + 1));
     reg_write(A_GEN_MIX, 32'h20F);
     tick = 16;
     reg_write(A_TIMEOUT_TICK, 32'(tick));

@@ -591,8 +591,8 @@
     final_checks();
     zero_seeds();
     final_checks();
-    role_change_sweep();
     reset_seed_rate(1000, 4000);
+    role_change_sweep();
   endtask
 
   // regions forced awake stay open while idle, and the others close
