@@ -21,7 +21,22 @@ layers: a timeout whose tag was freed and opened again for a new request
 is dropped, as one that its answer overtook, and the new request keeps its
 own age (Whitecap-CCE interface, Timeout). Release 1.2's behaviour, where
 such a timeout closed the new request and raised ``VIOL_LOST``, is gone.
-No register, field or reset value changes against release 1.3.
+
+Five further changes against release 1.3 can be seen at the ports:
+
+- ``SEED1`` to ``SEED3`` reset to 0x80A4_85A3, 0x8020_8402 and
+  0x0010_04B1 (were 0x2, 0x3 and 0x4), and a zero seed loads its source's
+  reset value, so the reset configuration gives other requests than
+  before.
+- In the device role a new request never leaves ahead of the answer to a
+  snoop on its line that the engine has already checked.
+- After a role change, a message taken before the change is checked and
+  answered in the old role, and one that uses an old channel's credit
+  after it is ignored.
+- ``hrst_n`` alone leaves the configuration registers as they are, with
+  region 4 asleep as well.
+- A core-side register read that ``core_rst_n`` cuts gets ERROR or the
+  register's value, never OKAY with 0.
 
 Spare cells
 -----------
