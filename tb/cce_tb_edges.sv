@@ -1154,6 +1154,7 @@ module cce_tb_edges
 
     queue_test = 1'b0;
     reg_expect(A_LOG_DROPS, 32'h0, "event queue: log drops");
+    test_log_groups();
   endtask
 
   task automatic test_timeout();
@@ -1675,5 +1676,6 @@ module cce_tb_edges
   endtask
 
   `include "cce_tb_stale.sv"
+  `include "cce_tb_log_groups.sv"
 
 endmodule
