@@ -81,6 +81,12 @@ r12       (zb)      sign-off                                                    
 r12       (zb)      sign-off     met                   met                        lvs, equiv, slack, routing, gatesim pass; electrical 23 slews
 eco inc   03869c4   ECO route    +11.4                 +10.6              0       route r11's input: 453 nets changed, 28.1 min at 6 threads (zc)
 r12       03869c4   ECO route                                                     394 nets changed; stopped in the detailed route at the session's end
+r13       0522792   stitch                                                        stopped by the stitch check on u_core_sync (zd)
+r13       21e8f3d   detailed pl  +0.6      0           -30.8                      17,778 / 62.39% (129,403 instances, spares in)
+r13       21e8f3d   clock tree   +9.3      0           +5.0                       1,068 clock buffers
+r13       21e8f3d   global rte   +12.1     0           +8.9     0                 924 scan hold buffers; trunk nets 92.7% or more on M6-M7
+r13       21e8f3d   detailed rt                                 0         0       76.0 min at 12 threads, shared; trunk nets 72.5% or more
+r13       21e8f3d   ECO route                                                     not ended when the work was landed
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -227,6 +233,11 @@ the later stages' scripts were still being written (``spares_r1.rst``,
 ``route_r12.rst``). The sign-off of its first detailed route, taken as the
 final database without the ECO stage, is in ``signoff_r12.txt``.
 
+(zd) Route r13, release 1.4's clean ``make signoff`` at ``NUM_CORES=12``
+from an empty build folder, restarted in the same folder after the stitch
+check was mended (``route_r13.rst``). Place, clock tree and global route
+figures are the stages' own estimates.
+
 (zc) The ECO stage that routes only the nets that its repair changed, on
 route r11's first detailed route in a build folder of its own
 (``eco_incremental.rst``): 0 violations; setup and hold on its own
@@ -246,4 +257,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``eco2_directed_test.txt``, ``credit_timeout_judgment.rst``,
 ``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
-``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``.
+``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``,
+``rtl_mends.rst``, ``route_r13.rst``, ``releases.md``.

@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![release 1.3 floorplan (release 1.2's, with ECO 2's gates): SRAM macros, flops in grey, the 39 clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
+![release 1.4 floorplan (route r13's first detailed route): SRAM macros, flops in grey, spare groups, the clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
 
 ## Test
 
@@ -64,10 +64,9 @@ GDS), then runs the project's own checks on the final database with the bad
 cases of the spare check, the unit bench and the trunk layer check, and
 `signoff run signoff/whitecap_cce.toml` whole, and exits 0 only when all of
 them pass. `SIGNOFF_ARGS=--record` records the sign-off's figures in
-`runs/signoff.csv`. Release 1.2's clean run of the same flow from an empty
-build folder (route r11) took 293 minutes (4 h 53 min) at `NUM_CORES=10`.
-The sources hold ECO 2's fix and bench (Release 1.4), so the head builds it
-into the base layers and no ECO stage of a release runs after the flow.
+`runs/signoff.csv`. The sources hold ECO 2's fix and the five mends of
+release 1.4, so the head builds them into the base layers and no ECO of an
+earlier release runs after the flow.
 
 The released builds stay reproducible from their commits: `git checkout
 0dbc0b8 && make signoff` rebuilds release 1.2's stages, applies ECO 2 and
@@ -75,14 +74,13 @@ signs off release 1.3 with `signoff/whitecap_cce_eco2.toml`, `git checkout
 47ac033 && make signoff` rebuilds and signs off release 1.2, `git checkout
 f962bcf && make signoff` rebuilds release 1.0's flow, applies ECO 1 and
 signs off release 1.1 with `signoff/whitecap_cce_eco1.toml`, and `git
-checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. Their
-sign-off now compares their bench with the locked bench, which is release
-1.3's: `signoff run --only lock` at `47ac033` and at `0dbc0b8` (with either
-configuration) fails with 4 of the 7 locked bench files changed or missing
-(`runs/lock_old_releases.txt`), so a rebuild of an earlier release passes
-every check but the lock, and only release 1.4 can end SIGNOFF PASS now.
-The head no longer holds ECO 1's or ECO 2's stages, configurations, patches
-or targets.
+checkout 55e6c77 && make signoff` rebuilds and signs off release 1.0. The
+lock holds the limits file alone, and `signoff run --only lock` passes at
+`0dbc0b8` (with either configuration) and at `47ac033`
+(`runs/lock_old_releases.txt`). ECO 1's and ECO 2's scripts,
+configurations and patches stay in `eco/eco1` and `eco/eco2` as they ran
+at `f962bcf` and `0dbc0b8`; they run only at those commits, and neither
+the build nor CI reads them.
 
 The own checks are also targets of their own:
 
@@ -114,8 +112,11 @@ at the slow corner. The ECO stage (`make eco`,
 the slow and the fast corner, and repairs on those parasitics what the
 global route's estimates could not see (clock tree pins over 56 ps at the
 slow corner, data nets with pins over 270 ps at either corner, hold in both modes with a 12 ps
-margin, setup with 10 ps), then destroys every signal wire and routes the
-block again along the stored guides; the final database is taken from it
+margin, setup with 10 ps), moves only new and changed cells, and routes
+again only the nets that the repair changed and those whose kept wires the
+router would cut on their own pins, keeping every other wire
+(`eco_routed_nets.txt` and `eco_moved_nets.txt` in the build's flow
+folder list them); the final database is taken from it
 (`make final FINAL_SOURCE=5_route.odb` takes it from the first detailed
 route instead). `ECO_DRY=1` stops the stage before its route, for judging a
 repair. `make model` runs the Murphi models (needs the `rumur` package).
@@ -146,449 +147,153 @@ Changes since the freeze, each with its reason:
 |---|---|---|
 | each regional gate is forced open while the synchronized core reset is asserted (`cce_clock_gate`) | gate-level simulation of the routed netlist of route r1 from random starts: `tx_valid` high at the second core_clk edge of reset | route r2 |
 | sustained rate: peer open limit 48, response queue 64, RX buffer 48 with a 32/16 credit split and a three-cycle first grant, bank queues of six taking three a cycle, a new request in slot 0 beside answers in the host role, a tag opened only when its request can leave | workload run of route r1: 2,247 directory updates per 1,000 cycles against the goal of 4,000; the reviewed specification change is in `doc/plan.rst` and `doc/design_review.rst` (T1 to T8) | route r4 |
-| a timeout offer whose tag opens again is withdrawn, at the take or while it waits in E2, so that it cannot close the new request (`cce_txn_table`, ECO 2's fix) | the stale offer phase of `test=violations`, which fails on release 1.2's RTL (`runs/eco2_directed_test.txt`) | release 1.3 as ECO 2; release 1.4 in the base (route r12) |
+| a timeout offer whose tag opens again is withdrawn, at the take or while it waits in E2, so that it cannot close the new request (`cce_txn_table`, ECO 2's fix) | the stale offer phase of `test=violations`, which fails on release 1.2's RTL (`runs/eco2_directed_test.txt`) | release 1.3 as ECO 2; release 1.4 in the base |
+| in the device role a new request also waits while an answer is in the response queue's compaction register (`cce_gen`) | `snoop_after_grant` in `test=device`: 4 device requests ahead of the answer to a snoop on their line in 8,000 cycles on release 1.3's RTL | release 1.4 |
+| the checks and answers keep the old role until the regrant, which waits for the RX pipeline and the bank queues, and the old channels' credits are void from the change (`cce_rx_port`, top) | `role_change_sweep` in `test=conflicts`: 54 errors on release 1.3's RTL (requests taken under the old role answered in the new format) | release 1.4 |
+| nothing is served while the register crossing is in reset (`cce_regs`) | `hrst_after_core_write` in `test=reset_emu`: `hrst_n` alone wrote the last core-side write again on release 1.3's RTL | release 1.4 |
+| the read data held across the register crossing has no reset (`cce_regs`) | `core_reset_near_read_end` in `test=reset_core`: OKAY with 0 for a core reset 4.5 to 8.0 ns before the end of a read on release 1.3's RTL | release 1.4 |
+| reset seeds 2^30 steps apart on the LFSR sequence, and a zero seed loads its source's reset seed (`cce_gen`, `cce_regs`) | `reset_seed_rate` in `test=conflicts`: 3,861 directory updates per 1,000 cycles at the reset seeds on release 1.3's RTL, below 4,000 | release 1.4 |
 
 ## Status
 
-Release 1.4, a new build of the base layers with ECO 2's fix in the
-sources and spare cells for metal-only fixes (Release 1.4), is not signed
-off and not released: its flow has been judged stage by stage on route r12
-through the first detailed route and a sign-off of that route without the
-ECO stage (`runs/route_r12.rst`, `runs/signoff_r12.txt`), and its clean
-`make signoff` and release run have not been made. Release 1.3 stays the
-released block.
+Release 1.4 is the block built again from its sources, with ECO 2's fix,
+the five mends of the RTL freeze table and the spare cells. It is not
+signed off and not released: its `make signoff` from a clean checkout has
+run through the detailed route (route r13, `runs/route_r13.rst`), and its
+ECO stage, final database, own checks and sign-off run have not ended. The
+function checks of its sources pass (below). Release 1.3 (`0dbc0b8`) stays
+the released block, and every earlier release stays buildable from its
+commit (Build and sign-off).
 
-Release 1.3, ECO 2 on release 1.2's routed database (Release), is signed
-off: its `make signoff` at `2635c5b`, on a build folder that held release
-1.2's stages from a build with the same inputs, ran ECO 2 and every project
-script, ended SIGNOFF PASS whitecap_cce_eco2 and exited 0
-(`runs/signoff_eco2.txt`). Its release run, `signoff run
-signoff/whitecap_cce_eco2.toml --release -j 14` on the same build at
-`0dbc0b8` (the recorded figures committed at `1ba97a5`), ended SIGNOFF PASS
-whitecap_cce_eco2 with 32 checks (`runs/signoff_eco2_release.txt`), so
-release 1.3 is the released block. Release 1.2 stays buildable from
-`47ac033`.
+## Releases
 
-Release 1.2 is signed off: its `make signoff` from a clean checkout with
-an empty build folder (route r11, `e99e15c`) ended SIGNOFF PASS with every
-project script passing and exited 0. `signoff run --release` on the same build, at `47ac033` with the recorded figures committed, ended SIGNOFF PASS whitecap_cce (`runs/signoff_r11_release.txt`), so release 1.2 was the released block until release 1.3. Release 1.1 stays
-buildable from `f962bcf` and release 1.0 from `55e6c77` (Build and
-sign-off).
+| release | commit | what | sign-off |
+|---|---|---|---|
+| 1.0 | `55e6c77` | first layout (route r7) | SIGNOFF PASS, but its own clock report found 2 clock tree pins over 60 ps, so not signed off |
+| 1.1 | `f962bcf` | ECO 1 on release 1.0: one clock net moved to M6 and M7 | signed off |
+| 1.2 | `47ac033` | release 1.1's RTL built again (route r11) | signed off |
+| 1.3 | `0dbc0b8` | ECO 2 on release 1.2: the stale offer fix in 53 gates | signed off, released |
+| 1.4 | in progress | ECO 2 and five mends in the sources, spare cells (route r13) | not signed off |
 
-Release 1.0 is not signed off. The specification counts a block as signed
-off only when one `make signoff` run from a clean checkout gives SIGNOFF PASS
-and the project's scripts pass, so release 1.0 is not signed off: its `make
-signoff` (route r7) ended SIGNOFF PASS at `whitecap_cce`, but the project's
-clock report found 2 clock tree pins over the SDC's 60 ps clock path limit
-at SS (63.4 ps at `clkbuf_4_1_0_clk_r3_root/A`, 62.3 ps at
-`clkbuf_4_0_0_clk_r3_root/A`), 1 at TT and 2 at FF, and make exited
-non-zero.
+`runs/releases.md` gives how each earlier release was signed off, with its
+runs.
 
-Release 1.1 is ECO 1 on release 1.0's routed database, and it is signed
-off. `make signoff` at `5027773` ran in a fresh clone whose build folder
-held release 1.0's stages and ECO 1's stage from an earlier build with the
-same inputs, so make ran neither again (content stamps). It ran every
-project script and the sign-off command on the ECO's database: the clock
-report, vt-share, ir-feed, scan-shift and xprop passed, with no clock tree
-pin over 60 ps at any corner or mode, the sign-off ended SIGNOFF PASS with
-30 checks, and make exited 0 after 79 minutes (`runs/signoff_eco1_r3.txt`).
-The release run at `f962bcf` also ended SIGNOFF PASS (Release). The same
-`make signoff` at `f51f682`, before the tick phase test was added to the
-bench, also exited 0 (`runs/signoff_eco1_r2.txt`).
+## Release 1.4
 
-The first `make signoff` of ECO 1, at `d3f8122`, failed on one goal: the
-bench workload run's RX rate was 999 flits per kcycle against the
-specification's 1,000 (`runs/signoff_eco1.txt`). The cause was the bench's
-stimulus, since in one cycle of the workload window the peer had nothing
-queued (Known weaknesses). The workload run now makes eight request
-attempts a cycle and reads 1,000.
-
-## Release
-
-### Release 1.4
-
-Release 1.4 builds the block again from its sources, with ECO 2 in them and
-spare cells in the floorplan, so that the next fix after a tape-out can be
-made in the metal layers alone. It is in progress, and nothing below is
-signed off. The outline, pins and pin order stay frozen.
+Release 1.4 builds the block again from its sources, with ECO 2's fix and
+five functional mends in them and spare cells in the floorplan, so that the
+next fix after a tape-out can be made in the metal layers alone. The
+outline, pins and pin order stay frozen.
 
 What changed, and why:
 
-- Sources. `eco/cce_txn_table.patch` and ECO 2's two bench patches are
-  applied to `rtl/` and `tb/` exactly as they stood (`f4fb209`), and the
-  bench equals the locked bench. The stale offer fault
-  (`tests/faults/stale_timeout.patch`, the fix taken out of `rtl/`) is a
-  `[[fault]]` of `signoff/whitecap_cce.toml`, and the transaction table's
-  unit bench runs on `rtl/` with release 1.2's table, made by that patch,
-  as its bad case. `signoff run --only lock,design,bench,faults` at
-  `f0d3a85`: lock 3 of 3, design 14 of 14, bench 17 of 17 (TX and RX 1,000
-  flits per kcycle, 4,161 directory updates), faults 1 of 1. ECO 2's stage,
-  configuration, patches and targets left the head.
+- Sources. ECO 2's fix and bench are in `rtl/` and `tb/` (`f4fb209`), and
+  the stale offer fault (`tests/faults/stale_timeout.patch`, the fix taken
+  out of `rtl/`) is a `[[fault]]` of `signoff/whitecap_cce.toml`; the
+  transaction table's unit bench runs on `rtl/` with release 1.2's table as
+  its bad case.
+- Five mends of faults seen at the ports (RTL freeze table,
+  `runs/rtl_mends.rst`): a device-role request no longer leaves ahead of
+  the answer to a snoop on its line; a role change checks and answers the
+  messages taken before it in the old role and ignores messages on old
+  credits; `hrst_n` alone no longer repeats the last core-side register
+  write; a core reset near the end of a register read no longer gives OKAY
+  with 0; the reset seeds no longer make the generator's sources repeat
+  each other (4,166 directory updates per 1,000 cycles at the reset seeds
+  against 3,865). Each has a bench phase that fails on release 1.3's RTL.
 - Spare cells (implementation plan, Spare cells; integration notes, Spare
-  cells). 71 groups of 31 cells on a 22 um grid, 248.4 um2, 1.38% of the
-  standard cells of route r12's final database; every placed flop within
-  19.0 um of a group; ECO 2's 53 gates buildable from 7 groups within 30 um
-  of its three registers. The floorplan places them fixed before global
-  placement, the global placement stage marks all but the flops
-  do-not-touch, and the clock tree stage puts each spare flop on its
-  nearest flop's clock net, since a flop with a tied clock fails
-  `check_setup` (`runs/spares_r1.rst`). `make spare-check` holds the final
-  database to the plan and `make spare-check-bad` passes only when it fails
-  on a copy with one group removed and one input floating.
+  cells). 71 groups of 31 cells on a 22 um grid, placed fixed before global
+  placement and kept through every repair, the stitch and the ECO stage,
+  each spare flop on its nearest flop's clock net, since a flop with a tied
+  clock fails `check_setup` (`runs/spares_r1.rst`). On route r13's global route the spare
+  check passed: 71 groups, 2,201 cells, 248.4 um2 or 1.38% of the
+  18,027.5 um2 of standard cells, every placed flop within 18.9 um of a
+  group, and ECO 2's 53 gates buildable from spares within 30 um of its
+  registers.
 - Trunk nets. The trunk rule stays on through every global route, and the
   trunk nets are then routed again alone with M6 and M7 as their layer
   range, since the router gives its clock range only to clock nets that
-  reach no register clock pin and an ICG's clock pin is one. On route r12
-  the 42 trunk-rule nets had 94.0% to 99.2% of their guides on M6 and M7 and
-  81.1% or more of their detailed wires (release 1.2's route r11: 2 of 39
-  under 50%, 1.9% at the lowest). `make trunk-layers` fails on release
-  1.2's final database and passes on route r12's. The cost is 29 more minutes of
-  global routing (the final route spent 87 extra iterations on overflow and
-  ended with none).
-- ECO stage. `flow/eco.tcl` now routes again only the nets that its repair
-  changed and keeps every other wire (`runs/eco_incremental.rst`). On route
-  r11's first detailed route at 6 threads, the input of release 1.2's
-  stage, it changed 453 nets (224 of them new) and routed again 143 more
-  whose kept wires the router would cut on their own pins; the router
-  moved 37 other nets, and the detailed route took 28.1 minutes (17 of them
-  routing), against every signal net and 52 minutes of routing at 10
-  threads for release 1.2. It ended with 0 violations, setup +11.4 ps and
-  hold +10.6 ps on its own extraction. For that the legaliser now moves
-  only new and changed cells, the extraction before the repair runs in a
-  session of its own, and no cell is mirrored before the route. On route
-  r12 it has not run to its end.
+  reach no register clock pin and an ICG's clock pin is one. Release 1.2's
+  route r11 had 2 of its 39 trunk-rule nets mostly below M6 (1.9% on M6 and
+  M7 at the lowest); route r13's 47 have 92.7% to 99.5% of their guides
+  and 72.5% or more of their detailed wire there, and `make trunk-layers`
+  fails on release 1.2's final database. The final global route can spend
+  long on overflow with the rule on (route r12: 26 minutes; route r13: none).
+- ECO stage. `flow/eco.tcl` routes again only the nets that its repair
+  changed and those whose kept wires the router would cut on their own
+  pins, and keeps every other wire; release 1.2's stage routed every signal
+  net again (52 minutes of routing at 10 threads). On route r11's first
+  detailed route it changed 453 nets, routed 143 more whose kept wires the
+  router would cut, and took 28.1 minutes of detailed routing at 6 threads
+  with 0 violations (`runs/eco_incremental.rst`). It has not yet run to its
+  end on a database with spare cells.
 
-Route r12 (`runs/route_r12.rst`) built the sources stage by stage at 8
-threads: setup +22.6 ps and hold +7.2 ps on the final global route, 0
-overflow, 883 scan hold buffers, 0 violations after 56.6 minutes of
-detailed routing. Taking its first detailed route as the final database,
-`make signoff FINAL_SOURCE=5_route.odb` ran every own check and bad case,
-and all passed: the clock report at SS, TT and FF in func and shift (SS:
-insertion 306.8 ps, skew 55.9 ps, 52.8 ps above the leaf level at
-`clk_r1_root/A`, no pin over 60 ps), vt-share 2.35%, scan-shift, xprop,
-the spare check, the unit bench and the trunk layer check. Its sign-off run
-was stopped by the out-of-memory killer after 24 minutes, beside another
-detailed route, with 10 checks passed and none failed. A second run of the
-remaining checks passed lvs, equiv, slack, routing and gatesim with the
-spare cells in, and failed electrical on 9 pins at SS and 23 at FF up to
-327.2 ps against 320 ps, the data slews that the ECO stage repairs; its
-constrained, clocks and drc checks did not end (`runs/signoff_r12.txt`).
-The ECO stage on route r12 reached its detailed route (394 nets changed,
-201 cells added, none moved) and was stopped there.
+Route r13 (`runs/route_r13.rst`) is release 1.4's clean `make signoff` at
+`NUM_CORES=12`. It stopped once in the stitch stage's own check, which
+looked for a synchronizer's second stage only one gate behind the first,
+and ran on in the same build folder once the check was mended (`21e8f3d`).
+Setup closed at placement (+0.6 ps; route r12 -81.3 ps), the global route
+read setup +12.1 ps and hold +8.9 ps with 0 overflow and 924 scan hold
+buffers, and the detailed route ended with 0 violations after 76 minutes at
+12 threads. The ECO stage, final database, own checks and sign-off run had
+not ended when this work was landed.
 
-Open: the ECO stage's change, the whole sign-off of a final database, the
-clean `make signoff` at the head, the release run, `make handoff`, the power
-share of the spares and the release 1.4 figures of the targets below. The
-pictures and targets below are release 1.3's.
-
-### Release 1.3
-
-Release 1.3 is commit `0dbc0b8`, at which its release run passed, with
-the flow and sources of `2635c5b`. It is ECO 2 on release 1.2's routed
-database: a functional fix of
-the transaction table found after release 1.2, written into the final
-database by a scripted stage, with every other cell and wire of release
-1.2 kept. Its `make -j 3 signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
-`2635c5b` ran in a build folder that held release 1.2's stages from the
-clean run's build (same inputs by content stamps, so no stage of release
-1.2 ran again) and ECO 2's route r4: every own check passed (the clock
-report at SS, TT and FF in func and shift, vt-share, ir-feed, scan-shift,
-xprop, the transaction table's unit bench and its bad case), the sign-off
-ended SIGNOFF PASS whitecap_cce_eco2 with 31 checks (not applicable:
-antenna, levels, record, the last because `--record` wrote the figures),
-and make exited 0 after 68 minutes (`runs/signoff_eco2.txt`; figures in
-`runs/signoff.csv`, commit `1ba97a5`). The release run, `signoff run
-signoff/whitecap_cce_eco2.toml --release -j 14` on the same build at
-`0dbc0b8` (after `1ba97a5` only the README, documentation and run records
-changed), alone on the machine, ended SIGNOFF PASS whitecap_cce_eco2: 32
-passed, not applicable antenna and levels, with the same figures as the
-recorded run (setup +7.486 ps, hold +10.875 ps, 82.193 mW), in 63 minutes
-(`runs/signoff_eco2_release.txt`). Release 1.3 is therefore the released
-block. Its first start, at 8 jobs beside a CI run at 8 jobs, had been
-stopped by the kernel's out-of-memory killer after 6 minutes with the
-sign-off command at 13.9 GB (`runs/signoff_eco2_release_oom.txt`): the
-release run needs the machine to itself.
-
-The bug. Release 1.2's table did not withdraw a timeout offer when its tag's
-request was answered and the tag opened again for a new request, and did
-not cancel a taken timeout whose tag opened again while the timeout waited
-in E2. The stale timeout then closed the new request: a lost-snoop
-violation and event for a request that was not late, `VIOL_LOST` up by one,
-and the new request's answer logged as a late answer. Two paths lead there:
-a second offer made by a tick while the first timeout is held in E2 behind
-a bank hold and taken after the lost request's late answer frees the tag,
-and an offer that the request's own answer overtakes, after the bank closes
-the tag. Both break the interface (Whitecap-CCE interface, Timeout).
-
-The failing test. The stale offer phase of `test=violations` ties up every
-even tag but tag 78 with lost requests, gives tag 78 its late answer, and
-runs 84 passes of a late first request with the answer's lead swept around
-the timeout and bank 5's queue held full by a flood of peer requests; it
-checks from the ports that tag 78's new request raises no violation and
-that `VIOL_LOST` counts only the first requests (`runs/eco2_stale_timeout.rst`).
-On release 1.2's RTL it fails (`make eco2-bench-release`,
-`runs/eco2_directed_test.txt`):
-
-    stale offer: request declared lost before its own timeout, tag 78 (violation d0538014) seen 36 cycles after the tag was reused by the request sent at 19375, 32 cycles after the first request, lost, was sent
-    stale offer: VIOL_LOST rose by 76 in 84 passes with 74 first requests lost
-
-On the patched RTL it passes (84 passes, 0 wrong violations). The unit bench
-of the table (`make eco2-txn-table`) fails on release 1.2's table in 4 of
-4 runs and passes on the patched one in 4 of 4.
-
-The fix (`eco/cce_txn_table.patch`, 15 lines in and 2 out): a standing
-offer whose tag opens again is withdrawn, and a timeout lookup is cancelled when its tag
-opens in the cycle of the take or while it waits in E2, so that the
-crossbar drops it as a timeout that its answer overtook. A take in the
-cycle of a withdrawal leaves the next offer to the search's next pass. The
-interface states the rule (Timeout), `doc/design_review.rst` gives the
-review of the fix (V1 to V11), and `doc/integration.rst` the change for the
-integrator. The bench's two changes are patches too:
-`eco/bench_stale_timeout.patch` (the phase above) and
-`eco/bench_credit_timeout.patch`, which corrects the peer's judgment of a
-snoop sent just before its lost-snoop event (`runs/credit_timeout_judgment.rst`).
-The reference model runs the directed cases with the timeout stopped, so
-the rule cannot arise there; it now refuses a case with a timeout.
-
-The ECO (`make eco2`, `flow/eco2.tcl`, `runs/eco2_route.rst`). Every term of
-the fix exists in release 1.2's netlist (the registers' D inputs,
-`pending_timeout`'s D input, `!lookup_ren`, `open_valid` and registers), so
-the stage taps those nets and adds 53 gates and no register, with the
-compares on registers and the late nets one AO32 and one AOI21 ahead of the
-register. Each gate takes the nearest run of filler cells wide enough, in
-its row's orientation, the gates at a register's D pin next to that
-register; the fillers around it are placed again. Only the changed nets
-are routed again (incremental global route, then the detailed route over
-the block with every other wire kept), then the block is extracted and
-streamed. The patched RTL is resynthesised by the flow's own script as the
-equivalence reference (`signoff/whitecap_cce_eco2.toml`, `files.synth`).
-Its `[frozen]` table, started from release 1.2's final database, keeps
-ports, pins, pin order, outline, clock tree and placement, with nothing
-excepted, and its `[[fault]]` (`eco/faults/stale_timeout.patch`) takes the
-fix out of the patched copy and must fail the bench.
-
-Targets of release 1.3 against release 1.2 (ECO 2 route r4 and the sign-off
-run of release 1.3's `make signoff`, `runs/signoff_eco2.txt`):
-
-| figure | release 1.2 | release 1.3 | run | target |
-|---|---|---|---|---|
-| stale offer phase of `test=violations`: release 1.2's RTL / patched RTL / ECO 2's netlist (gate simulation) | not run | fails / passes / passes | `make eco2-bench-release`; release 1.3 sign-off (bench, gatesim 24 of 24) | met |
-| `[[fault]]` taking the fix out of the patched copy | none | fails the bench | release 1.3 sign-off (faults 1 of 1) | met |
-| equivalence with the resynthesised patched RTL; patched RTL against the final database | pass | pass (equiv 6 of 6, rtl 6 of 6 proved) | release 1.3 sign-off | met |
-| cells of release 1.2 moved | | 0 (53 added, 7 resized to SLVT, 0 removed; 85 fillers replaced) | frozen check; `runs/eco2_route.rst` | met |
-| nets routed again | every signal net | 101 changed by the script; 201 counted by the frozen check, with the wires that the router moved beside them; detailed route 17.2 min at 14 threads | route r4 | recorded |
-| setup and hold, both modes, SS/TT/FF | +7.5 / +10.9 ps | +7.5 ps (SS, func) / +10.9 ps (FF, both modes); changed registers +38.2 ps worst | release 1.3 sign-off; route r4 | met |
-| clock report: pins over 60 ps, every corner and mode; pins above the leaf level at SS | 0; 46.4 ps | 0; 46.4 ps (`clkbuf_4_0_0_clk_r3_root/A`) | `runs/clock_report_eco2.txt` | met (56 ps) |
-| insertion (aim 335 ps, limit 350), skew, gate depth, gated share, enable slack, port registers | met | 306.5 ps; 51.2 ps (sign-off 58.9 ps); 2; 97.2%; 181.9 ps; 29.7 ps | `runs/clock_report_eco2.txt`, sign-off | met |
-| IR drop, SLVT share, DRC, LVS, electrical, scan flush, xprop, gate simulation | met | 2.65%; 2.33%; 0; 7 of 7; 13 of 13; 16 chains; 11 start states; 24 of 24 | release 1.3 `make signoff` | met |
-| outline, pins, pin order | frozen | unchanged; pin order equal to release 1.0's | frozen check; `runs/handoff_eco2.txt` | met |
-| TX and RX flits per kcycle, directory updates, coverage, mutants | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | 1,000 / 1,000, 4,161, 99.60 / 99.32%, 29 of 30 and 18 of 20 | release 1.3 sign-off | met |
-| power at TT, locked workload | 82.18 mW | 82.19 mW: the ECO's share +0.01 mW (53 gates, 17,967 against 17,960 um2 of cells) | release 1.3 sign-off | recorded |
-| CI from a fresh clone, 8 jobs, with ECO 2's function checks | 1,314 s | 1,218 s (8 of 8 steps); a release run at 8 jobs shared its first 6 minutes; the landing CI of `0dbc0b8` reported 1,124 s | `runs/ci_time.txt`; landing CI | met (25 min); aim of 20 min missed by 18 s in the timed fresh clone, met at the landing |
-
-The same survivors as release 1.2's remain (4, 97 and 98, Known
-weaknesses). The first `make signoff` of release 1.3, on ECO 2's route r2,
-was stopped when its clock report read -85.9 ps at SS (`runs/eco2_route.rst`):
-the stage had timed its new nets without parasitics. Routes r3 and r4 of
-the stage followed, and the release's `make signoff` ran on route r4.
-
-`make handoff` wrote the views from ECO 2's database; they read back clean,
-the pin order equals release 1.0's, and `make handoff-bad` passed
-(`runs/handoff_eco2.txt`). The routed picture of ECO 2's database is
-`runs/layout_final.png` (release 1.2's is `runs/layout_final_r11.png`), its
-floorplan picture `runs/layout_floorplan.png`, and `runs/layout_eco2.png`
-shows the 53 gates and their nets highlighted over release 1.2's cells
-(`make image-eco2`).
-
-Open after release 1.3: the stale offer phase reaching the fault in only 2 of its 84 passes, mutant
-98, and the older items under Known weaknesses.
-
-### Release 1.2
-
-Release 1.2 is commit `47ac033`: the flow of `e99e15c`, whose clean `make
-signoff` is below, with that run's recorded figures and records. It is the
-frozen RTL of release 1.1 built again in the same
-outline, with the same pins and pin order and the same constraints, by the
-flow of `e99e15c`. Its `make -j 3 signoff NUM_CORES=10
-SIGNOFF_ARGS=--record` ran in a fresh clone of `e99e15c` with an empty
-build folder (route r11, `runs/route_r11.rst`): every own check passed,
-the sign-off ended SIGNOFF PASS whitecap_cce with 29 checks (not applicable: frozen, antenna, levels, faults, record, the last because `--record` wrote the figures), and make exited 0 after 293 minutes (4 h 53 min)
-(`runs/signoff_r11.txt`). `signoff run signoff/whitecap_cce.toml --release -j 14` on the same build, at `47ac033` (the clean run's recorded figures committed), ended SIGNOFF PASS whitecap_cce: 30 passed; not applicable: frozen, antenna, levels, faults in 52 minutes (`runs/signoff_r11_release.txt`).
-
-What changed in the flow, and why:
-
-| change | reason | record |
-|---|---|---|
-| scan chains stitched after the clock tree, whole leaf clusters in band order, clock arrival falling along a chain | release 1.1's chains, stitched before the tree, joined flops on different leaf nets at 7,334 scan paths, and each took a hold buffer for the 28 ps margin | `runs/scan_order.rst` |
-| clock nets above the leaf level on M6 and M7, those spanning over 50 um at 0.16 um width through the detailed route, with M6 and M7 at full capacity in the global route | release 1.0 cleared the trunk rule before the detailed route; the wire, not the driver, made its 63.4 ps, and the estimates read a trunk width that was never drawn | `runs/eco1_r1.rst`, `runs/rc_estimates.rst`, `runs/route_r8.rst` |
-| a flop more than 30 um from its leaf buffer moves to a leaf buffer of its branch at less than half the distance; the tree builder's dummy loads count as tree cells for the rule | route r9's estimates read 99.1 ps at a flop hung on a leaf buffer 125 um away, and a port strip net went without the rule | `runs/route_r9.rst` |
-| emu_clk and hclk port buffers `BUFx6f`, held at their pins | release 1.1's `hclk_root` stood 41 um from its pin and read 59.0 ps | `runs/route_r8.rst` |
-| global placement without the fanout buffers of synthesis, CI stopped at the legal placement | the first timing point walked the supply nets of those buffers for 19 minutes | `runs/place_r3.rst` |
-
-Before and after, release 1.1 against release 1.2 (route r11):
-
-| figure | release 1.1 | release 1.2 | run | target of release 1.2 |
-|---|---|---|---|---|
-| buffers in front of scan inputs, the route stage's scan hold buffers | 8,622 | 895 (782 and 113 in two rounds) | route r11 | met (at most 1,000) |
-| every buffer whose output feeds only scan inputs, traced on the final database (`tests/power/power_groups.tcl`) | 9,545 | 1,134 (895 scan hold, 144 hold repair, 79 other repair, 16 scan-in port buffers) | route r11 | recorded |
-| placed cells (the sign-off's count) | 134,032 | 124,897 (cell area 17,960 um2 against 18,633) | route r11 sign-off | met (at most 127,000) |
-| power at TT, locked workload | 82.6 mW | 82.18 mW | route r11 sign-off | met: lower by 0.45 mW |
-| clock tree pins over 60 ps, every corner and mode, final database | 0 after ECO 1 | 0, with no clock ECO (the ECO stage's clock step changed nothing) | route r11 clock report | met |
-| pins above the leaf level (root, trunk, gates, tree and port buffers), SS | 59.0 ps (`hclk_root/A`) | 46.4 ps (`clkbuf_4_0_0_clk_r3_root/A`); 40.9 ps TT, 40.0 ps FF | route r11 clock report | met (at most 56 ps) |
-| core_clk insertion at every flop and SRAM clock pin, SS | 331.7 ps | 306.4 ps | route r11 clock report | met (aim 335 ps) |
-| skew, SS | 67.2 ps | 51.2 ps | route r11 clock report | met (80 ps) |
-| gate depth, gated share, worst enable slack (SS) | 2, 97.2%, 153.5 ps | 2, 97.2%, 183.0 ps | route r11 clock report | met |
-| port registers from the mean, SS | 36.1 ps | 29.7 ps | route r11 clock report | met (50 ps) |
-| clock pin slew, SS | 52.5 ps | 38.8 ps | route r11 clock report | met (60 ps) |
-| setup and hold, both modes, SS/TT/FF | +11.3 / +5.4 ps | +7.5 ps setup (SS, func) / +10.9 ps hold (FF, both modes) | route r11 sign-off | met |
-| IR drop, worst rail | 2.60% | 2.65% (18.5 mV, VSS; VDD 1.97%) | route r11 sign-off | met (3%) |
-| SLVT share | 1.99% | 2.32% | route r11 vt-share | met (28%) |
-| DRC, LVS, electrical, scan flush, xprop, gate simulation | met | 0 DRC, LVS 7 of 7, electrical 13 of 13, 16 chains flushed, xprop 11 start states, gate simulation 24 of 24 | route r11 | met |
-| outline, pins, pin order | frozen | unchanged: 157.248 x 233.820 um, 1,348 ports; the pin order equals release 1.0's (`runs/pin_order_r7.txt`) | route r11, `make handoff` | met |
-| CI from a fresh clone, 8 jobs | 3,214 s | 1,314 s at the landing of `e99e15c` (1,485 s from a fresh clone of `60ebd47` with two flow runs on the machine) | `runs/ci_time.txt` | met (25 min); aim of 20 min not met |
-
-Why the power changed: the sign-off's power on the same locked workload
-(same bench, same activity window of 13,023 ns) fell from 82.63 to 82.18
-mW. By the sign-off's groups, the clock network fell from 12.17 to 11.94
-mW, combinational logic from 8.28 to 8.09 mW and sequential cells from
-15.53 to 15.50 mW, with the macros (46.65 mW) and leakage (1.60 mW) the
-same. Summed per instance by `tests/power/power_groups.py` over the two
-sign-off runs' power tables, the clock tree cells drew 11.78 mW against
-12.05 mW (-0.27 mW) and the buffers in front of scan inputs 0.026 mW
-against 0.178 mW (-0.15 mW); the rest moved by under 0.05 mW. The clock
-tree has the same 1,082 cells: its wires are what changed, the trunk nets
-drawn on M6 and M7 at 0.16 um, which on this build's extraction carry
-0.133 fF/um against 0.163 fF/um on the clock nets without the rule
-(`runs/route_r11.rst`), and no flop hung far from its leaf buffer. Release
-1.1's trunk was drawn at minimum width on M4 to M7, where that figure was
-not read. The block's wire capacitance fell from 153.8 to 145.1 pF and its
-wire length from 867 to 833 mm. The scan hold buffers cost little power
-in the workload, because the SI net switches only when the flop before it
-does; their removal shows in area (cell area 18,633 to 17,960 um2) more
-than in power.
-
-Closed by release 1.2's work: the scan hold buffers (8,622 to 895), the
-trunk rule kept through the detailed route (39 nets at 0.16 um on M6 and
-M7), the clock tree pins above the leaf level under 56 ps at SS with no
-clock ECO, the placed cell count, the CI time's bound. Open: a trunk-rule
-net that the router takes below M6 (Known weaknesses), the 28 ps scan hold
-margin untried below, the CI aim of 20 minutes, and the older items under
-Known weaknesses.
-
-`make handoff` wrote the hand-off views from route r11's final database
-on its build (one corner per session, SDCs without driving cells); they
-read back clean, the pin order equals release 1.0's, and `make
-handoff-bad` passed (`runs/handoff_r11.txt`). `doc/integration.rst` gives
-the new clock arrival, timing model read-back, IR and power figures.
-
-Layout pictures of route r11's final database: the floorplan with the
-macros, the flops (grey) and the 39 clock nets that carry the trunk rule
-(highlighted) in `runs/layout_floorplan.png` (`make image`), shown at the
-top; every wire in `runs/layout_final.png` (`make image-final`). Release
-1.1's routed picture is `runs/layout_final_eco1.png`.
-
-### Release 1.1
-
-Release 1.1 is commit `f962bcf`, ECO 1 on release 1.0's routed database
-(`flow/eco1.tcl`, `runs/eco1_r1.rst`), with the bench and records of
-`5027773`, whose `make signoff` exited 0. `signoff run
-signoff/whitecap_cce_eco1.toml --release -j 12` at `f962bcf`, on the build
-of that `make signoff`, ended SIGNOFF PASS whitecap_cce_eco1: 31 passed
-(record 20 of 20 against `runs/signoff.csv`), not applicable: antenna,
-levels, faults, in 63 minutes (`runs/signoff_eco1_release.txt`).
-The commits after it change only the bench (the event queue phase of
-`test=violations`), the interface's event queue rule and documents. The
-function checks (lock, design, bench, coverage, mutants) pass on them
-(`runs/event_drops.rst`); `make signoff` has not been run on them.
-
-ECO 1 changed one net and no cell. The clock net
-`clknet_2_0_0_clk_r3_root`, which release 1.0 routed on minimum-width M4
-and M5 (the clock tree stage's double-width rule is cleared before the
-detailed route, since M4 and M5 do not allow that width), was routed again
-on M6 and M7 at 0.16 um under a rule of its own, with every other wire kept.
-The sign-off's frozen check counts 3 nets rerouted, this one among them: the
-router also mended wires next to the new ones.
-
-| ECO 1 target | limit | measured | status |
-|---|---|---|---|
-| clock tree pins over the clock path limit, every corner and mode | none over 60 ps | none; the ECO's net 51.1 ps SS (release 1.0 63.4 ps), worst tree pin 59.0 ps SS (`hclk_root/A`, unchanged) | met |
-| insertion at every flop and SRAM clock pin | 335 ps (aim), 350 ps | 331.7 ps SS | met |
-| skew | 80 ps | 67.2 ps | met |
-| setup and hold, both modes, every corner | 0 ps | +11.3 ps setup (SS), +5.4 ps hold (FF) | met |
-| frozen figures | recorded | 0 cells added, removed, resized or moved; 3 nets rerouted; ports, pins, pin order, outline, logic, base layers and clock tree kept | met |
-
-The hand-off views were built from ECO 1's database by `make handoff` in the
-build of `d3f8122`, whose stages the runs above reused, and read back clean, with the pin order equal to release 1.0's
-(`runs/handoff_eco1.txt`). Layout picture: `runs/layout_final_eco1.png` (ECO 1's
-database); clock report excerpt: `runs/clock_report_eco1.txt`.
-
-Closed by release 1.1's work: the clock path slew miss (ECO 1), mutants
-22, 31 and 95 (new checks in the edge bench and the test-mode run), the
-device copy in M (settled in `doc/interface.rst`, the models, the bench and
-the coverage exclusion), CI reduced to what the specification puts in it.
-Open: mutant 98, the CI time, and the other items under Known weaknesses.
-
-### Release 1.0
-
-Release 1.0 is commit `55e6c77`: its flow is that of `04cccb6`, whose
-`make signoff` from a clean checkout (route r7) ended SIGNOFF PASS, and
-`signoff run signoff/whitecap_cce.toml --release` on the same build is
-recorded in `runs/signoff_r7_release.txt`: SIGNOFF PASS whitecap_cce: 30
-passed; not applicable: frozen, antenna, levels, faults. Its own clock
-report failed on the 2 pins above, so release 1.0 is not signed off. The
-hand-off views were built from route r7's final database by `make handoff`
-and read back clean, and `make handoff-bad` passed (`runs/handoff_r7.txt`,
-`runs/pin_order_r7.txt`). Release 1.0 stays buildable from its frozen RTL
-and scripts: `git checkout 55e6c77 && make signoff` (Build and sign-off). An earlier candidate, `40eb871` (route r4),
-failed its release run (`runs/signoff_r4.txt`) and is superseded.
+The function checks of the sources at `e170ee2`, in clones of their own:
+bench 17 of 17 (TX and RX 1,000 flits per kcycle, 4,161 directory
+updates), coverage 99.60% of lines and 99.32% of branches, faults 1 of 1,
+mutants 29 of 30 and 17 of 20 (survivors 4, 97 and 98 as in release 1.3,
+and 111). The log groups pass of `13e9f22` fails with mutant 111 applied
+by hand and passes on the RTL (bench 17 of 17); the mutants check has not
+been run again since.
 
 ## Targets
 
-Figures of release 1.3 from the sign-off run of its `make signoff` (ECO 2
-route r4: `runs/signoff_eco2.txt`, `runs/signoff.csv` rows
-`whitecap_cce_eco2`), its own checks and clock report
-(`runs/clock_report_eco2.txt`) and its stage (`runs/eco2_route.rst`); the
-release run at `0dbc0b8` read the same sign-off figures
-(`runs/signoff_eco2_release.txt`). Release 1.2's are in `runs/signoff_r11.txt` and `runs/clock_report_r11.txt`,
-release 1.1's in `runs/signoff_eco1_r3.txt` and
-`runs/clock_report_eco1.txt`, release 1.0's in `runs/signoff_r7.txt` and
-`runs/clock_report_r7.txt`.
+Release 1.4's figures so far, from route r13's stages
+(`runs/route_r13.rst`) and the function checks above; a target that needs
+the final database or the sign-off run is open until route r13's `make
+signoff` ends. Release 1.3's figures are in `runs/releases.md`
+(`runs/signoff_eco2.txt`, `runs/clock_report_eco2.txt`).
 
-| target | limit | measured | run | status |
+| target | limit | release 1.4 | run | status |
 |---|---|---|---|---|
-| setup, func and shift, SS/TT/FF, routed | 0 ps | +7.5 ps worst (SS, func); +96.3 ps SS shift; ECO 2's registers +38.2 ps worst | release 1.3 sign-off | met |
-| hold, func and shift, routed | 0 ps | +10.9 ps worst (FF, both modes); +19.0 TT, +35.8 SS | release 1.3 sign-off | met |
-| core_clk insertion at every flop and SRAM clock pin | 350 ps | 306.5 ps worst (region 4), 263.4 ps mean over flops (SS, extracted) | release 1.3 clock report | met, aim of 335 ps met |
-| core_clk skew | 80 ps | 51.2 ps over all sinks at SS (clock report); 58.9 ps as the sign-off's figure | release 1.3 | met |
-| regional gates within two buffer levels, 85% of flops gated | 2 levels, 85% | 2 levels, 97.2% | release 1.3 clock report | met |
-| gate enables meet setup at the gate | 0 ps | 181.9 ps worst (SS) | release 1.3 clock report | met |
-| clock-pin slew | 60 ps | 35.1 ps (sign-off, TT), 38.8 ps SS (clock report) | release 1.3 | met |
-| clock path slew at every clock tree pin, every corner and mode | 60 ps (SDC) | no pin over; worst 51.8 ps SS at a leaf buffer (`clock_enable_r4/A`), 48.7 ps TT | release 1.3 clock report | met |
-| pins above the leaf level (root, trunk, gates, tree and port buffers) | 56 ps at SS | 46.4 ps at `clkbuf_4_0_0_clk_r3_root/A`; emu_clk 27.2 ps, hclk 28.9 ps | release 1.3 clock report | met, with no clock ECO |
-| port registers near the mean clock arrival | 50 ps | 29.7 ps (sign-off); -29.7 to 14.0 ps (clock report, SS) | release 1.3 | met |
-| outline, frozen | die at most 36,768 um2 | 157.248 x 233.820 um (36,767.7 um2) | release 1.3 sign-off (frozen) | met |
-| pins and pin order, frozen | release 1.0's | 1,348 ports on their edges in release 1.0's order | release 1.3 `make handoff`, frozen check | met |
-| placed cells | at most 127,000 (release 1.2) | 124,950 placed cells (sign-off's count; release 1.2 124,897); 118,951 in the resynthesised patched RTL | release 1.3 sign-off | met |
-| buffers in front of scan inputs | at most 1,000 (release 1.2) | 895 scan hold buffers; 1,134 buffers feeding only scan inputs in all (ECO 2 adds none) | route r11 | met |
-| SLVT share | 28% of cells | 2.33% of 124,950 | `vt-share` on ECO 2 | met |
-| static IR drop | 3% per rail | 2.65% (18.5 mV, VSS) | release 1.3 sign-off | met |
-| signal layers | M1 to M7 | M2 to M7 | release 1.3 sign-off | met |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC, LVS 7 of 7 | release 1.3 sign-off | met |
-| electrical | Liberty and SDC limits | no pin over at any corner or mode | release 1.3 sign-off | met |
-| scan | 16 chains, shift at 100 MHz | 16 chains, 20,095 flops, 4 lockup latches, flush passes (ECO 2 adds no flop) | `scan-shift` on ECO 2 | met |
-| control outputs idle from the first edge of reset, known after it | | pass | `xprop` on ECO 2 | met |
-| crossings, structure, equivalence, RTL against the final database | clean | pass (2,469 crossings; equivalence with the resynthesised patched RTL and rtl against it proved) | release 1.3 sign-off | met |
-| gate simulation | all runs, random starts | 24 of 24, with the stale offer phase | release 1.3 sign-off | met |
-| power, workload | recorded (release 1.3) | 82.19 mW at TT (46.65 mW macros), estimate; release 1.2 82.18 mW | release 1.3 sign-off | recorded |
-| TX and RX flits per kcycle | 1,000 each | 1,000 and 1,000 | release 1.3 sign-off | met |
-| directory updates per kcycle | 4,000 | 4,161 | release 1.3 sign-off | met |
-| bench runs | all pass | 17 of 17 items | release 1.3 sign-off | met |
-| coverage | 90% lines and branches | 99.60% lines, 99.32% branches | release 1.3 sign-off | met |
-| mutants, main bench alone | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%) on the patched RTL | release 1.3 sign-off | met |
-| CI from a fresh clone | 25 min (aim 20) | 1,218 s at 8 jobs from a fresh clone of `1ba97a5`; 1,124 s at the landing of `0dbc0b8`, 934 s at that of `830701d` | CI | met; aim met at the landings, not in the timed run |
+| setup and hold, both modes, SS/TT/FF, routed | 0 ps | global route +12.1 / +8.9 ps (estimates) | route r13 | open: sign-off not run |
+| clock report: pins over 60 ps, pins above the leaf level at SS | 0; 56 ps | | | open: final database not reached |
+| insertion (aim 335, limit 350 ps), skew, gate depth, gated share, enable slack, port registers | | | | open |
+| trunk-rule nets mostly below M6 | 0 | 0 of 47 (lowest 72.5% on M6 and M7) | route r13 detailed route | met on the detailed route |
+| spare cells: area, distance to flops, ECO 2's gates | 2%, 20 um, 30 um | 1.38%, 18.9 um, buildable | route r13 global route | met on the global route |
+| placed cells other than spares; scan hold buffers | 127,000; 1,000 | 129,403 instances after placement (with 2,201 spares and the taps); 924 | route r13 | buffers met; cells open until the sign-off counts them |
+| IR drop, SLVT share, DRC, LVS, electrical, scan flush, xprop, gate simulation | | | | open |
+| outline, pins, pin order | frozen | unchanged in the flow's inputs | | open until the sign-off and `make handoff` |
+| TX and RX flits per kcycle, directory updates | 1,000 / 1,000, 4,000 | 1,000 / 1,000, 4,161; 4,166 at the reset seeds | bench at `e170ee2` | met |
+| coverage | 90% lines and branches | 99.60%, 99.32% | coverage at `faa6c23` | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mutants at `e170ee2` | met; survivor 111 answered by `13e9f22`, not rerun |
+| the five mends | a bench phase each that fails on release 1.3's RTL | all five fail there and pass | `runs/rtl_mends.rst` | met |
+| power at TT | recorded, with the spares' share | | | open |
+| clean `make signoff` | exit 0, time and threads recorded | through the detailed route at 12 threads | route r13 | open |
+| CI from a fresh clone, 8 jobs | 25 min (aim 20) | not timed for release 1.4 | | open |
 
 ## Known weaknesses
 
+- Release 1.4 is not signed off: route r13's ECO stage, final database,
+  own checks and sign-off run have not ended, and the release run, `make
+  handoff`, the spares' power share and a timed CI of release 1.4 have not
+  been made.
+- The interface states when events are dropped (two core_clk cycles of
+  violations waiting) but not the same rule for the verdict log: a third
+  cycle's violations are left out of the log and counted in `LOG_DROPS`
+  while the buffer and the log have room. The log groups pass of
+  `test=violations` checks only that logged words and `LOG_DROPS` add up.
+  Its stimulus reaches cycles of five and six violations only while each
+  bank checks one message a cycle, and nothing guards that.
+- In the device role, a request built before a snoop reached its line can
+  still leave ahead of the snoop's answer (1 in 3,709 snoops after a grant
+  in `test=device`); the interface allows it, since the request is legal
+  for the state before the snoop.
+- After a role change, the regrant waits for the RX pipeline and the bank
+  queues, not for the old role's answers to leave on `tx_flit`; an answer's
+  channel and opcode are fixed when its bank writes it, so they leave in
+  the old format. A role changed again during the three-cycle regrant is
+  not tested.
 - The trunk-rule nets stay on M6 and M7 on route r12's first detailed
   route (81.1% of the wire at the lowest, `clknet_1_1_0_clock_free_root`),
   but the detailed router may still leave a net's guides, since it takes
@@ -660,6 +365,9 @@ release 1.1's in `runs/signoff_eco1_r3.txt` and
   to a copy of the patched table (`runs/eco2_stale_timeout.rst`); the mutant
   draw on ECO 2's sources is the sign-off's. Survivors 4 and 97 are
   equivalent by reasoning on their lines (`runs/mutants_r7.rst`).
+- The tick phase and the stale offer phase of `test=violations` write
+  seeds 1 to 4, release 1.3's reset seeds, since their stimulus was timed
+  on that request stream.
 - Mutant 22 is caught by one request of the tick phase test: the
   watched requests go out every second cycle at most, so each tick is
   placed within two cycles, and a change of the generator's request stream
