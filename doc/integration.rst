@@ -402,8 +402,9 @@ Both runs use the same bench and workload. Release 1.2's clock network
 draws less because its trunk nets are drawn on M6 and M7 at 0.16 um, with
 less capacitance per um than release 1.1's minimum-width M4 and M5, and no
 flop hangs far from its leaf buffer; its combinational figure falls with
-the 8,622 scan hold buffers that the new chain order no longer needs (the
-run records of release 1.2, Releases 1.0 to 1.3, give the per-instance sums). Release 1.0 read 2.57%
+the 8,622 scan hold buffers that the new chain order no longer needs
+(release 1.2's per-instance sums are in the run record of releases 1.0 to
+1.3). Release 1.0 read 2.57%
 and 81.7 mW on the workload run of its bench, whose peer did not yet write
 its exclusive copies without telling the engine.
 
