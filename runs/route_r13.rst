@@ -67,6 +67,15 @@ highlighted).
 Not reached
 -----------
 
-The ECO stage started at 05:43. It, the final database, the own checks and
-the sign-off run had not ended when the session's work was landed, so no
+The ECO stage started at 05:43. By 06:05 it had read the extraction into
+both corners and made its clock and slew changes::
+
+    eco: 0 clock drivers upsized, 0 clock buffers moved
+    eco: 49 pins over 270.0 ps on 2 data nets
+    eco: net net23631 with 52 loads split into 4 groups
+    eco: net net21144 with 47 loads split into 2 groups
+    eco: 6 split buffers
+
+Its hold and setup repair and its route, the final database, the own
+checks and the sign-off run had not ended when the work was landed, so no
 figure of the final database is recorded here.
