@@ -15,6 +15,7 @@ source flow/trunk.tcl
 #   1. clock tree pins over the clock slew target: a smaller driver of the
 #      ladder is upsized, and a buffer fed by a gate or a buffer at the top
 #      of the ladder moves halfway towards its driver;
+#   1b. an output port's buffer that stands away from its pin moves beside it;
 #   2. data nets with a load pin over the slew target are split into groups
 #      of loads by location, each behind a buffer of its own;
 #   3. hold in both modes and setup in functional mode with the resizer;
@@ -321,6 +322,43 @@ foreach move $moves {
   }
 }
 puts "eco: $upsized clock drivers upsized, $moved clock buffers moved"
+
+# 1b. output port buffers
+# An output port's buffer drives the port's wire alone, so it stands beside
+# its pin. Placement pulls only the link ports' buffers to their edge, and on
+# route r13 the global placer left the buffer of ahb_hresp 61 um from its pin
+# (8.2 fF of port wire). write_timing_model counts such a wire's capacitance
+# into the port and again into the arcs' tables, so that port's slow-corner
+# clock-to-output in the Liberty views read 16.2 ps over the flat block's
+# (runs/handoff_r13.txt). Each output port's buffer farther than the limit
+# from its pin moves beside it here, and the legaliser puts it on the
+# nearest free site.
+set port_buffer_limit 10.0
+set core [$block getCoreArea]
+set port_moves 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![is_signal $net] || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![is_buffer $inst] || [$inst isDoNotTouch]} continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+  if {$distance <= $port_buffer_limit} continue
+  set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  changed [[signal_pin $inst 0] getNet]
+  changed $net
+  incr port_moves
+  puts [format "eco: output buffer %s of %s moved to its pin from %.1f um away" [$inst getName] [$bterm getName] $distance]
+}
+puts "eco: $port_moves output port buffers moved to their pins"
 
 read_corner_spef $flow_dir/5_route.spef fast
 eco_report "before repair, both corners extracted"
