@@ -64,18 +64,135 @@ The floorplan picture ``layout_floorplan.png`` is ``flow/layout_image.tcl``
 on the detailed route's database (47 trunk nets and 2,201 spare cells
 highlighted).
 
-Not reached
------------
+ECO stage and final database
+----------------------------
 
-The ECO stage started at 05:43. By 06:05 it had read the extraction into
-both corners and made its clock and slew changes::
+The ECO stage of the first start was stopped by the end of that work
+session at 06:05, after its clock and slew changes. ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record`` was started again at ``03bcf93`` in
+the same clone and build folder at 06:44, alone on the machine but for a
+mutants run of 3 jobs in its first 20 minutes. Every stage through the
+detailed route kept its content stamp and was not run again. The ECO
+stage read the detailed route's own extraction into both corners::
 
+    eco: before repair, both corners extracted
+    worst slack max 8.26
+    worst slack min 4.10
+    eco: before repair, both corners extracted, shift
+    worst slack min 2.08
     eco: 0 clock drivers upsized, 0 clock buffers moved
     eco: 49 pins over 270.0 ps on 2 data nets
-    eco: net net23631 with 52 loads split into 4 groups
-    eco: net net21144 with 47 loads split into 2 groups
     eco: 6 split buffers
+    [INFO RSZ-0032] Inserted 127 hold buffers.
+    [INFO RSZ-0032] Inserted 148 hold buffers.
+    eco: cells new 281, resized 2, moved 0, mirrored 0
+    eco: 557 nets changed by the repair (281 new), 0 of their wires destroyed here
+    eco: 152 other nets routed again, their kept wires cut on their own pins at the router's window edges
+    eco: 0 violations left
+    eco: 28 other nets moved by the detailed route
+    eco: detailed route 34.9 min
+    eco: after the route
+    worst slack max 14.33
+    worst slack min 10.03
 
-Its hold and setup repair and its route, the final database, the own
-checks and the sign-off run had not ended when the work was landed, so no
-figure of the final database is recorded here.
+The hold buffers are for the 12 ps margin in func (127) and shift (148)
+on extracted parasitics. The detailed route of the changed nets went from
+1,755 violations after its first pass to 194, 84, 3, 3 and 0, at 12
+threads with a peak of 26.4 GB. The stage ended at 08:03 and the final
+database and GDS at 08:07.
+
+Own checks on the final database
+--------------------------------
+
+Every own check and bad case of ``make signoff`` passed (log of the run,
+08:07 to 08:29)::
+
+    clock report: passed at slow, typical and fast in func and shift
+    vt share: 128225 cells, RVT 88906, LVT 36411, SLVT 2908 (2.27%, limit 28.0%)
+    ir feed points: passed, 44 points on their straps, none farther than 40.0 um
+    spare check: spare cell area 248.4 um2, standard cell area 18048.3 um2, share 1.38% (limit 2.0%)
+    spare check: worst flop g_bank\[0\].u_dir_bank.s6_entry\[0\]_reg at (78.38, 2.83) um, 18.90 um from spare_g02
+    spare check: passed
+    SCAN SHIFT PASS: 16 chains, 20099 flops, 2848 cycles at 100 MHz, 270 s
+    XPROP PASS: 6_final.v, 11 start states, every control output idle from the first edge of reset and known after it, 369 s
+    trunk-layers: 47 trunk-rule nets, lowest share on M6 and M7 72.5%, 0 under 50%
+
+The clock report (``clock_report_r13.txt``) at the slow corner in func:
+insertion 306.4 ps at the latest flop (28.6 ps under the 335 ps aim),
+skew 52.7 ps over the block, gate depth 2, gated share 97.2%, port
+registers -27.7 to 15.1 ps from the flop mean, 0 pins over 60 ps, and
+44.1 ps above the leaf level at ``clk_r1_root/A`` against 56 ps.
+
+
+Sign-off of the first ECO's database
+------------------------------------
+
+The sign-off command of the same ``make signoff`` (``signoff run
+signoff/whitecap_cce.toml -j 12 --record``, 3,818 s) passed 29 checks and
+failed one (``signoff_r13.txt``)::
+
+    SIGNOFF FAIL whitecap_cce (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, record
+
+Its figures: setup +14.328 ps and hold +10.026 ps over 83,235 timed
+endpoints; cell area 18,297 um2 on a core of 35,097 um2; 835,080 um of
+wire; 82.176 mW; bench rates TX and RX 1,000 flits, 4,161 directory
+updates and 47 bank holds per 1,000 cycles over 13,023 cycles; mutants
+29 of 30 and 18 of 20 killed (survivors 4, 97 and 98); gatesim 24 of 24,
+equiv 6 of 6, lvs 7 of 7, drc 3 of 3. ``make`` exited 2 on the ``rtl``
+failure after 3:02:04, with 27.0 GB resident at most.
+
+The RTL check
+-------------
+
+``rtl`` failed on registers and macro inputs that it could not pair::
+
+    FAIL  rtl          4 of 6 items passed, 3119 s
+            fail registers: 6055 of 20191 registers' next states differ from the RTL: u_rx_port.grant_add[1][1], e2_bank[0], e2_bank[10], e2_bank[11], e2_bank[12] and 6050 more
+            fail macros: 36 of 1595 macro inputs differ from the RTL: u_txn_table.u_txn_odd.u_macro/wdata_in[39], ... and 31 more
+            note: 742 registers of the RTL have no partner: u_rx_port.grant_add[1][2], u_rx_port.grant_add[0][2], g_bank[2].u_dir_bank.viol_word[31], u_rx_buffer.rotate[2][2], u_rx_buffer.rotate[2][1] and 737 more
+            note: 536 registers of the final netlist have no partner: _214853_, _214854_, g_bank[0].u_dir_bank.queue_write[0], g_bank[0].u_dir_bank.queue_write[1], g_bank[0].u_dir_bank.queue_write[2] and 531 more
+
+Its ``points.txt`` lists 6,054 unmatched registers, one that differs
+(``u_rx_port.grant_add[1][1]``), 10 undecided registers and 7 undecided
+macro inputs. The pattern is route r1's (``rtl_row.rst``): 512 of the
+netlist's unpartnered registers are ``u_txn_table.age`` bits that synthesis
+names by bit and entry, four are the lockup latches, and the RTL's
+``grant_add[*][2]`` bits are merged with their equal ``[*][3]`` bits. The
+experiment of route r1 was repeated on this database: a copy of
+``6_final.odb`` with all 20,099 SI pins moved to their D nets (every other
+change of the stitch and later stages kept), checked alone::
+
+    signoff run signoff/whitecap_cce.toml --only rtl -j 2 --out build/signoff/rtl_sid
+    PASS  rtl          6 of 6 items passed, 1722 s
+
+With ``scan_en`` held at 0 the SI pins reach no next state, so the verdict
+follows the SI wiring alone, as on route r1, and the netlist is not
+functionally different from the RTL. ``equiv`` proves the final netlist
+equal to the synthesised one, and the gate-level simulation of the final
+netlist passes 24 of 24 runs.
+
+Hand-off views
+--------------
+
+``make handoff NUM_CORES=3`` on the same database (08:33 to 09:35) wrote
+every view; the LEF, netlist, GDS and SDC read-backs passed, and the
+Liberty read-back failed at the slow corner in both modes on one port
+(``handoff_r13.txt``)::
+
+    check lib: largest output/max difference -16.2 ps at ahb_hresp
+    FLOW CHECK FAILED: build/handoff/whitecap_cce_func_slow.lib: 1 slacks differ by more than 10.0 ps from the flat block's: ahb_hresp max slack 2142.9, expected 2159.1
+
+The typical and fast views passed with -9.9 and -6.7 ps at the same port.
+Over the 429 timed outputs of the func slow view the model's error follows
+the capacitance that the view gives the output pin (correlation -0.95):
+``ahb_hresp`` has 8.2 fF, every other output 1.8 fF or less and an error
+of 6.1 ps or less. Its port buffer ``output557`` stood at (140.45, 184.41)
+um, 61 um from its pin at the north edge, from global placement on: the
+placement stage pulls only the link ports' buffers to their edge. With
+that pin's capacitance set to 0 in a scratch copy of the view, the same
+read-back gave +10.5 ps, so the model counts the port wire neither once
+nor twice exactly, and the cure is in the layout. The ECO stage now moves
+each output port's buffer that stands more than 10 um from its pin beside
+it (``flow/eco.tcl``, step 1b); a trial on the detailed route's database
+moved four: ``ahb_hresp`` (61.2 um), ``emu_evt_valid`` (16.3),
+``emu_evt_data[4]`` (12.3) and ``emu_cmd_ready`` (11.6).

@@ -86,7 +86,8 @@ r13       21e8f3d   detailed pl  +0.6      0           -30.8                    
 r13       21e8f3d   clock tree   +9.3      0           +5.0                       1,068 clock buffers
 r13       21e8f3d   global rte   +12.1     0           +8.9     0                 924 scan hold buffers; trunk nets 92.7% or more on M6-M7
 r13       21e8f3d   detailed rt                                 0         0       76.0 min at 12 threads, shared; trunk nets 72.5% or more
-r13       21e8f3d   ECO route                                                     not ended when the work was landed
+r13       03bcf93   ECO route    +14.3                 +10.0              0       281 cells new (275 hold buffers, 6 split), 2 resized
+r13       (zd)      sign-off     +14.3     0           +10.0    0         0       128,225 cells; SIGNOFF FAIL on rtl alone (ze)
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -238,6 +239,14 @@ from an empty build folder, restarted in the same folder after the stitch
 check was mended (``route_r13.rst``). Place, clock tree and global route
 figures are the stages' own estimates.
 
+(ze) The resumed ``make signoff`` of route r13 at ``03bcf93`` (3:02:04, 27.0
+GB at most): every own check passed, and the sign-off passed 29 checks and
+failed ``rtl`` alone, on 6,055 registers' next states and 36 macro inputs
+that it could not pair (``signoff_r13.txt``). A copy of the database with
+every SI pin moved to its D net passed ``rtl`` fully proved, as on route r1
+(``rtl_row.rst``, ``route_r13.rst``). Its hand-off views failed the Liberty
+read-back at the slow corner on ``ahb_hresp`` (``handoff_r13.txt``).
+
 (zc) The ECO stage that routes only the nets that its repair changed, on
 route r11's first detailed route in a build folder of its own
 (``eco_incremental.rst``): 0 violations; setup and hold on its own
@@ -258,4 +267,5 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``eco2_route.rst``, ``signoff_eco2_function.txt``, ``signoff_eco2.txt``,
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
 ``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``,
-``rtl_mends.rst``, ``route_r13.rst``, ``releases.md``.
+``rtl_mends.rst``, ``route_r13.rst``, ``signoff_r13.txt``, ``clock_report_r13.txt``,
+``handoff_r13.txt``, ``releases.md``.
