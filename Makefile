@@ -20,7 +20,7 @@ export NUM_CORES NUM_BANKS PLATFORM_DIR FLOW_DIR CLOCK_PERIOD_PS RTL_FILES RTL_I
 
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: txn-table txn-table-bad spare-check spare-check-bad trunk-layers trunk-layers-bad all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
+.PHONY: txn-table txn-table-bad spare-check spare-check-bad trunk-layers trunk-layers-bad scan-enable-trace scan-enable-trace-bad all synth scan floorplan pins pdn legal legal-db place stitch stitch-check-bad cts route droute eco final clock-report clock-report-bad vt-share ir-feed scan-shift scan-shift-bad xprop xprop-bad own-checks ir-feed-bad vt-share-bad handoff handoff-views handoff-check handoff-bad handoff-bad-views pin-orders pin-order-check signoff model bench early clean FORCE
 all: place
 
 # A stage runs again only when the hash of its inputs changes, because the
@@ -327,7 +327,20 @@ trunk-layers:
 trunk-layers-bad:
 	! DATABASE=$(FLOW_DIR)/6_final.odb TRUNK_SHARE_LIMIT_PCT=100 $(OPENROAD) -log $(LOG_DIR)/trunk_layers_bad.log flow/trunk_layers.tcl
 
-own-checks: clock-report vt-share ir-feed scan-shift xprop spare-check txn-table trunk-layers
+# The SE pins against the scan_en port (flow/scan_enable_trace.tcl), the
+# stand-in for the sign-off's rtl check on the stitched netlist; its bad case
+# puts one flop's SE behind an inverter.
+scan-enable-trace:
+	DATABASE=$(FLOW_DIR)/6_final.odb $(OPENROAD) -log $(LOG_DIR)/scan_enable_trace.log flow/scan_enable_trace.tcl
+
+scan-enable-trace-bad:
+	mkdir -p $(BUILD)/ci $(LOG_DIR)
+	CHECK_SOURCE_DB=$(FLOW_DIR)/6_final.odb CHECK_DB=$(BUILD)/ci/bad_scan_enable.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/se_inverted.log tests/cases/se_inverted.tcl
+	! DATABASE=$(BUILD)/ci/bad_scan_enable.odb $(OPENROAD) -log $(LOG_DIR)/scan_enable_trace_bad.log flow/scan_enable_trace.tcl
+	grep -q '^FLOW CHECK FAILED: 1 SE pins not reached from scan_en.*se_trace_bad_net' $(LOG_DIR)/scan_enable_trace_bad.log
+
+own-checks: clock-report vt-share ir-feed scan-shift xprop spare-check txn-table trunk-layers scan-enable-trace
 
 # hand-off views of the routed block, each read back
 # Like the own checks, these read the final database as it stands and never
@@ -445,7 +458,7 @@ handoff-bad-views:
 # sign-off run; SIGNOFF_ARGS=--record records its figures in runs/signoff.csv
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	$(MAKE) -k own-checks spare-check-bad txn-table-bad trunk-layers-bad || status=1; \
+	$(MAKE) -k own-checks spare-check-bad txn-table-bad trunk-layers-bad scan-enable-trace-bad || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
