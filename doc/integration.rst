@@ -121,7 +121,7 @@ the 650 ps that the link layer has. The mean is taken midway between the early
 and the late arrival, so it carries no derate. The east and north budgets
 count from the means of emu_clk and hclk in the same way.
 
-Clock arrival on the final database of release 1.2 (route r11), in ps:
+Clock arrival on the final database of release 1.4 (route r13), in ps:
 
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 corner  core_clk  port         port register   all core_clk     skew   emu_clk   hclk
@@ -129,23 +129,24 @@ corner  core_clk  port         port register   all core_clk     skew   emu_clk  
                   largest      the mean        arrival
                   offset
 ======  ========  ===========  ==============  ===============  =====  ========  ========
-SS      263.3     29.7         -29.7 to 14.0   250.9 to 306.4   51.2   98.4      72.0
-TT      207.4     21.6         -21.2 to 13.4   196.2 to 243.3   45.0   76.5      55.2
-FF      178.7     20.6         -17.0 to 13.5   165.9 to 212.6   44.3   65.1      46.1
+SS      258.9     27.7         -27.7 to 15.1   248.2 to 306.4   52.7   106.7     87.4
+TT      203.9     20.3         -20.3 to 13.4   196.7 to 242.4   41.6   84.7      68.1
+FF      175.8     16.8         -16.8 to 12.7   168.1 to 209.8   38.6   73.6      58.0
 ======  ========  ===========  ==============  ===============  =====  ========  ========
 
-The means are from release 1.2's sign-off run in its ``make signoff``
+The means are from release 1.4's sign-off run in its ``make signoff``
 (its clocks check; the same in shift as in func), whose largest port
-register offset at SS is 29.7 ps; the offset ranges, the late arrivals
-over all 19,978 sinks (SRAM clock pins included) and the skew are from the
-clock report on the same database (``runs/clock_report_r11.txt``), which
-takes as port registers the 715 flops within six gates of a west port. The
-skew is the spread of the midway arrivals over all sinks, while the late
-arrivals carry the 5% derate; the sign-off's own skew figure is 58.9
-ps. Release 1.1 (ECO 1 on release 1.0) read 276.1, 220.2 and 191.8 ps as
-the means, 331.7 ps as the latest sink and 67.2 ps of skew at SS: release
-1.2's tree is earlier by about 13 ps on the mean, since the trunk nets are
-drawn at 0.16 um on M6 and M7 and no flop hangs far from its leaf buffer.
+register offset at SS is 27.7 ps over 742 port registers; the offset
+ranges, the late arrivals over all 20,052 sinks (SRAM clock pins included)
+and the skew are from the clock report on the same database
+(``runs/clock_report_r13.txt``), which takes as port registers the 715
+flops within six gates of a west port. The skew is the spread of the
+midway arrivals over all sinks, while the late arrivals carry the 5%
+derate; the sign-off's own skew figure is 69.5 ps. Release 1.2 (route
+r11) read 263.3, 207.4 and 178.7 ps as the means, 306.4 ps as the latest
+sink and 51.2 ps of skew at SS; release 1.4's core_clk mean is about 4 ps
+earlier, and its emu_clk and hclk means are 8 and 15 ps later at SS, from
+their rebuilt trees.
 The hand-off shift SDC gives lower core_clk means, because OpenSTA clocks
 no register behind the regional gates there.
 
@@ -295,7 +296,7 @@ Every synchronizer has two flops. Each crossing path is bounded by a maximum
 delay of 1.0 ns without clock latency, in both modes, and has no hold check.
 
 The sign-off crossing check finds every crossing in the final netlist and
-verifies that it has the listed structure. The sign-offs of route r7, ECO 1 and release 1.2 (route r11) found 2,469
+verifies that it has the listed structure. The sign-offs of route r7, ECO 1, release 1.2 (route r11) and release 1.4 (route r13) found 2,469
 crossing paths, each of a listed structure. The check does not judge Gray
 coding, pulse width or the stability of held data, which are left to the
 testbench. In shift mode the resets are held inactive and no crossing is
@@ -332,21 +333,20 @@ another (from one regional gate to the next, or to the ungated flops), a
 lockup latch clocked like the launching flop sits between the two flops. It
 does not invert and adds no shift cycle.
 
-Chains of release 1.2 (route r11), from the chain file of its stitch
+Chains of release 1.4 (route r13), from the chain file of its stitch
 stage, which orders them on the built clock tree (*Design for test*, Chain
-order). Their lengths, lockup latches and polarities are those of release
-1.0's and 1.1's chains (route r7), since a latch stands only where a chain
-passes between regional gates:
+order). The spare flops are in no chain. Against release 1.2's chains
+(1,422 or 1,423 core_clk flops each), every core_clk chain but one now has
+1,423 flops, and chain 13 has 1,424:
 
 =====================  ========  =====  =======  ==============
 chains                 clock     flops  lockup   ``scan_out``
                                         latches
 =====================  ========  =====  =======  ==============
-0, 9                   core_clk  1,422  0        as shifted in
-4                      core_clk  1,422  1        as shifted in
-1, 2, 3, 5, 6, 8, 10,  core_clk  1,423  0        inverted
-12
-7, 11, 13              core_clk  1,423  1        inverted
+0, 1, 2, 3, 5, 6, 8,   core_clk  1,423  0        inverted
+9, 10, 12
+4, 7, 11               core_clk  1,423  1        inverted
+13                     core_clk  1,424  1        as shifted in
 14                     emu_clk   93     0        inverted
 15                     hclk      83     0        inverted
 =====================  ========  =====  =======  ==============
@@ -358,7 +358,7 @@ for pattern generation.
 The constraints have two modes, func and shift, and no capture mode. Capture
 (a clock edge with ``scan_en`` at 0 and ``test_mode`` at 1) is neither timed
 nor simulated for this block. Shift timing is analysed by the sign-off in
-shift mode, where release 1.2 meets setup and hold at every corner, and the scan
+shift mode, where release 1.4 meets setup and hold at every corner, and the scan
 shift simulation checks the connectivity, order and polarity of every chain
 at zero delay.
 
@@ -381,30 +381,35 @@ level and takes the whole 3% itself. The drops of the levels add, so any drop
 of the chip's grid up to the feed points comes on top of the block's figures
 below.
 
-IR drop and power from the sign-off run of release 1.2's ``make signoff``
-(route r11), beside ECO 1's of release 1.1:
+IR drop and power from the sign-off run of release 1.4's ``make signoff``
+(route r13), beside release 1.2's (route r11):
 
 ================  ===============  ===============  ================================================
-figure            release 1.2      ECO 1            where or on what
+figure            release 1.4      release 1.2      where or on what
 ================  ===============  ===============  ================================================
-IR drop           2.65% (18.5 mV)  2.60% (18.2 mV)  worst rail (VSS), static, ideal supply at the
-                                                    44 feed points
-power, total      82.2 mW          82.6 mW          bench workload run's activity, func mode,
+IR drop           2.58% (18.0 mV)  2.65% (18.5 mV)  worst rail (VSS), static, ideal supply at the
+                                                    44 feed points; VDD 1.89% (13.2 mV)
+power, total      82.2 mW          82.2 mW          bench workload run's activity, func mode,
                                                     typical corner
-macros            46.6 mW          46.7 mW
-clock network     11.9 mW          12.2 mW
-sequential        15.5 mW          15.5 mW
-combinational     8.1 mW           8.3 mW
+macros            46.6 mW          46.6 mW
+clock network     11.9 mW          11.9 mW
+sequential        15.6 mW          15.5 mW
+combinational     8.1 mW           8.1 mW
 leakage           1.6 mW           1.6 mW           part of the groups above
+spare cells       0.05 mW                           2,201 cells; their flops' clock pins and leakage
 ================  ===============  ===============  ================================================
 
-Both runs use the same bench and workload. Release 1.2's clock network
-draws less because its trunk nets are drawn on M6 and M7 at 0.16 um, with
-less capacitance per um than release 1.1's minimum-width M4 and M5, and no
-flop hangs far from its leaf buffer; its combinational figure falls with
-the 8,622 scan hold buffers that the new chain order no longer needs
-(release 1.2's per-instance sums are in the run record of releases 1.0 to
-1.3). Release 1.0 read 2.57%
+Both runs use the same bench and workload. The spare cells' share is
+summed per instance by ``tests/power/power_groups.py`` over release 1.4's
+power table (0.053 mW, 3.2 uW of it leakage, 0.06% of the total): each
+spare flop is a sink of its neighbour's leaf net, so its clock pin draws,
+and the tied gates draw only leakage. Release 1.2's clock network drew
+less than release 1.1's because its trunk nets are drawn on M6 and M7 at
+0.16 um, with less capacitance per um than release 1.1's minimum-width M4
+and M5, and no flop hangs far from its leaf buffer; its combinational
+figure fell with the 8,622 scan hold buffers that the new chain order no
+longer needs (release 1.2's per-instance sums are in the run record of
+releases 1.0 to 1.3). Release 1.0 read 2.57%
 and 81.7 mW on the workload run of its bench, whose peer did not yet write
 its exclusive copies without telling the engine.
 
@@ -526,7 +531,7 @@ In shift mode OpenSTA passes no clock edge through a clock gate whose test
 enable is held at 1, so the registers behind the regional gates have no
 clock there. The shift SDC leaves those endpoints unconstrained, exactly as
 the source constraints do (27,274 on route r1), so its read-back counts
-unconstrained endpoints with ``scan_en`` released; on route r7, ECO 1 and release 1.2 it passes in
+unconstrained endpoints with ``scan_en`` released; on route r7, ECO 1, release 1.2 and release 1.4 it passes in
 every corner. The shift models
 carry arcs only for the scan chains outside the gates, and the chains behind
 the gates must be judged by the scan shift simulation (*Design for test*, Shift
@@ -535,12 +540,13 @@ simulation).
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-From ``make handoff handoff-check`` on the final database of release 1.2
-(route r11, ``runs/handoff_r11.txt``); ECO 1's are in
-``runs/handoff_eco1.txt`` and route r7's in ``runs/handoff_r7.txt``.
-Differences are the largest over all ports, in ps; the SDC is compared with
-the source constraints and the model with the flat block under the model's
-constraints (tolerance 10 ps on judged arcs).
+From ``make handoff handoff-check`` on the final database of release 1.4
+(route r13, ``runs/handoff_r13b.txt``); release 1.2's are in
+``runs/handoff_r11.txt``, ECO 1's in ``runs/handoff_eco1.txt`` and route
+r7's in ``runs/handoff_r7.txt``. Differences are the largest over all
+ports, in ps; the SDC is compared with the source constraints and the
+model with the flat block under the model's constraints (tolerance 10 ps
+on judged arcs).
 
 =====  =======  ==========  ==========  ===============  ===========  ======
 mode   corner   SDC slack   model       model            model        model
@@ -548,21 +554,31 @@ mode   corner   SDC slack   model       model            model        model
                                                          (not         (not
                                                          judged)      judged)
 =====  =======  ==========  ==========  ===============  ===========  ======
-func   slow     0.1         -0.1        -7.5             26.2         224.5
-func   typical  0.1         0.0         -4.7             19.4         185.7
-func   fast     0.1         0.1         -3.2             15.5         161.0
-shift  slow     0.1         0.0         -5.4             21.9         0.0
-shift  typical  0.1         -0.1        -3.4             16.0         0.0
-shift  fast     0.1         -0.1        -2.2             12.6         0.0
+func   slow     0.1         0.0         -6.1             25.8         246.3
+func   typical  0.1         -0.1        -3.9             18.5         200.4
+func   fast     0.1         0.0         -2.4             14.4         173.0
+shift  slow     0.1         0.1         -6.1             23.2         0.0
+shift  typical  0.1         0.1         -3.9             16.8         0.0
+shift  fast     0.1         -0.1        -2.4             13.0         0.0
 =====  =======  ==========  ==========  ===============  ===========  ======
 
+The model's clock-to-output error grows with the capacitance that
+``write_timing_model`` gives an output pin, which is the port's wire inside
+the block: on the first final database of route r13, whose ``ahb_hresp``
+buffer stood 61 um from its pin (8.2 fF), the slow views read that port
+16.2 ps over the flat block's and failed the read-back
+(``runs/handoff_r13.txt``). The ECO stage now moves every output port's
+buffer that stands more than 10 um from its pin beside it, and the largest
+error is 6.1 ps at ``rx_credit[12]``. Input ports' buffers are not moved:
+the model's input arcs read back within 0.1 ps.
+
 The abstract read back with 1,348 signal pins for 1,348 ports on a 157.248 x
-233.820 um outline, and the netlists and GDS with the database's 268,000
-instances (fill included; 11 SRAM macros). In func mode the hand-off SDC
-gives the source's worst slacks at every corner (setup 7.5, 124.0 and
-162.7 ps, hold 35.8, 19.0 and 10.9 ps at slow, typical and fast). The pin
-order equals release 1.0's (``runs/pin_order_r7.txt``, 1,348 ports).
-``make handoff-bad`` passed: every read-back check failed on its spoiled
-view. The views were written by ``make handoff`` at ``e99e15c`` on the
-clean run's build, one corner per session and from SDCs without driving
-cells.
+233.820 um outline, and the netlists and GDS with the database's 269,700
+instances (fill and the 2,201 spare cells included; 11 SRAM macros). In
+func mode the hand-off SDC gives the source's worst slacks at every corner
+(setup 13.3, 122.7 and 163.6 ps, hold 36.7, 19.9 and 10.0 ps at slow,
+typical and fast). The pin order equals release 1.0's
+(``runs/pin_order_r7.txt``, 1,348 ports). ``make handoff-bad`` passed:
+every read-back check failed on its spoiled view. The views were written
+by ``make handoff`` at ``f0b1adc`` on the build of route r13, one corner per
+session and from SDCs without driving cells.

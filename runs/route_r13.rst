@@ -196,3 +196,103 @@ each output port's buffer that stands more than 10 um from its pin beside
 it (``flow/eco.tcl``, step 1b); a trial on the detailed route's database
 moved four: ``ahb_hresp`` (61.2 um), ``emu_evt_valid`` (16.3),
 ``emu_evt_data[4]`` (12.3) and ``emu_cmd_ready`` (11.6).
+
+Second ECO stage: output port buffers at their pins
+---------------------------------------------------
+
+``make -j 3 signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` at ``f0b1adc``
+(the ECO stage with step 1b) in the same build folder, 15:13 to 17:57,
+2:44:13 and 27.3 GB at most. Every stage through the detailed route kept
+its content stamp, so the ECO stage ran again on the same detailed route;
+the first ECO's ``5_eco.odb``, ``6_final.odb`` and GDS were kept aside
+first. The stage's report::
+
+    eco: output buffer output557 of ahb_hresp moved to its pin from 61.2 um away
+    eco: output buffer output558 of emu_cmd_ready moved to its pin from 11.6 um away
+    eco: output buffer output603 of emu_evt_data[4] moved to its pin from 12.3 um away
+    eco: output buffer output623 of emu_evt_valid moved to its pin from 16.3 um away
+    eco: 4 output port buffers moved to their pins
+    eco: 6 split buffers
+    [INFO RSZ-0032] Inserted 127 hold buffers.
+    [INFO RSZ-0032] Inserted 148 hold buffers.
+    eco: cells new 281, resized 2, moved 4, mirrored 0
+    eco: 565 nets changed by the repair (281 new), 0 of their wires destroyed here
+    eco: 152 other nets routed again, their kept wires cut on their own pins at the router's window edges
+    eco: 0 violations left
+    eco: 27 other nets moved by the detailed route
+    eco: detailed route 30.8 min
+    eco: after the route
+    worst slack max 13.32
+    worst slack min 10.02
+
+The repairs are those of the first ECO (the same 281 cells); the four
+moved buffers add 8 nets to the route. ``output557`` now stands at
+(152.44, 231.39) um, beside its pin at (152.58, 233.58). The detailed route
+went from 1,801 violations after its first pass to 189, 85, 2, 2 and 0.
+
+Every own check and bad case passed (``signoff_r13b.txt``), with the
+figures of the first ECO's database: clock report at every corner and
+mode, vt share 2.27%, IR feed points, spare check 1.38% and 18.90 um, scan
+shift of 16 chains, xprop from 11 start states, trunk layers 72.5% at the
+lowest, and the transaction table's unit bench. The clock report's timing
+line at FF in shift reads hold -2.2 ps (TNS -61.6 ps), as on the first
+ECO's database: its worst endpoints are the D pins of west port flops
+(``u_clk_ctrl.credit_in[15]_reg/D``, ``slot_op[12]_reg/D``), timed with
+``scan_en`` held at 1, where a scan flop loads SI; the sign-off's shift
+hold at FF is +10.0 ps. The scan enable trace, committed after the run
+started, passed on the same database afterwards and failed on its bad
+case.
+
+The sign-off passed 29 checks and failed ``rtl`` with the same figures as
+on the first ECO's database (6,055 registers, 36 macro inputs, 742 and
+536 registers without partner)::
+
+    SIGNOFF FAIL whitecap_cce (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, levels, record
+
+Setup +13.324 ps (SS, func) and hold +10.024 ps (FF) over 83,235
+endpoints; 128,225 placed cells, 18,297 um2 of cells (64.3%), 835,075 um of
+wire; IR drop 2.58% (VSS, 18.0 mV) and 1.89% (VDD); 82.18 mW; electrical
+13 of 13 (data slew 0.2605 ns at worst against 0.32); clock slew 43.4 ps;
+port skew 27.7 ps at SS; mutants 29 of 30 and 18 of 20 (survivors 4, 97,
+98); coverage 99.60% of lines and 99.32% of branches. The figures are in
+``runs/signoff.csv``.
+
+``make handoff NUM_CORES=3`` ran beside the sign-off (16:31 to 17:22) and
+every read-back passed, the largest model clock-to-output error now 6.1 ps
+at ``rx_credit[12]`` (slow) against the 10 ps tolerance; ``make
+handoff-bad`` failed every spoiled view (``handoff_r13b.txt``).
+
+The spares' power, summed by ``tests/power/power_groups.py`` over the
+sign-off's power table with the groups of ``tests/power/power_groups.tcl``
+on the final database::
+
+    group            r13 cells      r13 mW  leak uW
+    clock                 1078      11.758     66.0
+    logic               103521       8.055     53.1
+    macro                   11      31.646   1417.9
+    physical            141554       0.143      1.1
+    scan_buffer           1154       0.022      0.2
+    sequential           20181      15.500     54.9
+    spare                 2201       0.053      3.2
+    total               269700      67.176   1596.5
+
+The table's total leaves out the 15.0 mW that the limits add for the
+SRAMs (``power.macro_mw``), which the sign-off's 82.18 mW holds. The
+spare cells draw 0.053 mW, 0.06% of the block.
+
+The RTL check on the final database
+-----------------------------------
+
+The check was run again alone on the first ECO's database in a new
+session on another machine (``signoff run signoff/whitecap_cce.toml --only
+rtl -j 4``, 1,380 s) and failed with the same figures. On the final
+database it fails with them too. A copy of the final database with all
+20,099 SI pins moved to their D nets (the OpenROAD loop of
+``rtl_row.rst``, every other wire and cell kept), with the synthesised
+netlist and the GDS of the build beside it, passed::
+
+    signoff run signoff/whitecap_cce.toml --only rtl -j 4 --out build/signoff/rtl_sid2
+    PASS  rtl          6 of 6 items passed, 1492 s
+
+So ``signoff/pending`` holds ``whitecap_cce:rtl`` as a ``tool:`` row, and
+``make scan-enable-trace`` stands in for it.

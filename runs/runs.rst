@@ -88,6 +88,8 @@ r13       21e8f3d   global rte   +12.1     0           +8.9     0               
 r13       21e8f3d   detailed rt                                 0         0       76.0 min at 12 threads, shared; trunk nets 72.5% or more
 r13       03bcf93   ECO route    +14.3                 +10.0              0       281 cells new (275 hold buffers, 6 split), 2 resized
 r13       (zd)      sign-off     +14.3     0           +10.0    0         0       128,225 cells; SIGNOFF FAIL on rtl alone (ze)
+r13       f0b1adc   ECO route    +13.3                 +10.0              0       output port buffers at their pins (4 moved); 281 cells new
+r13       (zf)      sign-off     +13.3     0           +10.0    0         0       128,225 cells; SIGNOFF FAIL on rtl alone; hand-off passes
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -247,6 +249,13 @@ every SI pin moved to its D net passed ``rtl`` fully proved, as on route r1
 (``rtl_row.rst``, ``route_r13.rst``). Its hand-off views failed the Liberty
 read-back at the slow corner on ``ahb_hresp`` (``handoff_r13.txt``).
 
+(zf) The ECO stage run again at ``f0b1adc`` on route r13's detailed route,
+with each output port's buffer farther than 10 um from its pin moved
+beside it (``route_r13.rst``, ``signoff_r13b.txt``, ``handoff_r13b.txt``):
+every own check passed, the sign-off failed ``rtl`` alone as before, and
+the hand-off views read back within tolerance. This is release 1.4's
+final database.
+
 (zc) The ECO stage that routes only the nets that its repair changed, on
 route r11's first detailed route in a build folder of its own
 (``eco_incremental.rst``): 0 violations; setup and hold on its own
@@ -268,4 +277,4 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
 ``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``,
 ``rtl_mends.rst``, ``route_r13.rst``, ``signoff_r13.txt``, ``clock_report_r13.txt``,
-``handoff_r13.txt``, ``releases.md``.
+``handoff_r13.txt``, ``signoff_r13b.txt``, ``handoff_r13b.txt``, ``releases.md``.

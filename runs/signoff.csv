@@ -4,19 +4,19 @@ whitecap_cce,bench_cycles,13023
 whitecap_cce,bench_dir_updates_per_kcycle,4161
 whitecap_cce,bench_rx_flits_per_kcycle,1000
 whitecap_cce,bench_tx_flits_per_kcycle,1000
-whitecap_cce,cell_area_um2,17960.3
+whitecap_cce,cell_area_um2,18296.7
 whitecap_cce,core_area_um2,35097
 whitecap_cce,die_area_um2,36767.7
 whitecap_cce,excepted_endpoints,1230
 whitecap_cce,exceptions,25
-whitecap_cce,hold_slack_ns,0.010875
+whitecap_cce,hold_slack_ns,0.010024
 whitecap_cce,max_delays_ns,1
 whitecap_cce,period_ns,1
-whitecap_cce,power_mw,82.1769
-whitecap_cce,setup_slack_ns,0.007489
-whitecap_cce,synth_cells,118180
-whitecap_cce,timed_endpoints,83219
-whitecap_cce,wire_length_um,832752
+whitecap_cce,power_mw,82.1762
+whitecap_cce,setup_slack_ns,0.013324
+whitecap_cce,synth_cells,118836
+whitecap_cce,timed_endpoints,83235
+whitecap_cce,wire_length_um,835075
 whitecap_cce_eco1,bench_bank_holds_per_kcycle,47
 whitecap_cce_eco1,bench_cycles,13023
 whitecap_cce_eco1,bench_dir_updates_per_kcycle,4161

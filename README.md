@@ -10,7 +10,7 @@ with SRAM directory banks, a transaction table, a verdict log and two
 emulator FIFOs, three clocks, two modes and a core_clk trunk to four gated
 regions.
 
-![release 1.4 floorplan (route r13's first detailed route): SRAM macros, flops in grey, spare groups, the clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
+![release 1.4 floorplan (route r13's final database): SRAM macros, flops in grey, spare groups, the clock nets with the trunk rule highlighted](runs/layout_floorplan.png)
 
 ## Test
 
@@ -34,7 +34,9 @@ OpenROAD, Verilator) and the `signoff` command, which is the project's
 sign-off and is not part of this repository: only its SIGNOFF PASS signs
 the block off.
 
-From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
+The CI of the landing of `03bcf93`, on release 1.4's sources, reported
+2,247 s (37.5 min), over the 25-minute bound and the 20-minute aim; the
+bench's build is the cause (Known weaknesses). From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
 HOME and an empty build folder at `CI_JOBS=8`, CI took 1,218 s (20.3 min;
 8 of 8 steps passed), with a release run at 8 jobs on the machine for its
 first 6 minutes (`runs/ci_time.txt`); the function checks took 967 s and the flow
@@ -61,7 +63,8 @@ scan, floorplan with the spare cells, grid, pins, global placement and
 legalisation, setup repair, clock tree, scan stitching on the built tree,
 global route with repair, detailed route, ECO stage, final database and
 GDS), then runs the project's own checks on the final database with the bad
-cases of the spare check, the unit bench and the trunk layer check, and
+cases of the spare check, the unit bench, the trunk layer check and the
+scan enable trace, and
 `signoff run signoff/whitecap_cce.toml` whole, and exits 0 only when all of
 them pass. `SIGNOFF_ARGS=--record` records the sign-off's figures in
 `runs/signoff.csv`. The sources hold ECO 2's fix and the five mends of
@@ -93,17 +96,20 @@ The own checks are also targets of their own:
 | `xprop` | four-state simulation of the routed netlist through reset, from an unknown start, from closed regional gates and from eight random start states | an unknown control output after reset, a control output not idle from the first edge of a reset that holds it |
 | `spare-check` | the spare cells of the final database against the floorplan's (`flow/spare_check.tcl`, plan in `flow/spare_plan.tcl`) | a group missing, a cell of the wrong kind, flavour or count, an input not on a tie cell (the flop's clock aside, which must reach a clock port), an output with a net, a spare moved, turned, resized or not fixed, spare area over 2% of the standard cells, a placed flop over 20 um from every group, ECO 2's 53 gates not buildable from spares within 30 um of its three registers |
 | `trunk-layers` | the share of each trunk-rule net's routed wire on M6 and M7 | a net under 50% |
+| `scan-enable-trace` | every SE pin of a scan flop or clock gate against the `scan_en` port (`flow/scan_enable_trace.tcl`); it stands in for the sign-off's `rtl` check (Status) | an SE pin on a net that `scan_en` reaches through anything but buffers, and not tied low |
 | `txn-table` | unit bench of the transaction table (`tests/txn_table`): random opens, answers on time, late or never, E3 holds, ticks, `TIMEOUT_TICK` writes and resets, each timeout checked at E3 against the request that it was offered for, four runs | a timeout closing a request other than its own, a live offer withdrawn, a wrong `OPEN_TAGS` |
 
 `make clock-report-bad vt-share-bad ir-feed-bad scan-shift-bad xprop-bad
-stitch-check-bad spare-check-bad trunk-layers-bad txn-table-bad` run the
+stitch-check-bad spare-check-bad trunk-layers-bad txn-table-bad
+scan-enable-trace-bad` run the
 same checks on bad inputs (for the unit bench, release 1.2's transaction
 table, made from `rtl/` by the stale offer fault; for the clock report, a
 clock path slew limit of 10 ps and a limit of 20 ps above the leaf level;
 for the stitch stage's floorplan check, a chain with one flop taken out;
 for the spare check, a copy with one group removed and one spare input left
 floating, where it must name both; for the trunk layer check, a limit of
-100%) and pass only when the check fails. The trunk layer check also fails
+100%; for the scan enable trace, a copy with one SE pin behind a new
+inverter, which it must name) and pass only when the check fails. The trunk layer check also fails
 on release 1.2's final database, where 2 of its 39 trunk-rule nets run
 mostly below M6. The clock report also holds the pins above
 the leaf level (root, trunk and tree buffers, gates, port buffers) to 56 ps
@@ -111,7 +117,8 @@ at the slow corner. The ECO stage (`make eco`,
 `flow/eco.tcl`) extracts the detailed route, reads the extraction into
 the slow and the fast corner, and repairs on those parasitics what the
 global route's estimates could not see (clock tree pins over 56 ps at the
-slow corner, data nets with pins over 270 ps at either corner, hold in both modes with a 12 ps
+slow corner, output port buffers more than 10 um from their pins, which
+move beside them, data nets with pins over 270 ps at either corner, hold in both modes with a 12 ps
 margin, setup with 10 ps), moves only new and changed cells, and routes
 again only the nets that the repair changed and those whose kept wires the
 router would cut on their own pins, keeping every other wire
@@ -157,13 +164,32 @@ Changes since the freeze, each with its reason:
 ## Status
 
 Release 1.4 is the block built again from its sources, with ECO 2's fix,
-the five mends of the RTL freeze table and the spare cells. It is not
-signed off and not released: its `make signoff` from a clean checkout has
-run through the detailed route (route r13, `runs/route_r13.rst`), and its
-ECO stage, final database, own checks and sign-off run have not ended. The
-function checks of its sources pass (below). Release 1.3 (`0dbc0b8`) stays
-the released block, and every earlier release stays buildable from its
-commit (Build and sign-off).
+the five mends of the RTL freeze table and the spare cells, from route
+r13's final database (`runs/route_r13.rst`). It is not signed off. Its
+`make signoff` (at `f0b1adc`, the flow's stages through the detailed route
+kept by their content stamps from the clean run) ended with every own
+check passing and `SIGNOFF FAIL whitecap_cce: 29 passed; failed: rtl`
+(`runs/signoff_r13b.txt`), and `make handoff` read every view back within
+its tolerances (`runs/handoff_r13b.txt`).
+
+The `rtl` failure is a fault of the sign-off command and stands in
+`signoff/pending` as a row whose reason begins `tool:`, so that the same
+run now ends SIGNOFF OPEN. The check compares the RTL with the final
+netlist with `scan_en` and `test_mode` held at 0; on the stitched netlist it
+pairs 742 RTL and 536 netlist registers with no partner and reports 6,055
+of 20,191 registers and 36 SRAM inputs different. A copy of the same
+database with its 20,099 SI pins moved to their D nets passes `rtl` fully
+proved, and with `scan_en` at 0 the SI pins reach no next state, so the
+verdict follows dead wiring, as on route r1 (`runs/rtl_row.rst`). Releases
+1.0 to 1.3 passed `rtl` on their stitched netlists. `make
+scan-enable-trace` stands in for it: every SE pin of the 20,167 scan
+flops and clock gates is on a net that `scan_en` reaches through buffers
+alone, and the 71 spare flops' SE pins are tied low; the sign-off's `equiv`
+proves the final netlist equal to the synthesised one, and its gate-level
+simulation of the final netlist passes 24 of 24 runs.
+
+Release 1.3 (`0dbc0b8`) is the last signed-off release, and every earlier
+release stays buildable from its commit (Build and sign-off).
 
 ## Releases
 
@@ -173,7 +199,7 @@ commit (Build and sign-off).
 | 1.1 | `f962bcf` | ECO 1 on release 1.0: one clock net moved to M6 and M7 | signed off |
 | 1.2 | `47ac033` | release 1.1's RTL built again (route r11) | signed off |
 | 1.3 | `0dbc0b8` | ECO 2 on release 1.2: the stale offer fix in 53 gates | signed off, released |
-| 1.4 | in progress | ECO 2 and five mends in the sources, spare cells (route r13) | not signed off |
+| 1.4 | `f0b1adc` (flow) | ECO 2 and five mends in the sources, spare cells (route r13) | not signed off: SIGNOFF OPEN, with `rtl` a fault of the sign-off command |
 
 `runs/releases.md` gives how each earlier release was signed off, with its
 runs.
@@ -205,9 +231,9 @@ What changed, and why:
   cells). 71 groups of 31 cells on a 22 um grid, placed fixed before global
   placement and kept through every repair, the stitch and the ECO stage,
   each spare flop on its nearest flop's clock net, since a flop with a tied
-  clock fails `check_setup` (`runs/spares_r1.rst`). On route r13's global route the spare
-  check passed: 71 groups, 2,201 cells, 248.4 um2 or 1.38% of the
-  18,027.5 um2 of standard cells, every placed flop within 18.9 um of a
+  clock fails `check_setup` (`runs/spares_r1.rst`). On route r13's final database the
+  spare check passed: 71 groups, 2,201 cells, 248.4 um2 or 1.38% of the
+  18,048.3 um2 of standard cells, every placed flop within 18.9 um of a
   group, and ECO 2's 53 gates buildable from spares within 30 um of its
   registers.
 - Trunk nets. The trunk rule stays on through every global route, and the
@@ -225,8 +251,14 @@ What changed, and why:
   net again (52 minutes of routing at 10 threads). On route r11's first
   detailed route it changed 453 nets, routed 143 more whose kept wires the
   router would cut, and took 28.1 minutes of detailed routing at 6 threads
-  with 0 violations (`runs/eco_incremental.rst`). It has not yet run to its
-  end on a database with spare cells.
+  with 0 violations (`runs/eco_incremental.rst`). On route r13 it changed
+  565 nets and routed them in 30.8 minutes at 12 threads with 0
+  violations. It now also moves every output port's buffer that stands
+  more than 10 um from its pin beside it: the placer had left
+  `ahb_hresp`'s buffer 61 um away, and the slow Liberty views read that
+  port's clock-to-output 16.2 ps over the flat block's, over the hand-off
+  read-back's 10 ps (`runs/handoff_r13.txt`); with it moved, the largest
+  error is 6.1 ps.
 
 Route r13 (`runs/route_r13.rst`) is release 1.4's clean `make signoff` at
 `NUM_CORES=12`. It stopped once in the stitch stage's own check, which
@@ -235,49 +267,68 @@ and ran on in the same build folder once the check was mended (`21e8f3d`).
 Setup closed at placement (+0.6 ps; route r12 -81.3 ps), the global route
 read setup +12.1 ps and hold +8.9 ps with 0 overflow and 924 scan hold
 buffers, and the detailed route ended with 0 violations after 76 minutes at
-12 threads. The ECO stage, final database, own checks and sign-off run had
-not ended when this work was landed.
+12 threads. Its first ECO stage (at `03bcf93`) ended at setup +14.3 and
+hold +10.0 ps; every own check passed, the sign-off failed `rtl` alone
+(`runs/signoff_r13.txt`), and the slow Liberty views failed the read-back
+on `ahb_hresp`. With the output port buffer step the ECO stage ran again
+on the same detailed route (at `f0b1adc`, 2:44:13 for the ECO stage, final
+database, own checks and sign-off, 27.3 GB at most): setup +13.3 and hold
++10.0 ps, the same own checks and sign-off result, and a hand-off that
+reads back clean. That database is release 1.4's.
 
-The function checks of the sources at `e170ee2`, in clones of their own:
-bench 17 of 17 (TX and RX 1,000 flits per kcycle, 4,161 directory
-updates), coverage 99.60% of lines and 99.32% of branches, faults 1 of 1,
-mutants 29 of 30 and 17 of 20 (survivors 4, 97 and 98 as in release 1.3,
-and 111). The log groups pass of `13e9f22` fails with mutant 111 applied
-by hand and passes on the RTL (bench 17 of 17); the mutants check has not
-been run again since.
+The function checks ran in that sign-off on the sources: bench 17 of 17
+(TX and RX 1,000 flits per kcycle, 4,161 directory updates), coverage
+99.60% of lines and 99.32% of branches, faults 1 of 1, mutants 29 of 30
+and 18 of 20 (survivors 4, 97 and 98 as in release 1.3; mutant 111 is
+killed by the log groups pass of `13e9f22`).
 
 ## Targets
 
-Release 1.4's figures so far, from route r13's stages
-(`runs/route_r13.rst`) and the function checks above; a target that needs
-the final database or the sign-off run is open until route r13's `make
-signoff` ends. Release 1.3's figures are in `runs/releases.md`
-(`runs/signoff_eco2.txt`, `runs/clock_report_eco2.txt`).
+Release 1.4's figures, from the final database of route r13 and its `make
+signoff` at `f0b1adc` (`runs/route_r13.rst`, `runs/signoff_r13b.txt`,
+`runs/clock_report_r13.txt`, `runs/handoff_r13b.txt`). Release 1.3's
+figures are in `runs/releases.md`.
 
 | target | limit | release 1.4 | run | status |
 |---|---|---|---|---|
-| setup and hold, both modes, SS/TT/FF, routed | 0 ps | global route +12.1 / +8.9 ps (estimates) | route r13 | open: sign-off not run |
-| clock report: pins over 60 ps, pins above the leaf level at SS | 0; 56 ps | | | open: final database not reached |
-| insertion (aim 335, limit 350 ps), skew, gate depth, gated share, enable slack, port registers | | | | open |
-| trunk-rule nets mostly below M6 | 0 | 0 of 47 (lowest 72.5% on M6 and M7) | route r13 detailed route | met on the detailed route |
-| spare cells: area, distance to flops, ECO 2's gates | 2%, 20 um, 30 um | 1.38%, 18.9 um, buildable | route r13 global route | met on the global route |
-| placed cells other than spares; scan hold buffers | 127,000; 1,000 | 129,403 instances after placement (with 2,201 spares and the taps); 924 | route r13 | buffers met; cells open until the sign-off counts them |
-| IR drop, SLVT share, DRC, LVS, electrical, scan flush, xprop, gate simulation | | | | open |
-| outline, pins, pin order | frozen | unchanged in the flow's inputs | | open until the sign-off and `make handoff` |
-| TX and RX flits per kcycle, directory updates | 1,000 / 1,000, 4,000 | 1,000 / 1,000, 4,161; 4,166 at the reset seeds | bench at `e170ee2` | met |
-| coverage | 90% lines and branches | 99.60%, 99.32% | coverage at `faa6c23` | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | mutants at `e170ee2` | met; survivor 111 answered by `13e9f22`, not rerun |
+| setup and hold, both modes, SS/TT/FF, routed | 0 ps | +13.3 ps setup (SS, func) / +10.0 ps hold (FF, both modes), 83,235 endpoints | route r13 sign-off | met |
+| clock report: pins over 60 ps, pins above the leaf level at SS | 0; 56 ps | 0 at every corner and mode; 44.1 ps at `clk_r1_root/A` | route r13 clock report | met |
+| insertion (aim 335, limit 350 ps), skew (80), gate depth (2), gated share (85%), enable slack, port registers (50 ps) | | 306.4 ps at SS; 52.7 ps; 2; 97.2%; 68.6 ps at worst (region 3); -27.7 to 15.1 ps from the flop mean | route r13 clock report | met |
+| trunk-rule nets mostly below M6 | 0 | 0 of 47 (lowest 72.5% on M6 and M7) | route r13 trunk-layers | met |
+| spare cells: area, distance to flops, ECO 2's gates | 2%, 20 um, 30 um | 1.38% (248.4 um2), 18.9 um, buildable | route r13 spare check | met |
+| placed cells other than spares; scan hold buffers | 127,000; 1,000 | 126,024 (128,225 placed, 2,201 spares); 924 | route r13 sign-off, route stage | met |
+| IR drop, worst rail | 3% | 2.58% (18.0 mV, VSS; VDD 1.89%) | route r13 sign-off | met |
+| SLVT share | 28% | 2.27% | route r13 vt-share | met |
+| DRC, LVS, electrical, scan flush, xprop, gate simulation | pass | 0 DRC, LVS 7 of 7, electrical 13 of 13, 16 chains flushed, xprop 11 start states, gate simulation 24 of 24 | route r13 | met |
+| RTL against the final netlist | sign-off `rtl` | fails on pairing (6,055 registers) where a copy with SI on D passes fully proved; `make scan-enable-trace` passes | route r13 sign-off | open: `tool:` row (Status) |
+| outline, pins, pin order | frozen | 157.248 x 233.820 um, 1,348 ports; the pin order equals release 1.0's | route r13, `make handoff` | met |
+| hand-off views read back | 10 ps on judged arcs | largest model error 6.1 ps (clock-to-output, slow); SDC 0.1 ps | route r13 `make handoff` | met |
+| TX and RX flits per kcycle, directory updates | 1,000 / 1,000, 4,000 | 1,000 / 1,000, 4,161; 4,166 at the reset seeds | route r13 sign-off; `runs/rtl_mends.rst` | met |
+| coverage | 90% lines and branches | 99.60%, 99.32% | route r13 sign-off | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | route r13 sign-off | met |
 | the five mends | a bench phase each that fails on release 1.3's RTL | all five fail there and pass | `runs/rtl_mends.rst` | met |
-| power at TT | recorded, with the spares' share | | | open |
-| clean `make signoff` | exit 0, time and threads recorded | through the detailed route at 12 threads | route r13 | open |
-| CI from a fresh clone, 8 jobs | 25 min (aim 20) | not timed for release 1.4 | | open |
+| power at TT | recorded, with the spares' share | 82.18 mW (macros 46.6, clock 11.9, sequential 15.6, combinational 8.1; leakage 1.6); spare cells 0.053 mW (0.06%) | route r13 sign-off, `tests/power/power_groups.py` | recorded |
+| clean `make signoff` | exit 0, time and threads recorded | exit 2 on `rtl` alone; clean run through the detailed route at 12 threads, then 2:44:13 for the ECO stage to the sign-off at 12 threads, 27.3 GB at most | route r13 | open: the `tool:` row |
+| CI from a fresh clone, 8 jobs | 25 min (aim 20) | 2,247 s (37.5 min) at the landing of `03bcf93` | landing CI | not met (Known weaknesses) |
 
 ## Known weaknesses
 
-- Release 1.4 is not signed off: route r13's ECO stage, final database,
-  own checks and sign-off run have not ended, and the release run, `make
-  handoff`, the spares' power share and a timed CI of release 1.4 have not
-  been made.
+- Release 1.4 is not signed off: the sign-off's `rtl` check fails on the
+  stitched netlist (Status), and its `tool:` row leaves the verdict at
+  SIGNOFF OPEN. No workaround in the flow was tried: keeping the RTL's
+  register names and encodings through synthesis, so that no pairing rests
+  on function, would need a new layout. The stand-in, `make
+  scan-enable-trace`, shows only that the SI wiring is dead with `scan_en`
+  at 0; it proves no next state against the RTL.
+- The output port buffers are placed by the global placer and brought to
+  their pins only in the ECO stage (four moved on route r13, up to 61 um).
+  The input port buffers are not moved: `hrst_n`'s stands 58 um from its
+  pin and those of `ahb_hwdata` 41 to 51 um, which the Liberty views carry
+  within 0.1 ps, but which lengthen the port wires that the chip drives.
+- The clock report's timing line reads hold -2.2 ps at FF in shift (TNS
+  -61.6 ps) on release 1.4, at the D pins of west port flops timed with
+  `scan_en` held at 1, where the flops load SI; the sign-off's shift hold
+  at FF is +10.0 ps. The line is printed and judges nothing.
 - The interface states when events are dropped (two core_clk cycles of
   violations waiting) but not the same rule for the verdict log: a third
   cycle's violations are left out of the log and counted in `LOG_DROPS`
@@ -411,12 +462,18 @@ signoff` ends. Release 1.3's figures are in `runs/releases.md`
   constants of that condition (200 cycles, two cycles of credit pipeline)
   rest on reasoning, and no altered RTL was run to show it failing on a
   verdict given with spare credit.
-- CI took 1,218 s at 8 jobs from a fresh clone of `1ba97a5`, a release run
-  sharing its first 6 minutes (`runs/ci_time.txt`), 18 s over the 20-minute aim
-  and inside the 25-minute bound; the landings of `0dbc0b8` and `830701d`
-  reported 1,124 s and 934 s.
-  No timing at 8 jobs on an otherwise idle machine has been made. The flow
-  to the legal placement (1,077 s at 4 threads) is the longest step.
+- CI misses its 20-minute aim and the 25-minute bound: the landing of
+  `03bcf93` (release 1.4's sources) reported 2,247 s, against 1,218 s at 8
+  jobs from a fresh clone of `1ba97a5` (`runs/ci_time.txt`). The cause is
+  the bench's build: Verilator turns its main initial block into one C++ function of about 2 million lines (106
+  MB), which took about 108 s to verilate and 222 s to compile on one
+  thread, for every build of the bench that the function checks make.
+  Marking the stimulus tasks `no_inline_task` compiled in 55 s in an own
+  build with the same logs, but the sign-off's split of long functions
+  then declares class members twice and its build fails, and Verilator
+  5.046 misses writes to the DUT's inputs from tasks that are not inlined;
+  inlining less without them took 720 s to compile. The bench
+  is left as it is, and CI has not been timed from a fresh clone since.
 
 ## Documents
 
