@@ -295,4 +295,12 @@ netlist and the GDS of the build beside it, passed::
     PASS  rtl          6 of 6 items passed, 1492 s
 
 So ``signoff/pending`` holds ``whitecap_cce:rtl`` as a ``tool:`` row, and
-``make scan-enable-trace`` stands in for it.
+``make scan-enable-trace`` stands in for it. With the row committed
+(``7861e58``), a whole sign-off run on the final database (``signoff run
+signoff/whitecap_cce.toml -j 12 --out build/signoff/open``, 18:32 to
+19:37) ended::
+
+    SIGNOFF OPEN whitecap_cce (not signed off): 30 passed; open: rtl; not applicable: frozen, antenna, levels
+
+with ``record`` comparing its 20 figures to ``runs/signoff.csv``
+(``signoff_r13_open.txt``).

@@ -90,6 +90,7 @@ r13       03bcf93   ECO route    +14.3                 +10.0              0     
 r13       (zd)      sign-off     +14.3     0           +10.0    0         0       128,225 cells; SIGNOFF FAIL on rtl alone (ze)
 r13       f0b1adc   ECO route    +13.3                 +10.0              0       output port buffers at their pins (4 moved); 281 cells new
 r13       (zf)      sign-off     +13.3     0           +10.0    0         0       128,225 cells; SIGNOFF FAIL on rtl alone; hand-off passes
+r13       7861e58   sign-off     +13.3     0           +10.0    0         0       with the rtl tool row: SIGNOFF OPEN, 30 passed, open rtl
 ========  ========  ===========  ========  ==========  =======  ========  ======  ========================================
 
 (a) RTL of ``813950c``; flow scripts as committed with the run record. The
@@ -277,4 +278,4 @@ Records: ``synth_count.rst`` (first synthesis and the bank count),
 ``clock_report_eco2.txt``, ``handoff_eco2.txt``, ``signoff_eco2_release_oom.txt``,
 ``signoff_eco2_release.txt``, ``lock_old_releases.txt``, ``spares_r1.rst``, ``route_r12.rst``, ``signoff_r12.txt``, ``eco_incremental.rst``,
 ``rtl_mends.rst``, ``route_r13.rst``, ``signoff_r13.txt``, ``clock_report_r13.txt``,
-``handoff_r13.txt``, ``signoff_r13b.txt``, ``handoff_r13b.txt``, ``releases.md``.
+``handoff_r13.txt``, ``signoff_r13b.txt``, ``handoff_r13b.txt``, ``signoff_r13_open.txt``, ``releases.md``.

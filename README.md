@@ -173,8 +173,9 @@ check passing and `SIGNOFF FAIL whitecap_cce: 29 passed; failed: rtl`
 its tolerances (`runs/handoff_r13b.txt`).
 
 The `rtl` failure is a fault of the sign-off command and stands in
-`signoff/pending` as a row whose reason begins `tool:`, so that the same
-run now ends SIGNOFF OPEN. The check compares the RTL with the final
+`signoff/pending` as a row whose reason begins `tool:`; with it, a whole
+sign-off run on the same database ended `SIGNOFF OPEN whitecap_cce: 30
+passed; open: rtl` (`runs/signoff_r13_open.txt`, record 20 of 20). The check compares the RTL with the final
 netlist with `scan_en` and `test_mode` held at 0; on the stitched netlist it
 pairs 742 RTL and 536 netlist registers with no partner and reports 6,055
 of 20,191 registers and 36 SRAM inputs different. A copy of the same
@@ -308,7 +309,7 @@ figures are in `runs/releases.md`.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | route r13 sign-off | met |
 | the five mends | a bench phase each that fails on release 1.3's RTL | all five fail there and pass | `runs/rtl_mends.rst` | met |
 | power at TT | recorded, with the spares' share | 82.18 mW (macros 46.6, clock 11.9, sequential 15.6, combinational 8.1; leakage 1.6); spare cells 0.053 mW (0.06%) | route r13 sign-off, `tests/power/power_groups.py` | recorded |
-| clean `make signoff` | exit 0, time and threads recorded | exit 2 on `rtl` alone; clean run through the detailed route at 12 threads, then 2:44:13 for the ECO stage to the sign-off at 12 threads, 27.3 GB at most | route r13 | open: the `tool:` row |
+| clean `make signoff` | exit 0, time and threads recorded | exit 2 on `rtl` alone (SIGNOFF OPEN with the `tool:` row); clean run through the detailed route at 12 threads, then 2:44:13 for the ECO stage to the sign-off at 12 threads, 27.3 GB at most | route r13 | open: the `tool:` row |
 | CI from a fresh clone, 8 jobs | 25 min (aim 20) | 2,247 s (37.5 min) at the landing of `03bcf93` | landing CI | not met (Known weaknesses) |
 
 ## Known weaknesses
