@@ -34,9 +34,12 @@ OpenROAD, Verilator) and the `signoff` command, which is the project's
 sign-off and is not part of this repository: only its SIGNOFF PASS signs
 the block off.
 
-The CI of the landing of `03bcf93`, on release 1.4's sources, reported
-2,247 s (37.5 min), over the 25-minute bound and the 20-minute aim; the
-bench's build is the cause (Known weaknesses). From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
+From a fresh clone of `b75c979` (release 1.4), with an empty HOME and an
+empty build folder at `CI_JOBS=8` and nothing else on the machine, CI took
+1,404 s (23.4 min; 8 of 8 steps passed; function checks 1,188 s, flow
+1,176 s; `runs/ci_time.txt`): inside the 25-minute bound, over the
+20-minute aim. The CI of the landing of `03bcf93`, on the same sources,
+reported 2,247 s (37.5 min). From a fresh clone of `1ba97a5`, with ECO 2's function checks, an empty
 HOME and an empty build folder at `CI_JOBS=8`, CI took 1,218 s (20.3 min;
 8 of 8 steps passed), with a release run at 8 jobs on the machine for its
 first 6 minutes (`runs/ci_time.txt`); the function checks took 967 s and the flow
@@ -310,7 +313,7 @@ figures are in `runs/releases.md`.
 | the five mends | a bench phase each that fails on release 1.3's RTL | all five fail there and pass | `runs/rtl_mends.rst` | met |
 | power at TT | recorded, with the spares' share | 82.18 mW (macros 46.6, clock 11.9, sequential 15.6, combinational 8.1; leakage 1.6); spare cells 0.053 mW (0.06%) | route r13 sign-off, `tests/power/power_groups.py` | recorded |
 | clean `make signoff` | exit 0, time and threads recorded | exit 2 on `rtl` alone (SIGNOFF OPEN with the `tool:` row); clean run through the detailed route at 12 threads, then 2:44:13 for the ECO stage to the sign-off at 12 threads, 27.3 GB at most | route r13 | open: the `tool:` row |
-| CI from a fresh clone, 8 jobs | 25 min (aim 20) | 2,247 s (37.5 min) at the landing of `03bcf93` | landing CI | not met (Known weaknesses) |
+| CI from a fresh clone, 8 jobs | 25 min (aim 20) | 1,404 s (23.4 min) from a fresh clone of `b75c979`; 2,247 s at the landing of `03bcf93` | `runs/ci_time.txt` | met (25 min) from a fresh clone; aim of 20 min not met (Known weaknesses) |
 
 ## Known weaknesses
 
@@ -463,9 +466,11 @@ figures are in `runs/releases.md`.
   constants of that condition (200 cycles, two cycles of credit pipeline)
   rest on reasoning, and no altered RTL was run to show it failing on a
   verdict given with spare credit.
-- CI misses its 20-minute aim and the 25-minute bound: the landing of
-  `03bcf93` (release 1.4's sources) reported 2,247 s, against 1,218 s at 8
-  jobs from a fresh clone of `1ba97a5` (`runs/ci_time.txt`). The cause is
+- CI misses its 20-minute aim: 1,404 s at 8 jobs from a fresh clone of
+  `b75c979`, against 1,218 s from a fresh clone of `1ba97a5`
+  (`runs/ci_time.txt`), and the landing of `03bcf93` reported 2,247 s, over
+  the 25-minute bound. The function checks (1,188 s) and the flow to the
+  legal placement (1,176 s) are about equal. The function checks' cost is
   the bench's build: Verilator turns its main initial block into one C++ function of about 2 million lines (106
   MB), which took about 108 s to verilate and 222 s to compile on one
   thread, for every build of the bench that the function checks make.
@@ -474,7 +479,7 @@ figures are in `runs/releases.md`.
   then declares class members twice and its build fails, and Verilator
   5.046 misses writes to the DUT's inputs from tasks that are not inlined;
   inlining less without them took 720 s to compile. The bench
-  is left as it is, and CI has not been timed from a fresh clone since.
+  is left as it is.
 
 ## Documents
 
