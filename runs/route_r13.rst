@@ -283,9 +283,9 @@ spare cells draw 0.053 mW, 0.06% of the block.
 The RTL check on the final database
 -----------------------------------
 
-The check was run again alone on the first ECO's database in a new
-session on another machine (``signoff run signoff/whitecap_cce.toml --only
-rtl -j 4``, 1,380 s) and failed with the same figures. On the final
+The check was run again alone on the first ECO's database (``signoff run
+signoff/whitecap_cce.toml --only rtl -j 4``, 1,380 s) and failed with the
+same figures. On the final
 database it fails with them too. A copy of the final database with all
 20,099 SI pins moved to their D nets (the OpenROAD loop of
 ``rtl_row.rst``, every other wire and cell kept), with the synthesised
